@@ -249,9 +249,12 @@ or BIST.
 Decoding
 --------
 
-The C1 decoder takes each row as it lands and decodes both codewords. A
-codeword is corrected when the Berlekamp-Massey error locator has degree
-L <= 5 and exactly L distinct roots among the positions 0 to 239. The
+The C1 decoder takes each row as it lands and decodes both codewords. In
+both codes L is the length of the shortest linear feedback shift register
+that the Berlekamp-Massey algorithm finds (its register L at the end), and
+a locator whose degree is below L cannot have L roots. A C1 codeword is
+corrected when L <= 5 and the error locator has exactly L distinct roots
+among the positions 0 to 239. The
 corrected bytes are written back in place and counted in
 C1_CORRECTED_BYTES. Otherwise the row is flagged, left as received (no
 correction is written to either codeword) and counted in C1_FAILED_ROWS.
@@ -261,16 +264,21 @@ takes it. The erasures are the rows that did not land or that C1 flagged.
 With f erasures:
 
 * f > 10: every column fails.
-* Otherwise each column is decoded for erasures and errors. It is
-  corrected when the errata locator (erasures and errors) has degree L with
-  2(L - f) + f <= 10 and exactly L distinct roots among the rows 0 to 63.
-  The bytes whose error value is not zero are written back and counted in
-  C2_CORRECTED_BYTES. Otherwise the column fails.
+* Otherwise each column is decoded for erasures and errors, with the bytes
+  of the erased rows taken as 0, since a row that did not land holds
+  whatever the buffer held before. It is corrected when 2(L - f) + f <= 10
+  and the errata locator (erasures and errors) has exactly L distinct
+  roots among the rows 0 to 63. C2 then writes every byte of the column in
+  an erased row with its decoded value, and every other byte whose error
+  value is not zero. Otherwise the column fails.
 
-A failed column is counted in C2_FAILED_COLUMNS and left as it is: its
-bytes are those received and corrected by C1 for rows that landed, and
-undefined for rows that did not. A pattern beyond the codes' capability can
-be miscorrected; the rules above then give the outcome.
+C2_CORRECTED_BYTES counts the bytes that C2 writes. A failed column is
+counted in C2_FAILED_COLUMNS and left as it is: its bytes are those
+received and corrected by C1 for rows that landed, and undefined for rows
+that did not. A pattern beyond the codes' capability can be miscorrected,
+and the rules above then give the outcome. Note that with f = 10 no check
+symbol is left, so an error that C1 let through in a landed row is then
+miscorrected and the column still counts as corrected.
 
 Output stream
 -------------

@@ -1,0 +1,1 @@
+# Yardarm-DSB reference model
