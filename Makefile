@@ -1,0 +1,135 @@
+# Yardarm-DSB build
+
+DESIGN = yardarm_dsb
+FLOW = build/flow
+REPORTS = $(FLOW)/reports
+LOGS = $(FLOW)/logs
+THREADS = 8
+C2_LANES ?= 8
+PLACE_DENSITY ?= 0.60
+
+# Sources come from design.json once it exists, packages first otherwise
+RTL_FILES ?= $(shell if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+  else ls rtl/*_pkg.sv; ls rtl/*.sv | grep -v '_pkg\.sv$$'; fi)
+
+# The kit's views as the open flow's platform holds them
+VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIB = $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_SLOW_LIB = $(VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+MODES = func shift bist
+FUNC_SDC = constraints/$(DESIGN)_func.sdc
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+LAYOUT_ENV = FLOW_BUILD=$(FLOW) THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan pdn place checks check-floorplan early picture flow-ci clean-flow FORCE
+all: place
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stage has a stamp of its inputs' checksums and settings, which is
+# rewritten only when it differs.
+define stamp
+	@mkdir -p $(dir $@) $(REPORTS) $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(FLOW)/stamps/synth: FORCE
+	$(call stamp,$(wildcard design.json) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl,C2_LANES=$(C2_LANES))
+
+$(FLOW)/synth/$(DESIGN).v: $(FLOW)/stamps/synth
+	@echo "stage: synthesis of $(words $(RTL_FILES)) files, C2_LANES=$(C2_LANES)"
+	@rm -rf $(FLOW)/synth && mkdir -p $(FLOW)/synth
+	$(run_synthesis)
+
+synth: $(FLOW)/synth/$(DESIGN).v
+
+# Floorplan, macros, pins and scan flops
+$(FLOW)/stamps/floorplan: $(FLOW)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< $(FLOW)/synth/sync_instances.txt $(CONSTRAINTS) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl,)
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/stamps/floorplan
+	@echo "stage: floorplan"
+	$(call run_layout,flow/floorplan.tcl,2_floorplan)
+
+floorplan: $(FLOW)/2_floorplan.odb
+
+# Power grid
+$(FLOW)/stamps/pdn: $(FLOW)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,)
+
+$(FLOW)/3_pdn.odb: $(FLOW)/stamps/pdn
+	@echo "stage: power grid"
+	$(call run_layout,flow/pdn.tcl,3_pdn)
+
+pdn: $(FLOW)/3_pdn.odb
+
+# First global placement
+$(FLOW)/stamps/place: $(FLOW)/3_pdn.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/place.tcl,PLACE_DENSITY=$(PLACE_DENSITY))
+
+$(FLOW)/4_1_place.odb: $(FLOW)/stamps/place
+	@echo "stage: global placement"
+	$(call run_layout,flow/place.tcl,4_1_place)
+
+# Scan chains in placement order; the chain definition is built here
+$(FLOW)/stamps/scan: $(FLOW)/4_1_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_chains.tcl,)
+
+$(FLOW)/4_2_scan.odb: $(FLOW)/stamps/scan
+	@echo "stage: scan chains"
+	$(call run_layout,flow/scan_chains.tcl,4_2_scan)
+
+# Placement with the chains, legalized, with timing reports
+$(FLOW)/stamps/place_scan: $(FLOW)/4_2_scan.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/place_scan.tcl,PLACE_DENSITY=$(PLACE_DENSITY))
+
+$(FLOW)/4_3_place.odb $(FLOW)/4_3_place.def $(FLOW)/4_3_place.v &: $(FLOW)/stamps/place_scan
+	@echo "stage: placement with scan chains"
+	$(call run_layout,flow/place_scan.tcl,4_3_place)
+
+place: $(FLOW)/4_3_place.odb
+
+# Constraints, macros and supplies of the placed design, in every mode
+checks: $(FLOW)/4_3_place.odb
+	@for mode in $(MODES); do \
+	  echo "checks: $$mode mode"; \
+	  $(LAYOUT_ENV) FLOW_SDC=constraints/$(DESIGN)_$$mode.sdc $(LAYOUT_TOOL) flow/check_place.tcl \
+	    > $(LOGS)/5_check_$$mode.log 2>&1 || { grep -E '^check:' $(LOGS)/5_check_$$mode.log; tail -5 $(LOGS)/5_check_$$mode.log; exit 1; }; \
+	  grep -E '^check:' $(LOGS)/5_check_$$mode.log; \
+	done
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW)/4_3_place.def
+	@echo "check-floorplan: $(FLOW)/4_3_place.def"
+	@FLOORPLAN_DEF=$(FLOW)/4_3_place.def FLOORPLAN_START_DEF=$(FLOW)/2_floorplan.def \
+	  FLOORPLAN_CHAINS=$(FLOW)/scan/$(DESIGN).chains FLOORPLAN_SYNCHRONIZERS=$(FLOW)/synth/sync_instances.txt \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(LOGS)/5_check_floorplan.log 2>&1; \
+	  status=$$?; grep '^check-floorplan' $(LOGS)/5_check_floorplan.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(LOGS)/5_check_floorplan.log; exit 1; fi
+
+# Sign-off of constraints and taps before routing
+early: $(FLOW)/4_3_place.def
+	@echo "early: sign-off of constraints on $(FLOW)/4_3_place.def"
+	signoff run signoff/$(DESIGN).toml --early $(FLOW)/4_3_place.def
+
+# Picture of the placed design
+picture: $(REPORTS)/$(DESIGN)_placed.png
+
+$(REPORTS)/$(DESIGN)_placed.png: $(FLOW)/4_3_place.def flow/picture.tcl
+	@PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+	  > $(LOGS)/picture.log 2>&1 || { tail -10 $(LOGS)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# The flow as CI runs it
+flow-ci: place checks check-floorplan equivalence early picture
+
+clean-flow:
+	rm -rf $(FLOW)
+
+FORCE:

@@ -1,0 +1,30 @@
+# Yardarm-DSB memory BIST mode
+
+set core_period 8.695
+set ring_period 40.0
+
+source constraints/clock_core.sdc
+source constraints/clock_ring.sdc
+source constraints/clock_tap.sdc
+
+# The MBIST instruction runs outside test mode
+set_case_analysis 0 [get_pins {u_tap.test_mode_q*/Q}]
+# BIST-active drives every macro's BIST select during a run
+set_case_analysis 1 [get_pins {u_mbist.bist_active_q*/Q}]
+# Scan shift is off while BIST runs
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/electrical.sdc
+source /opt/signoff/sdc.tcl
+
+set lane_input_delay 3.5
+set stream_delay 3.9
+source constraints/ports_lanes.sdc
+source constraints/ports_stream.sdc
+source constraints/ports_ring.sdc
+source constraints/ports_tap.sdc
+source constraints/ports_scan.sdc
+
+source constraints/resets.sdc
+source constraints/crossings_ring.sdc
+source constraints/crossings_tap.sdc

@@ -1,0 +1,13 @@
+# Layout picture
+
+set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $views/lef/sg13g2_tech.lef
+read_lef $views/lef/sg13g2_stdcell.lef
+read_lef $views/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+# Hide the top supply layers, which would cover the cells
+save_image -resolution 2 \
+  -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+  -display_option {Layers/TopVia1 false} -display_option {Layers/TopVia2 false} \
+  $::env(PICTURE_FILE)
