@@ -37,7 +37,7 @@ module dsb_c1_decoder (
   localparam int QUEUE_DEPTH = 32;
   localparam int ROOT_DEPTH = 2;
   localparam int ENTRY_DEPTH = 8;
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
   localparam logic [5:0] LAST_WORD = 6'd59;
 
   // Queue rows as they land
@@ -364,6 +364,6 @@ module dsb_c1_decoder (
   assert property (@(posedge clk) disable iff (!rst_n) !(last_taken && waiting_q && !handoff))
     else $error("dsb_c1_decoder: row finished reading while the previous one still waits");
   assert property (@(posedge clk) disable iff (!rst_n) !(return_valid && !rdata_valid))
-    else $error("dsb_c1_decoder: read data missing four cycles after the read");
+    else $error("dsb_c1_decoder: read data missing five cycles after the read");
 
 endmodule

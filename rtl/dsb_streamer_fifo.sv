@@ -61,7 +61,15 @@ module dsb_streamer_fifo #(
     end
   end
 
-  assign head_data = entry_q[read_pointer_q];
+  // Select the head entry; the pointer never passes the last entry
+  always_comb begin
+    head_data = entry_q[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer_q == POINTER_WIDTH'(i)) begin
+        head_data = entry_q[i];
+      end
+    end
+  end
   assign empty = (count_q == '0);
 
   no_overflow: assert property (
