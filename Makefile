@@ -25,8 +25,9 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 LAYOUT_ENV = FLOW_BUILD=$(FLOW) THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY)
 
 include tools/tools.mk
+include tools/sim.mk
 
-.PHONY: all synth floorplan pdn place checks check-floorplan early picture flow-ci clean-flow FORCE
+.PHONY: all synth floorplan pdn place checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -133,3 +134,15 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# Reference model self-tests and the test cases it writes
+model-check:
+	python3 -m unittest model.test_model
+	python3 model/make_cases.py --check
+
+# Sign-off of the sources and the testbench
+bench-signoff: $(FLOW)/3_pdn.odb
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-bench
+
+# Everything CI runs on a landing
+ci: model-check bench-signoff flow-ci

@@ -88,7 +88,15 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, d
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-source $platform/make_tracks.tcl
+
+# Put the signal layers' tracks on the cells' grid, 0.48 um across and
+# 0.42 um up, because the platform's tracks on Metal2 and Metal3 miss the
+# cell pins and slow the router down
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Macro banks
 set core_left $margin_x

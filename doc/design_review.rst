@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed against the requirements, the SRAM's and the cells'
+views and the sign-off command's help, by reading and arithmetic. Each row
+gives the failing case, its severity, the fix now in the design and the
+test or run that covers it. Bench runs are named by their ``+test=``
+argument (tb/yardarm_dsb_tb.sv), and the floorplan check is
+scripts/check_floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``tdo`` launched on the falling edge of the 50 ns ``tck`` and
+       sampled at the next rising edge leaves the block -0.26 ns once the
+       outside takes its 25 ns.
+     - high
+     - ``tdo`` and ``tdo_en`` launch on the rising edge and are timed
+       against the next rising edge; the chip retimes them on the falling
+       edge.
+     - output delay against the rising edge in every mode's SDC; ``tap``
+       samples ``tdo`` at the rising edge; sign-off timing in all modes.
+   * - DR-2
+     - C2 and the stream never run on a half at the same time, so a peak
+       window in which C1, C2 and the stream all run is empty and power
+       and IR drop have nothing to measure.
+     - high
+     - Peak is the higher of two windows under full-rate ingest: the C2
+       phase at the worst correctable load and the stream phase.
+     - ``workload`` prints both windows as FIGURE lines; power and IR drop
+       are taken over the higher one.
+   * - DR-3
+     - With ``clk`` and ``ring_clk`` asynchronous in shift, a chain that
+       passes from a ``ring_clk`` flop through a lockup latch into a
+       ``clk`` flop loses a bit whenever ``clk`` rises 20 to 40 ns after
+       ``ring_clk``, and the latch's hold check is cut.
+     - high
+     - In ``shift`` one tester clock drives both in phase and the SDC
+       times them together.
+     - scan shift simulation through every chain; shift-mode hold at the
+       fast corner.
+   * - DR-4
+     - MBIST loaded on beat 1,000 of a packet drops ``axis_tvalid`` with
+       no ``axis_tlast`` and switches ``A_BIST_EN`` at a ``tck`` edge,
+       against the macro's rule of no access in the cycle before and
+       after.
+     - high
+     - The request is synchronized into ``clk``; a ``clk`` sequence stops
+       ingest, closes the packet with a closing beat, idles the macros
+       for a cycle and only then sets BIST-active; exit reverses it.
+     - ``mbist_midstream``; the SVA assertion in dsb_sram on accesses
+       around a change of BIST-active; the ``bist`` case analysis.
+   * - DR-5
+     - A lane that ends sub-dataset N more than 318 cycles before the last
+       lane starts N+2 while the half still streams, so rows are dropped
+       although ``drain_cycles`` passes.
+     - medium
+     - Lanes are deskewed to within 64 cycles at codeword-pair starts,
+       which puts the next need of the half at 15,424 cycles, above the
+       15,360-cycle drain limit.
+     - ``workload`` drives 64 cycles of skew at full rate and checks that
+       no row is dropped.
+   * - DR-6
+     - A two-flop release on ``trst_n`` loses the first two ``tms`` edges,
+       so 0, 1, 1, 0, 0 ends in Run-Test/Idle instead of Shift-IR.
+     - medium
+     - ``trst_n`` resets the TAP directly; Test-Logic-Reset holds while
+       ``tms`` is high, so the release is safe.
+     - ``tap`` releases ``trst_n`` with ``tms`` high in each phase of
+       ``tck`` and loads an instruction from the first edge.
+   * - DR-7
+     - After a scan test, loading BYPASS drops test mode while the reset
+       synchronizers still hold pattern bits, and the sequencer can
+       resume in its stream state and send beats.
+     - medium
+     - The synchronizers are off the chains and held in reset while test
+       mode is high, so leaving test mode ends with a clean release.
+     - ``scan``; the four-state reset simulation.
+   * - DR-8
+     - C1 bound to the fill half sends the reads and patches of the last
+       16 rows of the closed half to the wrong half, and those rows reach
+       C2 uncorrected and unflagged.
+     - medium
+     - Each C1 queue entry carries its half, and C2 starts on a half only
+       when C1 holds no row of it.
+     - ``workload`` and ``decode`` with correctable and failing rows among
+       the last rows of a sub-dataset while the next one arrives.
+   * - DR-9
+     - C1's patches are read-modify-writes, 160 more reads for the last
+       16 rows; at 4 C2 lanes the drain then comes to about 15,450
+       cycles, over the limit.
+     - medium
+     - The budget counts C1 patch reads and the decode tail; 4 lanes are
+       allowed only with stored column bytes, so that a C2 patch is one
+       masked write.
+     - ``workload`` at the worst correctable load at the chosen
+       ``C2_LANES``, reporting ``drain_cycles``.
+   * - DR-10
+     - Both rails' five taps on one horizontal TopMetal2 line put one
+       rail's sources off its own wires.
+     - medium
+     - VDD taps on a strap just north of the centre line and VSS taps on
+       one just south of it, at 10, 30, 50, 70 and 90% of the width.
+     - scripts/check_floorplan (each source on a TopMetal2 wire of its
+       own net); sign-off grid and IR checks.
+   * - DR-11
+     - Macro rows 2 (MX) and 3 (R0) abutted bring their Metal2 shapes to
+       0.05 um apart against 0.21 um spacing.
+     - medium
+     - A gap of at least 10 um between rows 2 and 3.
+     - scripts/check_floorplan; sign-off DRC.
+   * - DR-12
+     - No rule closes a half with a missing row: closing on 64 rows
+       hangs with a dead lane, closing on the next header flags the
+       slower lanes' rows too (18 erasures from one early lane), and the
+       last sub-dataset of a read is never sent.
+     - high
+     - A half closes on 64 landed rows, 128 cycles after another
+       sub-dataset opened the other half, or after IDLE_LIMIT x 16 idle
+       cycles; later bytes for it are discarded.
+     - ``headers`` (each close rule, IDLE_LIMIT = 0); ``decode``
+       (``missing_rows``); ``workload`` (the last sub-dataset closes on
+       the idle rule).
+   * - DR-13
+     - After an overflow the host receives sub-datasets 10, 11 and 13 as
+       normal packets and cannot tell that 12 is missing.
+     - medium
+     - ``axis_tid`` carries the sub-dataset number, constant through a
+       packet.
+     - ``backpressure`` checks ``axis_tid`` of every packet after a drop.
+   * - DR-14
+     - Capture from a ``clk`` snapshot register into a ``ring_clk``
+       register is timed in no mode, because ``func`` and ``bist`` treat
+       it as asynchronous and ``shift`` holds ``scan_en`` at 1.
+     - medium
+     - The ``shift`` SDC leaves ``scan_en`` free, so shift and capture
+       paths, hold between ``clk`` and ``ring_clk`` included, are timed.
+     - sign-off timing in ``shift`` at both corners.
+   * - DR-15
+     - A stuck net on a macro's functional ``A_DIN``, ``A_BM`` or address
+       pin passes March C- (which drives only the BIST pins) and scan
+       (no flop observes the pin), and random writes during shift destroy
+       a stored word.
+     - medium
+     - Every macro's ``A_MEN`` is low while ``scan_en`` is high, so shift
+       never writes; patterns that write each macro through its
+       functional pins in one load and read it back in the next belong
+       to the hand-off.
+     - the A_MEN gating is in dsb_sram and its unit bench; the
+       functional-pin patterns are open (see the README).
