@@ -149,9 +149,12 @@ scripts/check_floorplan.
        (no flop observes the pin), and random writes during shift destroy
        a stored word.
      - medium
-     - Every macro's ``A_MEN`` is low while ``scan_en`` is high, so shift
-       never writes; patterns that write each macro through its
-       functional pins in one load and read it back in the next belong
-       to the hand-off.
-     - the A_MEN gating is in dsb_sram and its unit bench; the
+     - Every macro's ``A_MEN`` and ``A_BIST_MEN`` are low while
+       ``scan_en`` is high, so shift never writes and a word written in
+       one capture survives the next load. Patterns that write each macro
+       through its functional pins in one capture and read it back in the
+       next are still to be generated.
+     - the buffer unit bench shifts random values into the BIST and
+       select registers and checks both enables and the stored words
+       (seen to fail with the ``A_BIST_MEN`` gate removed); the
        functional-pin patterns are open (see the README).

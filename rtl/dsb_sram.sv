@@ -21,6 +21,7 @@ module dsb_sram (
 );
 
   logic        macro_enable;
+  logic        bist_enable;
   logic [8:0]  macro_address;
   logic [63:0] bit_mask;
   logic [63:0] macro_data;
@@ -32,6 +33,10 @@ module dsb_sram (
   // Access select
   assign macro_enable = (write_select | read_select) & ~(scan_en | bist_active);
   assign macro_address = write_select ? write_address : read_address;
+
+  // Hold the BIST port still during shift too, because the BIST registers
+  // are on the chains and would write random words into the array
+  assign bist_enable = bist_men & ~scan_en;
 
   // Expand the byte mask
   always_comb begin
@@ -52,7 +57,7 @@ module dsb_sram (
     .A_BM        (bit_mask),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_active),
-    .A_BIST_MEN  (bist_men),
+    .A_BIST_MEN  (bist_enable),
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
@@ -61,7 +66,7 @@ module dsb_sram (
   );
 
   // Mark a read on either port
-  assign macro_read = (macro_enable & read_select) | (bist_active & bist_men & bist_ren);
+  assign macro_read = (macro_enable & read_select) | (bist_active & bist_enable & bist_ren);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,7 +97,7 @@ module dsb_sram (
   // Access rules
   logic macro_access;
 
-  assign macro_access = macro_enable | bist_men;
+  assign macro_access = macro_enable | bist_enable;
 
   bist_switch_quiet: assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -116,8 +116,11 @@ module dsb_buffer_tb;
   // Probe the functional enable at every macro pin
   logic [15:0] macro_enable_seen;
 
+  logic [15:0] bist_enable_seen;
+
   for (genvar m = 0; m < 16; m++) begin : g_probe
     assign macro_enable_seen[m] = dut.g_macro[m].u_sram.u_macro.A_MEN;
+    assign bist_enable_seen[m] = dut.g_macro[m].u_sram.u_macro.A_BIST_MEN;
   end
 
   initial begin
@@ -132,6 +135,7 @@ module dsb_buffer_tb;
   // Bench state
   mode_t   mode;
   bit      bist_traffic;
+  bit      shift_noise;
   int      cycle;
   int      passed;
   int      failed;
@@ -288,6 +292,9 @@ module dsb_buffer_tb;
       // Check the functional enable gating
       if (scan_en || bist_active) begin
         check(macro_enable_seen === 16'd0, $sformatf("A_MEN %h while gated", macro_enable_seen));
+      end
+      if (scan_en) begin
+        check(bist_enable_seen === 16'd0, $sformatf("A_BIST_MEN %h during shift", bist_enable_seen));
       end
 
       // Check BIST captures
@@ -446,6 +453,11 @@ module dsb_buffer_tb;
         bist_men[m] <= op_write || op_read;
         bist_wen[m] <= op_write;
         bist_ren[m] <= op_read;
+        if (shift_noise) begin
+          bist_men[m] <= 1'($urandom_range(0, 1));
+          bist_wen[m] <= 1'($urandom_range(0, 1));
+          bist_ren[m] <= 1'($urandom_range(0, 1));
+        end
         bist_addr[m] <= 9'(address);
         bist_din[m] <= data;
         bist_bm[m] <= bits;
@@ -541,7 +553,17 @@ module dsb_buffer_tb;
     test_enable <= 1'b1;
     wait_cycles(2);
     mode = MODE_GATED;
-    wait_cycles(400);
+    shift_noise = 1;
+    repeat (100) begin
+      bist_active <= 1'($urandom_range(0, 1));
+      wait_cycles(4);
+    end
+    bist_active <= 1'b0;
+    wait_cycles(2);
+    shift_noise = 0;
+    bist_men <= '0;
+    bist_wen <= '0;
+    bist_ren <= '0;
     quiesce();
     scan_en <= 1'b0;
     test_enable <= 1'b0;
