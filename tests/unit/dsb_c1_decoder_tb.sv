@@ -308,8 +308,8 @@ module dsb_c1_decoder_tb;
   int          write_percent;
   logic        read_allow;
   logic        write_allow;
-  logic [3:0]  return_valid_pipe;
-  logic [63:0] return_data_pipe [4];
+  logic [4:0]  return_valid_pipe;
+  logic [63:0] return_data_pipe [5];
   int          results_seen;
   longint      last_result_cycle;
   longint      last_read_cycle;
@@ -323,8 +323,8 @@ module dsb_c1_decoder_tb;
 
   assign wr_ready = write_allow && !clear;
   assign rd_ready = read_allow && !clear && !(wr_valid && wr_ready && (wr_half == rd_half) && (wr_row[2:0] == rd_row[2:0]));
-  assign rdata_valid = return_valid_pipe[3];
-  assign rdata = return_data_pipe[3];
+  assign rdata_valid = return_valid_pipe[4];
+  assign rdata = return_data_pipe[4];
 
   task automatic store_row(input int half, input int row, input int bytes [ROW_BYTES]);
     logic [63:0] word;
@@ -346,13 +346,14 @@ module dsb_c1_decoder_tb;
     write_allow <= ($urandom_range(99) < write_percent);
   end
 
-  // Return reads four cycles after they are taken and apply writes at once
+  // Return reads five cycles after they are taken, as the buffer does and apply writes at once
   always @(posedge clk) begin
     logic [63:0] merged;
-    return_valid_pipe <= {return_valid_pipe[2:0], rd_valid && rd_ready};
+    return_valid_pipe <= {return_valid_pipe[3:0], rd_valid && rd_ready};
     return_data_pipe[1] <= return_data_pipe[0];
     return_data_pipe[2] <= return_data_pipe[1];
     return_data_pipe[3] <= return_data_pipe[2];
+    return_data_pipe[4] <= return_data_pipe[3];
     if (rd_valid && rd_ready) begin
       reads_taken++;
       if (row_reads[rd_half][rd_row] < ROW_WORDS) begin
