@@ -202,7 +202,8 @@ to within 64 cycles of each other at codeword-pair starts.
 A header is good when its CRC matches and its reserved bits are 0. A bad
 header is counted in HEADER_ERRORS and the lane ignores bytes until its
 next ``lane_start``. A ``lane_start`` that arrives before a pair is
-complete abandons that pair: its row does not land. Bytes with no pair in
+complete abandons that pair: its row does not land, and a later copy of
+that row in the same half is accepted as a first copy. Bytes with no pair in
 progress are ignored. A row lands when all 480 of its bytes have arrived
 under a good, accepted header before its half closes.
 

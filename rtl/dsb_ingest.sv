@@ -14,6 +14,9 @@ module dsb_ingest (
   output logic [5:0]   hdr_row,
   input  logic         hdr_accept,
   input  logic         hdr_half,
+  output logic         rel_valid,
+  output logic         rel_half,
+  output logic [5:0]   rel_row,
   input  logic [1:0]   half_open,
   output logic         lane_active,
 
@@ -38,6 +41,8 @@ module dsb_ingest (
   logic [15:0]       lane_hdr_stale;
   logic [15:0][7:0]  lane_hdr_sds;
   logic [15:0][5:0]  lane_hdr_row;
+  logic [15:0]       lane_hdr_release;
+  logic [15:0]       lane_hdr_release_half;
   logic [15:0]       lane_word_valid;
   logic [15:0]       lane_word_grant;
   logic [15:0]       lane_word_half;
@@ -52,6 +57,8 @@ module dsb_ingest (
   logic       offer_stale_q;
   logic [7:0] offer_sds_q;
   logic [5:0] offer_row_q;
+  logic       offer_release_q;
+  logic       offer_release_half_q;
 
   logic        write_grant_valid;
   logic [3:0]  write_grant_index;
@@ -85,6 +92,8 @@ module dsb_ingest (
       .hdr_stale   (lane_hdr_stale[lane]),
       .hdr_sds     (lane_hdr_sds[lane]),
       .hdr_row     (lane_hdr_row[lane]),
+      .hdr_release      (lane_hdr_release[lane]),
+      .hdr_release_half (lane_hdr_release_half[lane]),
       .hdr_accept  (hdr_accept),
       .hdr_half    (hdr_half),
       .word_valid  (lane_word_valid[lane]),
@@ -122,21 +131,30 @@ module dsb_ingest (
       offer_stale_q <= 1'b0;
       offer_sds_q <= 8'h00;
       offer_row_q <= 6'd0;
+      offer_release_q <= 1'b0;
+      offer_release_half_q <= 1'b0;
     end else begin
       offer_valid_q <= header_grant_valid;
       offer_good_q <= lane_hdr_good[header_grant_index];
       offer_stale_q <= lane_hdr_stale[header_grant_index];
       offer_sds_q <= lane_hdr_sds[header_grant_index];
       offer_row_q <= lane_hdr_row[header_grant_index];
+      offer_release_q <= lane_hdr_release[header_grant_index];
+      offer_release_half_q <= lane_hdr_release_half[header_grant_index];
     end
   end
 
   // Withhold a pair that began before clear fell
-  assign hdr_valid = offer_valid_q && (!offer_stale_q || clear);
+  assign hdr_valid = offer_valid_q && !offer_release_q && (!offer_stale_q || clear);
   assign hdr_good = offer_good_q;
   assign hdr_sds = offer_sds_q;
   assign hdr_row = offer_row_q;
   assign ev_header_error = hdr_valid && !offer_good_q;
+
+  // Claims of abandoned pairs
+  assign rel_valid = offer_valid_q && offer_release_q && !clear;
+  assign rel_half = offer_release_half_q;
+  assign rel_row = offer_row_q;
 
   // Write port arbiter
   assign port_free = !port_valid_q || wr_ready;

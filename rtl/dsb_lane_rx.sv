@@ -17,6 +17,8 @@ module dsb_lane_rx (
   output logic        hdr_stale,
   output logic [7:0]  hdr_sds,
   output logic [5:0]  hdr_row,
+  output logic        hdr_release,
+  output logic        hdr_release_half,
   input  logic        hdr_accept,
   input  logic        hdr_half,
 
@@ -52,6 +54,7 @@ module dsb_lane_rx (
   logic [5:0]      row_number_q;
   logic [6:0][7:0] assemble_q;
   logic            hold_valid_q;
+  logic            release_q;
   logic [5:0]      hold_word_q;
   logic [63:0]     hold_data_q;
 
@@ -64,6 +67,7 @@ module dsb_lane_rx (
   logic row_closed;
   logic word_complete;
   logic hold_drop;
+  logic abandon;
   logic [7:0] crc_next;
 
   // Header CRC step
@@ -118,7 +122,7 @@ module dsb_lane_rx (
         LANE_REQUEST: begin
           if (stale_q && !clear) begin
             state_q <= LANE_IDLE;
-          end else if (hdr_grant) begin
+          end else if (hdr_grant && !release_q) begin
             state_q <= LANE_WAIT;
           end
         end
@@ -198,7 +202,7 @@ module dsb_lane_rx (
     if (!rst_n) begin
       row_half_q <= 1'b0;
       row_number_q <= 6'd0;
-    end else if ((state_q == LANE_WAIT) && !start_byte && hdr_accept) begin
+    end else if ((state_q == LANE_WAIT) && hdr_accept) begin
       row_half_q <= hdr_half;
       row_number_q <= row_field_q;
     end
@@ -230,13 +234,31 @@ module dsb_lane_rx (
     end
   end
 
-  // Offer the header only after the held word is written, because the
-  // acceptance replaces the row and half that the word is written to.
-  assign hdr_request = (state_q == LANE_REQUEST) && !hold_valid_q && !(stale_q && !clear);
+  // Release the claim of an abandoned pair. A start that cuts an accepted
+  // pair short leaves its row unwritten, so the sequencer must forget the
+  // claim before a later copy of that row comes in.
+  assign abandon = start_byte && !clear && !row_closed && ((state_q == LANE_ROW) || ((state_q == LANE_WAIT) && hdr_accept));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_q <= 1'b0;
+    end else if (abandon) begin
+      release_q <= 1'b1;
+    end else if (hdr_grant || clear || row_closed) begin
+      release_q <= 1'b0;
+    end
+  end
+
+  // Offer a release first, then the header, and the header only after the
+  // held word is written, because the acceptance replaces the row and
+  // half that the word is written to
+  assign hdr_request = release_q || ((state_q == LANE_REQUEST) && !hold_valid_q && !(stale_q && !clear));
+  assign hdr_release = release_q;
+  assign hdr_release_half = row_half_q;
   assign hdr_good = good_q;
   assign hdr_stale = stale_q;
   assign hdr_sds = sds_q;
-  assign hdr_row = row_field_q;
+  assign hdr_row = release_q ? row_number_q : row_field_q;
 
   // Write request
   assign word_valid = hold_valid_q && !row_closed;

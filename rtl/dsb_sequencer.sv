@@ -15,6 +15,10 @@ module dsb_sequencer (
   output logic        hdr_half,
   output logic [1:0]  half_open,
 
+  input  logic        rel_valid,
+  input  logic        rel_half,
+  input  logic [5:0]  rel_row,
+
   input  logic        land_valid,
   input  logic        land_half,
   input  logic [5:0]  land_row,
@@ -261,14 +265,20 @@ module dsb_sequencer (
     end
   end
 
-  // Claimed rows
+  // Claimed rows. A release never meets an accept of its own row, since
+  // that header finds the row claimed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claimed_q <= '0;
-    end else if (open_half) begin
-      claimed_q[accept_half] <= 64'h1 << hdr_row;
-    end else if (accept) begin
-      claimed_q[accept_half][hdr_row] <= 1'b1;
+    end else begin
+      if (rel_valid && filling[rel_half]) begin
+        claimed_q[rel_half][rel_row] <= 1'b0;
+      end
+      if (open_half) begin
+        claimed_q[accept_half] <= 64'h1 << hdr_row;
+      end else if (accept) begin
+        claimed_q[accept_half][hdr_row] <= 1'b1;
+      end
     end
   end
 

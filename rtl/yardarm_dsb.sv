@@ -73,6 +73,9 @@ module yardarm_dsb #(
   logic [5:0] hdr_row;
   logic       hdr_accept;
   logic       hdr_half;
+  logic       rel_valid;
+  logic       rel_half;
+  logic [5:0] rel_row;
   logic [1:0] half_open;
   logic       lane_active;
 
@@ -254,6 +257,9 @@ module yardarm_dsb #(
     .hdr_row         (hdr_row),
     .hdr_accept      (hdr_accept),
     .hdr_half        (hdr_half),
+    .rel_valid       (rel_valid),
+    .rel_half        (rel_half),
+    .rel_row         (rel_row),
     .half_open       (half_open),
     .lane_active     (lane_active),
     .wr_valid        (ing_wr_valid),
@@ -281,6 +287,9 @@ module yardarm_dsb #(
     .hdr_row          (hdr_row),
     .hdr_accept       (hdr_accept),
     .hdr_half         (hdr_half),
+    .rel_valid        (rel_valid),
+    .rel_half         (rel_half),
+    .rel_row          (rel_row),
     .half_open        (half_open),
     .land_valid       (land_valid),
     .land_half        (land_half),
