@@ -1,6 +1,6 @@
 // Yardarm-DSB top level
 module yardarm_dsb #(
-  parameter int C2_LANES = 8
+  parameter int C2_LANES = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
