@@ -1,10 +1,17 @@
 # The chip's supply taps follow the outline, so the power grid step writes
 # them until the outline is frozen
-include = ["signoff/yardarm_dsb.limits.toml", "build/flow/power_sources.toml"]
+include = ["signoff/yardarm_dsb.limits.toml", "signoff/yardarm_dsb.crossings.toml", "build/flow/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/yardarm_dsb.v"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
+
+# The kit's extra rules take over an hour on a die of this size, and a
+# release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

@@ -1,0 +1,69 @@
+# Clock and reset domain crossings
+
+# Core and ring reset release
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "Each reset asserts asynchronously and reaches only the two-flop release synchronizer of its own clock (u_core_reset, u_ring_reset), whose second stage resets the logic behind it. Test mode is low in these modes, so the bypass mux in dsb_reset_sync selects that stage."
+
+# Core and ring resets in test mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In test mode dsb_reset_sync passes rst_n and ring_rst_n straight to their registers, so the tester drives them like any other scan input and holds them high while shifting. The release synchronizers are held in reset meanwhile, and leaving test mode resets the core and the ring node through them."
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP registers directly and asserts at any time. It is released with tms high, and in Test-Logic-Reset with tms high the next state of every TAP register equals its reset value, so a release close to a tck edge cannot move the controller. The two synchronizers that trst_n also clears take foreign inputs by design."
+
+# TAP to ring node handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.ring_request_q", "u_ring.tap_ack_q"]
+reason = "Four-phase request and acknowledge between the TAP and the ring node. Each is one register bit into a dsb_sync two-flop synchronizer (u_ring.u_tap_sync, u_tap.u_ring_sync) and changes only after the other side's synchronized answer."
+
+# Ring node to core handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.loop_request_q", "u_ring.u_core_side.ack_q"]
+reason = "Four-phase request and acknowledge of the transfer loop. Each is one register bit into a dsb_sync two-flop synchronizer (u_ring.u_core_side.u_request_sync, u_ring.u_loop_sync) and changes only after the other side's synchronized answer."
+
+# BIST request and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_request_q", "u_mbist.done_q", "u_mbist.bist_active_q"]
+reason = "The MBIST request is a TAP register bit into u_mbist.u_request_sync. Done and BIST-active are clk register bits into separate stages of u_tap.u_mbist_sync. BIST-active is only reported in Capture-DR, so its order against done is not relied on."
+
+# TAP command into the ring node
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.ring_write_q", "u_tap.ring_address_q", "u_tap.ring_wdata_q"]
+reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. The one exception is data_q[7:0], which also loads read_value in a read frame for another node and is never used in that frame."
+
+# Ring node result into the TAP
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.tap_rdata_q", "u_ring.tap_error_q"]
+reason = "The node loads the result in the ring_clk edge that raises tap_ack_q and changes it only on the next tap_go, which needs a new request. The TAP takes it when the synchronized acknowledge is high while its request is still up, and drops the request in that edge."
+
+# Ring configuration into the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snap_enable_q", "u_ring.snap_idle_limit_q"]
+reason = "The node loads the snapshot in the ring_clk edge that raises loop_request_q and changes it only at the next rise, which waits until the core has dropped its acknowledge. The core side takes it once, in the first clk edge with the synchronized request high and ack_q low."
+
+# Counters and half states into the ring node
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core_side.counters_q", "u_ring.u_core_side.half_state_q", "u_ring.u_core_side.valid_q"]
+reason = "The core side loads the counters, the half states and valid_q in the clk edge that raises ack_q and holds them until the next request. The node copies them when the synchronized acknowledge is high while loop_request_q is still up, and drops the request in that edge."
+
+# BIST pass bits into the TAP
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.g_collar[*].u_collar.pass_q"]
+reason = "The last compare of a run updates the pass bits in the clk edge that raises done_q, and they stay until run_start of the next run, at least five cycles after done_q has fallen. The TAP loads mbist_pass_q once, in the first tck cycle in which the synchronized done is high."
