@@ -43,8 +43,10 @@ synchronizer of their own clock. Logic behind a reset is out of reset from
 the third rising edge of its clock after the reset pin rises: an input
 sampled at that edge is the first one taken. ``trst_n`` acts on the TAP
 directly, with no synchronizer, and the TAP obeys ``tms`` from the first
-rising edge of ``tck`` after ``trst_n`` rises. Every reset pin may change
-at any time relative to every clock. The minimum pulse lengths above clear
+rising edge of ``tck`` after ``trst_n`` rises. Hold ``tms`` high while
+``trst_n`` rises, because a release with ``tms`` low close to a ``tck``
+edge can leave Test-Logic-Reset on that edge. Every other reset pin may
+change at any time relative to every clock. The minimum pulse lengths above clear
 every register, pipeline and handshake behind the reset, each clock
 running at its own rate.
 

@@ -150,11 +150,14 @@ small margin. The budget at 8 C2 lanes, in cycles:
      - 9,050
      - 11,610
 
-At 4 lanes the sweep alone is 7,680 cycles and the re-read patches bring
-the worst case to about 15,450, so 4 lanes are allowed only if each lane
-keeps its column's 64 received bytes and a patch is one masked write. The
-testbench's workload measures the drain (``FIGURE drain_cycles``) at the
-worst correctable load.
+At 4 lanes the sweep alone is 7,680 cycles and the re-read patches would
+bring the worst case to about 15,450, so 4 lanes are allowed only if each
+lane keeps its column's 64 received bytes and a patch is one masked write
+with no read. The design uses 4 lanes in that form, which removes the
+2,400 patch reads from the read stream: about 1,250 + 160 + 7,680 + 120 +
+3,840 = 13,050 cycles at the worst correctable load. The testbench's
+workload measures the drain (``FIGURE drain_cycles``), 13,186 cycles in the
+sign-off bench run of the frozen RTL.
 
 Clocks, resets and modes
 ------------------------
