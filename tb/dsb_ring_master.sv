@@ -76,6 +76,8 @@ module dsb_ring_master
       end else if (expect_frame && expect_known && sample.ring_out_data !== expect_data) begin
         miss($sformatf("ring_out byte %0d of a frame with hop %0d: expected 0x%02h, got 0x%02h",
                        expect_position, hop, expect_data, sample.ring_out_data));
+      end else if (!expect_frame && expect_known && sample.ring_out_data !== expect_data) begin
+        miss($sformatf("ring_out byte between frames: expected 0x%02h, got 0x%02h", expect_data, sample.ring_out_data));
       end
     end
 
@@ -88,9 +90,10 @@ module dsb_ring_master
       reply_done = 1;
     end
 
-    // Work out the next output byte
+    // Work out the next output byte, which between frames is the input byte
     expect_frame = active && (sample.ring_in_frame === 1'b1);
-    expect_known = 0;
+    expect_known = active && !expect_frame;
+    expect_data = sample.ring_in_data;
     if (expect_frame) begin
       if (previous_frame && previous_active) begin
         position++;
@@ -115,6 +118,13 @@ module dsb_ring_master
     previous_frame = (sample.ring_in_frame === 1'b1);
     previous_active = active;
   end
+
+  // Take the node as reset now, as on leaving test mode
+  function automatic void node_reset();
+    active_count = 0;
+    expect_frame = 0;
+    expect_known = 0;
+  endfunction
 
   // Send one frame and collect what the node passes on
   task automatic exchange(input logic [7:0] bytes [$], output logic [7:0] received [$], input bit want_reply = 1);

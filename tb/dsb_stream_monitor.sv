@@ -64,7 +64,7 @@ module dsb_stream_monitor
       READY_BURSTS: begin
         if (burst_left == 0) begin
           burst_level = random_below(100) < ready_percent;
-          burst_left = 1 + random_below(burst_level ? 40 : 300);
+          burst_left = 1 + random_below(burst_level ? 40 : 60);
         end
         burst_left--;
         axis_tready <= burst_level;

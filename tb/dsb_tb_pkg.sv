@@ -25,10 +25,12 @@ package dsb_tb_pkg;
     "c1_locator_rules"
   };
 
-  // Row plans in the case files
+  // Row plans in the case files, and two of the bench's own
   localparam int ROW_GOOD = 0;
   localparam int ROW_SKIP = 1;
   localparam int ROW_BAD_HEADER = 2;
+  localparam int ROW_CORRECTED = 3;
+  localparam int ROW_FOREIGN = 4;
 
   // Register addresses
   localparam logic [5:0] REG_ID = 6'h00;
@@ -77,9 +79,12 @@ package dsb_tb_pkg;
   typedef logic [15:0] counter_set_t [COUNTERS];
   typedef int row_kinds_t [ROWS];
 
-  // One codeword pair on a lane
+  // One codeword pair on a lane. Its row bytes come from data_case, as
+  // received or, with corrected set, as the case's decoded output.
   typedef struct {
     int     case_index;
+    int     data_case;
+    bit     corrected;
     int     row;
     int     tid;
     int     header1;
@@ -294,6 +299,23 @@ package dsb_tb_pkg;
     return case_counts[case_index * COUNTERS + counter];
   endfunction
 
+  // Row byte of a case after decoding, valid where the case's mask is set
+  function automatic logic [7:0] corrected_byte(int case_index, int row, int position);
+    logic [79:0] word;
+    word = out_beat(case_index, row * ROW_WORDS + position / 8);
+    return word[(position % 8) * 8 +: 8];
+  endfunction
+
+  // Bytes in which a row as received, or as another case sends it, differs from the decoded row
+  function automatic int row_errors(int case_index, int row, int data_case);
+    int count;
+    count = 0;
+    for (int position = 0; position < ROW_BYTES; position++) begin
+      if (row_byte(data_case, row, position) != corrected_byte(case_index, row, position)) count++;
+    end
+    return count;
+  endfunction
+
   // Byte of a codeword pair as the lane sends it
   function automatic logic [7:0] pair_byte(pair_t pair, int position);
     logic [7:0] crc;
@@ -307,7 +329,8 @@ package dsb_tb_pkg;
         return pair.bad_crc ? crc ^ 8'hA5 : crc;
       end
       default: begin
-        value = row_byte(pair.case_index, pair.row, position - HEADER_BYTES);
+        if (pair.corrected) value = corrected_byte(pair.data_case, pair.row, position - HEADER_BYTES);
+        else value = row_byte(pair.data_case, pair.row, position - HEADER_BYTES);
         if (position - HEADER_BYTES < pair.corrupt_bytes) value = ~value;
         return value;
       end
@@ -317,6 +340,8 @@ package dsb_tb_pkg;
   function automatic pair_t make_pair(int case_index, int row, int tid);
     pair_t pair;
     pair.case_index = case_index;
+    pair.data_case = case_index;
+    pair.corrected = 0;
     pair.row = row;
     pair.tid = tid;
     pair.header1 = row;

@@ -136,15 +136,15 @@ module yardarm_dsb_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Leaving test mode resets the ring node
+  always @(u_tap.test_mode_left) u_ring.node_reset();
+
   // Register values the ring node should hold
   logic [15:0] control_value = CONTROL_RESET;
   logic [15:0] idle_limit_value = IDLE_LIMIT_RESET;
   logic [15:0] scratch_value = 16'h0000;
 
   int     lane_skew [LANES];
-  int     halves_opened = 0;
-  longint reference_edge = 0;
-  real    reference_time = 0.0;
 
   //--------------------------------------------------------------------------
   // Waits
@@ -318,7 +318,7 @@ module yardarm_dsb_tb;
 
   function automatic bit [63:0] landed_rows(row_kinds_t kinds);
     bit [63:0] landed;
-    for (int row = 0; row < ROWS; row++) landed[row] = kinds[row] == ROW_GOOD;
+    for (int row = 0; row < ROWS; row++) landed[row] = kinds[row] != ROW_SKIP && kinds[row] != ROW_BAD_HEADER;
     return landed;
   endfunction
 
@@ -335,6 +335,8 @@ module yardarm_dsb_tb;
         if (kinds[row] != ROW_SKIP) begin
           pair = make_pair(case_index, row, tid);
           pair.bad_crc = kinds[row] == ROW_BAD_HEADER;
+          pair.corrected = kinds[row] == ROW_CORRECTED;
+          if (kinds[row] == ROW_FOREIGN) pair.data_case = CASE_CLEAN;
           pair.start = base + lane_skew[lane] + slot * PAIR_CYCLES;
           pair_end = u_lanes.add_pair(lane, pair);
           if (pair_end > last) last = pair_end;
@@ -380,10 +382,6 @@ module yardarm_dsb_tb;
 
   function automatic void set_skew(int spread);
     for (int lane = 0; lane < LANES; lane++) lane_skew[lane] = (spread == 0) ? 0 : random_below(spread + 1);
-  endfunction
-
-  function automatic real time_of_edge(longint target);
-    return reference_time + (target - reference_edge) * clk_period;
   endfunction
 
   //--------------------------------------------------------------------------
@@ -515,39 +513,89 @@ module yardarm_dsb_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Workload: worst_load sub-datasets back to back at full track rate
+  // Workload: sub-datasets at the worst correctable load back to back at full track rate
+
+  // Send two of the ten flagged rows of worst_load as decoded and swap one
+  // passing row for the clean case's row. That row is a C1 codeword, so C1
+  // passes it, and it is wrong in nearly every column. Each column then holds
+  // 8 erasures and 1 error (2e + f = 10) and still decodes to worst_load's output.
+  function automatic row_kinds_t errata_kinds(output counter_set_t increments);
+    row_kinds_t kinds;
+    int restored;
+    int foreign;
+    kinds = case_kinds(CASE_WORST_LOAD);
+    restored = 0;
+    foreign = -1;
+    for (int row = 0; row < ROWS; row++) begin
+      if (restored < 2 && row_errors(CASE_WORST_LOAD, row, CASE_WORST_LOAD) == ROW_BYTES) begin
+        kinds[row] = ROW_CORRECTED;
+        restored++;
+      end
+    end
+    for (int row = ROWS - 1; row >= 0 && foreign < 0; row--) begin
+      if (row_errors(CASE_WORST_LOAD, row, CASE_WORST_LOAD) < ROW_BYTES) foreign = row;
+    end
+    kinds[foreign] = ROW_FOREIGN;
+    for (int index = 0; index < COUNTERS; index++) increments[index] = case_count(CASE_WORST_LOAD, index);
+    increments[C1_CORRECTED_BYTES] -= row_errors(CASE_WORST_LOAD, foreign, CASE_WORST_LOAD);
+    increments[C1_FAILED_ROWS] -= 2;
+    increments[C2_CORRECTED_BYTES] += row_errors(CASE_WORST_LOAD, foreign, CASE_CLEAN) - 2 * ROW_BYTES;
+    progress($sformatf("workload: errata load sends %0d flagged rows decoded and row %0d from the clean case (%0d errors)",
+                       restored, foreign, row_errors(CASE_WORST_LOAD, foreign, CASE_CLEAN)));
+    return kinds;
+  endfunction
 
   task automatic run_workload();
-    localparam int COUNT = 5;
+    localparam int COUNT = 4;
     localparam int WINDOW = 2;
     longint last [COUNT];
     longint base;
     longint drain;
     longint worst;
+    realtime c2_seen;
+    logic [15:0] status;
+    row_kinds_t errata;
+    counter_set_t errata_counts;
     counter_set_t wanted;
 
     power_up(0);
     load_case(CASE_WORST_LOAD);
+    load_case(CASE_CLEAN);
+    errata = errata_kinds(errata_counts);
 
     // Skew the lanes by 0 to 64 cycles at every pair start
     lane_skew = '{0, 64, 17, 48, 3, 61, 32, 9, 40, 56, 25, 12, 64, 0, 36, 51};
 
     // Plan every sub-dataset, each lane at one byte in 8 cycles throughout
     @(posedge clk);
-    reference_edge = cycle;
-    reference_time = $realtime;
     base = cycle + 20;
+    wanted = counts(0, 0, 0, 0, 0, 0, 0, 0, 0);
     for (int index = 0; index < COUNT; index++) begin
-      last[index] = plan_rows(CASE_WORST_LOAD, 8'h10 + index, base + index * (ROWS / LANES) * PAIR_CYCLES,
-                              (5 * index) % LANES, case_kinds(CASE_WORST_LOAD));
+      if (index % 2 == 0) begin
+        last[index] = plan_rows(CASE_WORST_LOAD, 8'h10 + index, base + index * (ROWS / LANES) * PAIR_CYCLES,
+                                (5 * index) % LANES, case_kinds(CASE_WORST_LOAD));
+        for (int counter = 0; counter < COUNTERS; counter++) wanted[counter] += case_count(CASE_WORST_LOAD, counter);
+      end else begin
+        last[index] = plan_rows(CASE_WORST_LOAD, 8'h10 + index, base + index * (ROWS / LANES) * PAIR_CYCLES,
+                                (5 * index) % LANES, errata);
+        wanted = add_counts(wanted, errata_counts);
+      end
       expect_case(CASE_WORST_LOAD, 8'h10 + index);
     end
     progress($sformatf("workload: %0d sub-datasets planned, last lane byte at cycle %0d", COUNT, last[COUNT - 1]));
 
-    // Follow the sub-datasets as they land
+    // Follow the sub-datasets as they land, and find the start of C2 on the measured one
     for (int index = 0; index < COUNT; index++) begin
       wait_edge(last[index]);
       progress($sformatf("workload: sub-dataset 0x%02h landed at cycle %0d", 8'h10 + index, last[index]));
+      if (index == WINDOW) begin
+        do begin
+          ring_read(REG_STATUS, status);
+          if (cycle - last[index] > 15360) abandon("workload: measured half never reached C2");
+        end while (status[2:0] != HALF_IN_C2 && status[2:0] != HALF_STREAMING);
+        c2_seen = $realtime;
+        progress($sformatf("workload: STATUS 0x%04h shows half 0 in C2 by cycle %0d", status, cycle));
+      end
     end
     wait_packets(COUNT, 20000, "workload");
 
@@ -561,42 +609,59 @@ module yardarm_dsb_tb;
     end
     if (worst > 15360) miss($sformatf("workload: drain of %0d cycles exceeds 15360", worst));
     $display("FIGURE drain_cycles %0d", worst);
-    $display("FIGURE c2_window_start_ns %0.1f", time_of_edge(last[WINDOW] + 1300));
+
+    // Report the C2 and stream phases of one sub-dataset, both under full-rate ingest
+    $display("FIGURE c2_window_start_ns %0.1f", c2_seen);
     $display("FIGURE c2_window_end_ns %0.1f", u_stream.finished[WINDOW].first_time);
     $display("FIGURE stream_window_start_ns %0.1f", u_stream.finished[WINDOW].first_time);
     $display("FIGURE stream_window_end_ns %0.1f", u_stream.finished[WINDOW].last_time);
 
     // Check every counter, so that no row was dropped
-    for (int index = 0; index < COUNTERS; index++) wanted[index] = COUNT * case_count(CASE_WORST_LOAD, index);
     expect_counters("workload", wanted);
   endtask
 
   //--------------------------------------------------------------------------
-  // Decode: every reference case once
+  // Decode: every reference case once but clean and worst_load, which the
+  // headers and workload runs check in full, back to back
 
-  task automatic check_stream_counters(input int case_index, inout counter_set_t base);
+  // Compare the increments of some counters since base with the case's, and move base on
+  task automatic check_case_counters(input int case_index, input int first, input int last,
+                                     inout counter_set_t base);
     counter_set_t found;
+    counter_set_t increments;
     counter_set_t wanted;
     wait_ring(20);
     read_counters(found);
-    wanted = found;
-    for (int counter = C2_CORRECTED_BYTES; counter <= SUBDATASETS_OUT; counter++) begin
-      wanted[counter] = base[counter] + case_count(case_index, counter);
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      increments[counter] = found[counter] - base[counter];
+      wanted[counter] = case_count(case_index, counter);
     end
-    compare_counters($sformatf("decode %s", CASE_NAMES[case_index]), found, wanted);
+    compare_counters($sformatf("decode %s increment", CASE_NAMES[case_index]), increments, wanted, first, last);
     base = found;
   endtask
 
   task automatic run_decode();
     counter_set_t ingest_base;
     counter_set_t stream_base;
-    counter_set_t found;
-    counter_set_t wanted;
-    longint last;
-    int half;
+    longint last [$];
+    longint start;
+    int decoded [$];
+    int case_index;
+    bit early;
 
     power_up(0);
-    for (int index = 0; index < CASES; index++) load_case(index);
+
+    // Put a case with a bad header among its first 16 rows first, because it
+    // counts that header at once, before the case ahead of it has been checked.
+    // No other counter of a case moves before its first rows land.
+    for (int index = 0; index < CASES; index++) begin
+      if (index == CASE_CLEAN || index == CASE_WORST_LOAD) continue;
+      load_case(index);
+      early = 0;
+      for (int row = 0; row < LANES; row++) early |= row_plan(index, row) == ROW_BAD_HEADER;
+      if (early) decoded.push_front(index);
+      else decoded.push_back(index);
+    end
 
     // Close halves with missing rows soon after their last byte
     ring_write(REG_IDLE_LIMIT, 16'd4);
@@ -604,34 +669,28 @@ module yardarm_dsb_tb;
     read_counters(ingest_base);
     stream_base = ingest_base;
 
-    for (int index = 0; index < CASES; index++) begin
-      set_skew(64);
-      last = plan_rows(index, 8'h30 + index, cycle + 20, (3 * index) % LANES, case_kinds(index));
-      expect_case(index, 8'h30 + index);
-      half = halves_opened % 2;
-      halves_opened++;
-      progress($sformatf("decode: case %s as sub-dataset 0x%02h in half %0d", CASE_NAMES[index], 8'h30 + index, half));
-
-      // Check the C2 and stream counters of the case before
-      if (index > 0) begin
-        wait_packets(index, 20000, "decode");
-        check_stream_counters(index - 1, stream_base);
-      end
-
-      // Check the ingest and C1 counters once C1 has finished the half
-      wait_edge(last);
-      wait_half_closed(half, 6000, "decode");
-      wait_ring(20);
-      read_counters(found);
-      wanted = found;
-      for (int counter = HEADER_ERRORS; counter <= C1_FAILED_ROWS; counter++) begin
-        wanted[counter] = ingest_base[counter] + case_count(index, counter);
-      end
-      compare_counters($sformatf("decode %s", CASE_NAMES[index]), found, wanted);
-      ingest_base = found;
+    // Send the cases back to back at full track rate
+    set_skew(64);
+    start = cycle + 20;
+    foreach (decoded[order]) begin
+      case_index = decoded[order];
+      last.push_back(plan_rows(case_index, 8'h30 + case_index, start, (3 * order) % LANES, case_kinds(case_index)));
+      expect_case(case_index, 8'h30 + case_index);
+      start += (ROWS / LANES) * PAIR_CYCLES;
     end
-    wait_packets(CASES, 20000, "decode");
-    check_stream_counters(CASES - 1, stream_base);
+
+    // Check the ingest and C1 counters of each case once C1 has finished its
+    // half, then the C2 and stream counters once its packet has left
+    foreach (decoded[order]) begin
+      case_index = decoded[order];
+      wait_edge(last[order]);
+      progress($sformatf("decode: case %s landed as sub-dataset 0x%02h in half %0d", CASE_NAMES[case_index],
+                         8'h30 + case_index, order % 2));
+      wait_half_closed(order % 2, 6000, "decode");
+      check_case_counters(case_index, HEADER_ERRORS, C1_FAILED_ROWS, ingest_base);
+      wait_packets(order + 1, 20000, "decode");
+      check_case_counters(case_index, C2_CORRECTED_BYTES, SUBDATASETS_OUT, stream_base);
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1050,6 +1109,26 @@ module yardarm_dsb_tb;
     end
     progress("tap: trst_n released in twelve phases of tck");
 
+    // Pause in an instruction load and in RING scans
+    u_tap.load_ir(IR_RING, 2);
+    u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, 16'h6C39}, captured, 0, 11);
+    u_tap.idle(8);
+    u_tap.scan_dr(24, {40'h0, 2'b00, REG_SCRATCH, 16'h0000}, captured, 0, 17);
+    if (captured[23:0] !== {2'b10, REG_SCRATCH, 16'h0000}) miss($sformatf("tap paused write returned 0x%06h", captured[23:0]));
+    u_tap.idle(8);
+    u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured, 0, 5);
+    if (captured[23:0] !== {2'b10, REG_SCRATCH, 16'h6C39}) miss($sformatf("tap paused read returned 0x%06h", captured[23:0]));
+    u_tap.idle(8);
+    scratch_value = 16'h6C39;
+    expect_register(REG_SCRATCH, scratch_value, "tap paused write");
+    progress("tap: Pause-IR and Pause-DR checked");
+
+    // Pass Capture straight to Update in both columns
+    u_tap.skip_ir();
+    expect_dr_length(1, "tap after an empty instruction load");
+    u_tap.skip_dr();
+    expect_dr_length(1, "tap after an empty data register scan");
+
     // Reset with five edges of tms high
     u_tap.load_ir(IR_RING);
     u_tap.reset_by_tms();
@@ -1079,11 +1158,19 @@ module yardarm_dsb_tb;
     wait_edge(last);
     wait_beat(885, 15000, "mbist_midstream");
 
-    // Request BIST, which lands near beat 1000
+    // Request BIST near beat 900 while the host stalls the presented beat. The
+    // TAP returns to Run-Test/Idle, because tms left high in Update-DR would walk
+    // it into Test-Logic-Reset.
+    u_stream.set_ready(READY_LOW, 0);
     u_stream.close_armed = 1;
-    bist_scan(1'b1, result, 1);
+    bist_scan(1'b1, result);
     requested = u_tap.update_dr_cycle;
-    progress($sformatf("mbist_midstream: BIST requested at cycle %0d", requested));
+    progress($sformatf("mbist_midstream: BIST requested at cycle %0d with the stream stalled", requested));
+
+    // Let the host take beats again now and then
+    wait_clk(40);
+    u_stream.set_ready(READY_RANDOM, 70);
+    requested = cycle;
 
     // Send pairs that BIST must drop
     set_skew(0);
@@ -1093,10 +1180,11 @@ module yardarm_dsb_tb;
     wait_packets(1, 3000, "mbist_midstream");
     closed = u_stream.finished[0].last_edge;
     if (!u_stream.finished[0].closed_early) miss("mbist_midstream: packet was not closed early");
-    else if (closed - requested > 32) miss($sformatf("mbist_midstream: closing beat %0d cycles after the request", closed - requested));
-    progress($sformatf("mbist_midstream: packet closed %0d cycles after the request, %0d beats",
+    else if (closed - requested > 32) miss($sformatf("mbist_midstream: closing beat %0d cycles after the stall", closed - requested));
+    progress($sformatf("mbist_midstream: packet closed %0d cycles after the stall, %0d beats",
                        closed - requested, u_stream.finished[0].beats));
     u_stream.close_armed = 0;
+    u_stream.set_ready(READY_HIGH, 100);
 
     // Wait for BIST to finish
     forever begin
@@ -1116,15 +1204,76 @@ module yardarm_dsb_tb;
     wait_ring(20);
     expect_register(REG_STATUS, 16'h0000, "mbist_midstream after BIST");
 
-    // Pass the next sub-datasets
+    // Pass the next sub-datasets through every macro of both halves
     set_skew(64);
-    last = plan_rows(CASE_CLEAN, 8'h62, cycle + 20, 5, case_kinds(CASE_CLEAN));
-    expect_case(CASE_CLEAN, 8'h62);
+    last = plan_rows(CASE_CLEAN, 8'h62, cycle + 20, 5, row_range(0, 16));
+    expect_rows(8'h62, landed_rows(row_range(0, 16)));
     set_skew(0);
-    last = plan_rows(CASE_CLEAN, 8'h63, last + BYTE_GAP, 0, row_range(0, 16));
-    expect_rows(8'h63, landed_rows(row_range(0, 16)));
+    last = plan_rows(CASE_CLEAN, 8'h63, last + BYTE_GAP, 0, row_range(16, 16));
+    expect_rows(8'h63, landed_rows(row_range(16, 16)));
     wait_packets(3, 40000, "mbist_midstream");
-    expect_counters("mbist_midstream", counts(0, 0, 16, 48, 0, 0, 0, ROW_BYTES, 3));
+    expect_counters("mbist_midstream", counts(0, 0, 16, 96, 0, 0, 0, 2 * ROW_BYTES, 3));
+
+    // Leave a running BIST through trst_n, which clears the request, while the
+    // first pairs of a sub-dataset arrive. Those started in BIST are dropped, and
+    // the lanes wait for the next lane_start.
+    bist_scan(1'b1, result);
+    requested = u_tap.update_dr_cycle;
+    last = plan_rows(CASE_CLEAN, 8'h64, requested + 100, 9, row_range(0, 32));
+    u_tap.idle(40);
+    u_tap.tms_high();
+    pulse_tap_reset(2 * TCK_PERIOD);
+    #0.5;
+    u_tap.first_edge_idle();
+    u_tap.load_ir(IR_MBIST);
+    bist_scan(1'b0, result);
+    if (result[1:0] !== 2'b00) miss($sformatf("mbist_midstream: MBIST register reads 0x%05h after trst_n cut a run", result));
+    progress($sformatf("mbist_midstream: run cut by trst_n %0d cycles after its request", u_tap.capture_dr_cycle - requested));
+
+    // Request BIST while the host stalls the next packet, and withdraw it before the stall ends
+    expect_rows(8'h64, landed_rows(row_range(16, 16)), 1);
+    wait_beat(500, 15000, "mbist_midstream");
+    u_stream.set_ready(READY_LOW, 0);
+    u_stream.close_armed = 1;
+    bist_scan(1'b1, result);
+    u_tap.idle(10);
+    bist_scan(1'b0, result);
+    wait_clk(20);
+    u_stream.set_ready(READY_HIGH, 100);
+    wait_packets(4, 3000, "mbist_midstream withdrawn request");
+    if (!u_stream.finished[3].closed_early) miss("mbist_midstream: packet not closed after a withdrawn request");
+    u_stream.close_armed = 0;
+    bist_scan(1'b0, result);
+    if (result[0] !== 1'b0) miss("mbist_midstream: BIST-active set after a withdrawn request");
+    expect_counters("mbist_midstream after trst_n", counts(0, 0, 32, 144, 0, 0, 0, 3 * ROW_BYTES, 4));
+
+    // Pulse rst_n in a run, which starts again while the request stands
+    bist_scan(1'b1, result);
+    u_tap.idle(40);
+    pulse_core_reset(4 * clk_period);
+    requested = cycle;
+    forever begin
+      bist_scan(1'b1, result, 1);
+      if (result[1] === 1'b1) break;
+      if (cycle - requested > 9000) abandon("mbist_midstream: BIST not done after rst_n");
+    end
+    u_tap.idle(1);
+    if (result !== {16'hFFFF, 2'b11}) miss($sformatf("mbist_midstream: MBIST register reads 0x%05h after a run cut by rst_n", result));
+
+    // Clear the result with rst_n once the request is gone
+    bist_scan(1'b0, result);
+    u_tap.idle(4);
+    pulse_core_reset(4 * clk_period);
+    u_tap.idle(4);
+    bist_scan(1'b0, result);
+    if (result !== 18'h0) miss($sformatf("mbist_midstream: MBIST register reads 0x%05h after rst_n", result));
+    progress("mbist_midstream: BIST cut by trst_n and by rst_n");
+
+    // Work again after both
+    last = plan_rows(CASE_CLEAN, 8'h65, cycle + 20, 2, row_range(16, 16));
+    expect_rows(8'h65, landed_rows(row_range(16, 16)));
+    wait_packets(5, 20000, "mbist_midstream after rst_n");
+    expect_counters("mbist_midstream end", rows_counts(landed_rows(row_range(16, 16))));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1207,6 +1356,27 @@ module yardarm_dsb_tb;
     u_tap.idle(8);
     scratch_value = 16'h5A5A;
     expect_ring_state("resets TAP access over ring_rst_n");
+
+    // Start a second TAP access while the first waits, and report the second.
+    // Give both their completion time, one after the other.
+    ring_rst_n = 1'b0;
+    u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, 16'hA5A5}, captured);
+    u_tap.scan_dr(24, {40'h0, 2'b10, REG_IDLE_LIMIT, 16'h0033}, captured);
+    u_tap.idle(4);
+    ring_rst_n = 1'b1;
+    ring_values_reset();
+    wait_ring(12);
+    u_tap.idle(16);
+    u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured);
+    if (captured[23:0] !== {2'b10, REG_IDLE_LIMIT, 16'h0000}) begin
+      miss($sformatf("resets: second TAP write held over ring_rst_n returned 0x%06h", captured[23:0]));
+    end
+    u_tap.idle(8);
+    ring_read(REG_SCRATCH, value);
+    if (value !== 16'hA5A5 && value !== 16'h0000) miss($sformatf("resets: SCRATCH 0x%04h after two held TAP writes", value));
+    scratch_value = value;
+    idle_limit_value = 16'h0033;
+    expect_ring_state("resets two TAP accesses over ring_rst_n");
     ring_write(REG_IDLE_LIMIT, 16'd4);
 
     // Drop a pending TAP access with trst_n in the middle of a scan
@@ -1280,53 +1450,57 @@ module yardarm_dsb_tb;
     tap_ring(0, REG_ID, 16'h0, ID_VALUE, "resets together");
     progress("resets: all three pulsed together");
 
-    // Step rst_n across counter reads, with CONTROL = 0 to be taken again afterwards
+    // Step rst_n across the transfers between the ring node and the core, with
+    // CONTROL = 0 to be taken again afterwards. The transfers repeat on their own
+    // every few ring_clk cycles, so the pulse moves by 8 ns from step to step,
+    // less than a clk period, over more than one transfer.
     ring_write(REG_CONTROL, 16'h0000);
     ring_write(REG_IDLE_LIMIT, 16'd4);
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 36; step++) begin
       pair = make_pair(CASE_CLEAN, 0, 8'h74);
       pair.bad_crc = 1;
       pair.length = HEADER_BYTES;
       void'(u_lanes.add_pair(0, pair));
-      void'(u_lanes.add_pair(1, pair));
       wait_lanes(200, "resets step");
-      wait_ring(20);
-      expect_register(REG_COUNTERS + HEADER_ERRORS, 16'd2, "resets step before rst_n");
+      wait_ring(17);
       fork
-        repeat (5) begin
+        repeat (2) begin
           ring_read(REG_COUNTERS + HEADER_ERRORS, value);
-          if (value !== 16'd2 && value !== 16'd0) miss($sformatf("resets step %0d: HEADER_ERRORS read 0x%04h", step, value));
+          if (value !== 16'd1 && value !== 16'd0) miss($sformatf("resets step %0d: HEADER_ERRORS read 0x%04h", step, value));
         end
         begin
-          #(step * 57.0);
+          #(step * 8.0);
           pulse_core_reset(4 * clk_period);
         end
       join
-      wait_ring(20);
-      expect_register(REG_COUNTERS + HEADER_ERRORS, 16'd0, $sformatf("resets step %0d after rst_n", step));
-      expect_register(REG_STATUS, 16'h0000, $sformatf("resets step %0d after rst_n", step));
+
+      // Send a header once the core has CONTROL again, which it must drop
+      wait_ring(17);
       pair = make_pair(CASE_CLEAN, 0, 8'h74);
       pair.length = HEADER_BYTES;
       void'(u_lanes.add_pair(2, pair));
       wait_lanes(200, "resets step");
-      wait_ring(20);
-      expect_register(REG_COUNTERS + DROPPED_ROWS, 16'd1, $sformatf("resets step %0d CONTROL after rst_n", step));
-      expect_register(REG_STATUS, 16'h0000, $sformatf("resets step %0d CONTROL after rst_n", step));
+      wait_ring(17);
+      ring_read(REG_COUNTERS + HEADER_ERRORS, value);
+      if (value !== 16'd0) miss($sformatf("resets step %0d: HEADER_ERRORS 0x%04h after rst_n", step, value));
+      ring_read(REG_COUNTERS + DROPPED_ROWS, value);
+      if (value !== 16'd1) miss($sformatf("resets step %0d: DROPPED_ROWS 0x%04h, CONTROL not taken again after rst_n", step, value));
     end
+    expect_register(REG_STATUS, 16'h0000, "resets steps");
     ring_write(REG_CONTROL, 16'h0001);
     wait_ring(20);
-    progress("resets: rst_n stepped across sixteen phases of the ring crossings");
+    progress("resets: rst_n stepped across 36 phases of the ring transfers");
 
     // Stream a sub-dataset while ring_rst_n steps across TAP accesses
     last = plan_rows(CASE_CLEAN, 8'h75, cycle + 20, 0, row_range(0, 16));
     expect_rows(8'h75, sixteen);
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 16; step++) begin
       written = random_word() & 16'hFFFF;
       @(posedge tck);
       fork
         u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, written}, captured);
         begin
-          #(1400.0 - 100.0 + step * 41.0);
+          #(1400.0 - 50.0 + step * 25.0);
           pulse_ring_reset(4 * RING_PERIOD);
         end
         repeat (4) u_ring.exchange('{8'h00, {2'b00, REG_ID}, 8'h00, 8'h00, 8'h00}, received, 0);
@@ -1346,17 +1520,17 @@ module yardarm_dsb_tb;
       expect_ring_state($sformatf("resets ring step %0d", step));
       ring_write(REG_IDLE_LIMIT, 16'd4);
     end
-    progress("resets: ring_rst_n stepped across twelve phases of TAP accesses");
+    progress("resets: ring_rst_n stepped across sixteen phases of TAP accesses");
 
     // Step trst_n across TAP accesses
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 16; step++) begin
       written = random_word() & 16'hFFFF;
       ring_read(REG_SCRATCH, previous);
       @(posedge tck);
       fork
         u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, written}, captured);
         begin
-          #(1400.0 - 150.0 + step * 37.0);
+          #(1400.0 - 50.0 + step * 25.0);
           pulse_tap_reset(2 * TCK_PERIOD);
         end
       join
@@ -1370,7 +1544,7 @@ module yardarm_dsb_tb;
       scratch_value = value;
       tap_ring(0, REG_ID, 16'h0, ID_VALUE, $sformatf("resets TAP step %0d", step));
     end
-    progress("resets: trst_n stepped across twelve phases of TAP accesses");
+    progress("resets: trst_n stepped across sixteen phases of TAP accesses");
 
     wait_packets(3, 30000, "resets end");
     expect_counters("resets end", add_counts(counts(0, 0, 1, 0, 0, 0, 0, 0, 0), rows_counts(sixteen)));
@@ -1386,6 +1560,10 @@ module yardarm_dsb_tb;
 
     load_case(CASE_CLEAN);
     sixteen = landed_rows(row_range(0, 16));
+
+    // Hold off the design's own assertions, which presume a reset, until leaving
+    // test mode has reset the core and the ring node
+    $assertoff;
 
     // Reach Test-Logic-Reset through tms alone and select SCAN
     #100;
@@ -1412,6 +1590,7 @@ module yardarm_dsb_tb;
     // Leave test mode, after which nothing may leave without traffic
     u_tap.load_ir(IR_BYPASS);
     #1;
+    $asserton;
     u_stream.checking = 1;
     u_ring.checking = 1;
     wait_clk(400);
