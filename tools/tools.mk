@@ -13,10 +13,14 @@ define run_synthesis
 	@grep -E '^(synthesis:|cells|registers|area|worst slack)' $(LOGS)/1_synth.log
 endef
 
-# Layout steps: $(call run_layout,SCRIPT,LOG)
+# Layout steps: $(call run_layout,SCRIPT,LOG). The flow scripts source
+# the hooks in tools/hooks for the steps where the layout tool has
+# commands of its own, and fall back to plain OpenROAD commands without.
+LAYOUT_HOOKS = tools/hooks
+
 define run_layout
-	@$(LAYOUT_ENV) $(LAYOUT_TOOL) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
-	@grep -E '^(flow|floorplan|scan|check|wns|tns|worst slack):? ' $(LOGS)/$(2).log || true
+	@$(LAYOUT_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+	@grep -E '^(flow|floorplan|scan|check|timing|clock|route|antenna|eco|final|view|wns|tns|worst slack):? ' $(LOGS)/$(2).log || true
 endef
 
 # Equivalence of the placed netlist with the RTL. The checker refuses
