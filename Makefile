@@ -5,7 +5,7 @@ FLOW = build/flow
 REPORTS = $(FLOW)/reports
 LOGS = $(FLOW)/logs
 THREADS = 8
-C2_LANES ?= 8
+C2_LANES ?= 4
 PLACE_DENSITY ?= 0.60
 
 # Sources come from design.json once it exists, packages first otherwise
@@ -26,8 +26,10 @@ LAYOUT_ENV = FLOW_BUILD=$(FLOW) THREADS=$(THREADS) FLOW_SDC=$(FUNC_SDC) PLACE_DE
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/unit.mk
+include tools/netlist_sim.mk
 
-.PHONY: all synth floorplan pdn place checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -95,6 +97,127 @@ $(FLOW)/4_3_place.odb $(FLOW)/4_3_place.def $(FLOW)/4_3_place.v &: $(FLOW)/stamp
 	$(call run_layout,flow/place_scan.tcl,4_3_place)
 
 place: $(FLOW)/4_3_place.odb
+
+# Clock trees, with scan_en and the long nets buffered first
+$(FLOW)/stamps/cts: $(FLOW)/4_3_place.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl $(LAYOUT_HOOKS)/clock_tree.tcl,)
+
+$(FLOW)/5_1_cts.odb: $(FLOW)/stamps/cts
+	@echo "stage: clock trees"
+	$(call run_layout,flow/cts.tcl,5_1_cts)
+
+# Setup and hold repair behind the trees, in every mode at both corners
+$(FLOW)/stamps/cts_repair: $(FLOW)/5_1_cts.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/cts_repair.tcl,)
+
+$(FLOW)/5_2_cts.odb: $(FLOW)/stamps/cts_repair
+	@echo "stage: repair behind the clock trees"
+	$(call run_layout,flow/cts_repair.tcl,5_2_cts)
+
+cts: $(FLOW)/5_2_cts.odb
+
+# Global route, repair on its wires and antenna diodes
+$(FLOW)/stamps/global_route: $(FLOW)/5_2_cts.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/global_route.tcl,)
+
+$(FLOW)/6_1_grt.odb: $(FLOW)/stamps/global_route
+	@echo "stage: global route"
+	$(call run_layout,flow/global_route.tcl,6_1_grt)
+
+# Detailed route
+$(FLOW)/stamps/route: $(FLOW)/6_1_grt.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/route.tcl $(LAYOUT_HOOKS)/routed_checks.tcl,)
+
+$(FLOW)/6_2_route.odb: $(FLOW)/stamps/route
+	@echo "stage: detailed route"
+	$(call run_layout,flow/route.tcl,6_2_route)
+
+route: $(FLOW)/6_2_route.odb
+
+# Last repairs on the routed database
+$(FLOW)/stamps/eco: $(FLOW)/6_2_route.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl $(LAYOUT_HOOKS)/eco_repair.tcl $(LAYOUT_HOOKS)/routed_checks.tcl,)
+
+$(FLOW)/6_3_eco.odb: $(FLOW)/stamps/eco
+	@echo "stage: routed ECO"
+	$(call run_layout,flow/eco.tcl,6_3_eco)
+
+eco: $(FLOW)/6_3_eco.odb
+
+# Fill, final checks, DEF, netlist and parasitics
+$(FLOW)/stamps/finish: $(FLOW)/6_3_eco.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/finish.tcl $(LAYOUT_HOOKS)/routed_checks.tcl,)
+
+$(FLOW)/7_final.odb $(FLOW)/7_final.def $(FLOW)/7_final.v $(FLOW)/7_final.spef &: $(FLOW)/stamps/finish
+	@echo "stage: finish"
+	$(call run_layout,flow/finish.tcl,7_final)
+
+finish: $(FLOW)/7_final.def
+
+# GDS of the design merged with the cells' and the SRAM's layouts
+$(FLOW)/7_final.gds: $(FLOW)/7_final.def flow/merge_gds.py
+	@echo "stage: GDS merge"
+	@MERGE_DEF=$< MERGE_GDS=$@ klayout -zz -r flow/merge_gds.py > $(LOGS)/7_gds.log 2>&1 || { tail -10 $(LOGS)/7_gds.log; exit 1; }
+	@grep '^merge:' $(LOGS)/7_gds.log
+
+gds: $(FLOW)/7_final.gds
+
+# Timing view of each mode at each corner, each in a run of its own, and
+# the LEF abstract
+VIEW_CORNERS = slow typ fast
+VIEW_NAMES = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_FILES = $(patsubst %,$(FLOW)/views/$(DESIGN)_%.lib,$(VIEW_NAMES))
+
+$(FLOW)/stamps/views: $(FLOW)/7_final.odb FORCE
+	$(call stamp,$< $(CONSTRAINTS) flow/views.tcl,)
+
+$(FLOW)/views/$(DESIGN)_%.lib: export VIEW = $*
+$(FLOW)/views/$(DESIGN)_%.lib: $(FLOW)/stamps/views
+	@echo "stage: timing view $*"
+	$(call run_layout,flow/views.tcl,8_view_$*)
+
+$(FLOW)/views/$(DESIGN).lef: $(FLOW)/views/$(DESIGN)_func_slow.lib
+
+views: $(VIEW_FILES) $(FLOW)/views/$(DESIGN).lef
+
+# Hand-off to chip integration
+HANDOFF = build/handoff
+
+handoff: gds views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@cp $(FLOW)/7_final.gds $(HANDOFF)/$(DESIGN).gds
+	@cp $(FLOW)/7_final.def $(HANDOFF)/$(DESIGN).def
+	@cp $(FLOW)/7_final.v $(HANDOFF)/$(DESIGN).v
+	@cp $(FLOW)/7_final.spef $(HANDOFF)/$(DESIGN).spef
+	@cp $(FLOW)/views/$(DESIGN).lef $(VIEW_FILES) $(HANDOFF)/
+	@for mode in $(MODES); do cp $(FLOW)/7_final_$$mode.sdc $(HANDOFF)/$(DESIGN)_$$mode.sdc; done
+	@cp $(FLOW)/scan/$(DESIGN).chains $(HANDOFF)/$(DESIGN)_chains.txt
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# Clock skew and hold buffer targets of the final layout
+check-skew: $(FLOW)/7_final.odb
+	@echo "check: clock skew of the final layout"
+	$(call run_layout,scripts/check_skew.tcl,9_check_skew)
+
+check-hold-buffers: $(FLOW)/7_final.odb
+	@echo "check: hold buffer area of the final layout"
+	$(call run_layout,scripts/check_hold_buffers.tcl,9_check_hold_buffers)
+
+# Whole sign-off of the final layout, then the project's own checks. The
+# sign-off verdict is kept, so that the checks run after a failed sign-off
+# too, and the target fails at the end if any of them failed.
+SIGNOFF_RUN ?= full
+SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS = build/signoff/$(SIGNOFF_RUN).status
+
+signoff-run: gds views
+	@echo "signoff: build/signoff/$(SIGNOFF_RUN)"
+	@mkdir -p build/signoff
+	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
+
+signoff: signoff-run check-skew check-hold-buffers
+	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
+	@echo "signoff: PASS"
 
 # Constraints, macros and supplies of the placed design, in every mode
 checks: $(FLOW)/4_3_place.odb

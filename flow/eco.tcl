@@ -1,0 +1,65 @@
+# Routed design ECO
+
+source flow/setup.tcl
+load_scenes 6_2_route
+set reports $build/reports
+set extraction_rules $platform/rcx_patterns.rules
+
+# Time the routed wires as extracted
+read_spef $build/6_2_route.spef
+report_scenes
+
+# Even out the routed trees, which routing leaves about 0.1 ns wider than
+# the tree builder's bound, then mend what is left in every mode at both
+# corners: limits, setup and hold. Hold keeps a margin for sign-off's own
+# extraction.
+set eco_tree_max_skew 0.35
+set eco_rounds 3
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_slew_margin 20
+set eco_cap_margin 15
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/eco_repair.tcl
+} else {
+  global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_drc.rpt
+}
+
+# Buffer the nets that lie within the margins of their slew and load
+# limits. Sign-off reads the slow corner at maximum RC, which would put
+# them over, and the routed repair only acts on limits that are broken.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/6_3_eco.spef
+read_spef $build/6_3_eco.spef
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_limits_drc.rpt
+
+# Count what the repair left on the metal
+set violations unchecked
+set wiring_faults unchecked
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  set check_name eco_drc
+  source $::env(LAYOUT_HOOKS)/routed_checks.tcl
+}
+puts "eco: $violations routing violations, $wiring_faults wiring faults"
+puts "eco: [check_antennas -report_file $reports/antenna_eco.rpt] antenna violations"
+global_connect
+
+save_stage 6_3_eco
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/6_3_eco.spef
+read_spef $build/6_3_eco.spef
+report_scenes
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 10 -format end > $reports/eco_setup_ends.txt
+report_checks -path_delay min -group_path_count 10 -format end > $reports/eco_hold_ends.txt

@@ -1,0 +1,40 @@
+# Abstract and timing view
+
+# One mode at one corner a run, because with several corners loaded the
+# fast view takes the slow corner's clock-to-output. The flow setup reads
+# the slow corner, so this script does without it.
+set design yardarm_dsb
+set build $::env(FLOW_BUILD)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set_thread_count $::env(THREADS)
+
+lassign [split $::env(VIEW) _] mode corner
+set corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+}
+foreach library [dict get $corners $corner] {
+  read_liberty $platform/lib/$library.lib
+}
+read_db $build/7_final.odb
+
+# Leave the port drivers out of the view, since the model would count the
+# driving cell into every arc
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$mode.sdc
+source $platform/setRC.tcl
+
+set views $build/views
+file mkdir $views
+read_spef $build/7_final.spef
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
+puts "view: $views/${design}_${mode}_$corner.lib"
+
+# The abstract is the same in every mode, so the first view writes it
+if {$mode eq "func" && $corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  puts "view: $views/$design.lef"
+}

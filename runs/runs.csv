@@ -1,0 +1,6 @@
+run,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,tracks over the routing reserve,DRC count,cell area um2,timed by
+place,placement,0.427,0.000,,,,1657284,flow at placement with ideal clocks
+route1,GDS,0.784,0.000,0.045,68,0,,sign-off slack and electrical
+full1,sign-off,0.784,0.000,0.062,68,0,1769950,whole sign-off
+tree02,GDS,1.034,0.000,0.097,836,0,1764404,flow on extracted wires
+full2,sign-off,0.933,0.000,0.080,17,0,1804822,whole sign-off
