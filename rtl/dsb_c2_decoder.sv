@@ -36,7 +36,6 @@ module dsb_c2_decoder #(
   localparam int LANES = C2_LANES;
   localparam bit KEEP_BYTES = (LANES == 4);
   localparam int GROUPS = 480 / LANES;
-  localparam int LEVELS = $clog2(LANES);
   localparam int QUEUE_DEPTH = KEEP_BYTES ? 2 : 4;
   localparam int TAG_WIDTH = 25;
   localparam logic [6:0] GROUP_COUNT = 7'(GROUPS);
@@ -246,6 +245,7 @@ module dsb_c2_decoder #(
   logic        key_begin;
   logic [10:0] key_term_select;
   logic [9:0]  key_syndrome_select;
+  logic        key_read_evaluator;
   logic [10:0] key_write_select;
   logic [10:0] key_store_select;
   logic        key_write_locator;
@@ -275,6 +275,7 @@ module dsb_c2_decoder #(
     .begin_pass      (key_begin),
     .term_select     (key_term_select),
     .syndrome_select (key_syndrome_select),
+    .read_evaluator  (key_read_evaluator),
     .write_select    (key_write_select),
     .store_select    (key_store_select),
     .write_locator   (key_write_locator),
@@ -399,6 +400,7 @@ module dsb_c2_decoder #(
       .key_capacity        (capacity),
       .key_term_select     (key_term_select),
       .key_syndrome_select (key_syndrome_select),
+      .key_read_evaluator  (key_read_evaluator),
       .key_write_select    (key_write_select),
       .key_store_select    (key_store_select),
       .key_write_locator   (key_write_locator),
@@ -455,11 +457,11 @@ module dsb_c2_decoder #(
   // Hold the group being patched
   logic [LANES-1:0]      patch_ok_q;
   logic [LANES-1:0][3:0] pending_q;
+  logic [LANES-1:0]      drained_q;
   logic [6:0]            patch_group_q;
   logic [6:0]            taken_q;
   logic [LANES-1:0]      match_q;
   logic                  match_active_q;
-  logic [5:0]            match_index_q;
   logic                  patch_idle;
   logic                  stall;
 
@@ -472,16 +474,9 @@ module dsb_c2_decoder #(
   logic             closing;
   logic             form;
 
-  always_comb begin
-    patch_idle = !match_active_q;
-    for (int lane = 0; lane < LANES; lane++) begin
-      candidate[lane] = patch_ok_q[lane] && (pending_q[lane] != 4'd0);
-      discard[lane] = !patch_ok_q[lane] && (pending_q[lane] != 4'd0);
-      if (pending_q[lane] != 4'd0) begin
-        patch_idle = 1'b0;
-      end
-    end
-  end
+  assign candidate = patch_ok_q & ~drained_q;
+  assign discard = ~patch_ok_q & ~drained_q;
+  assign patch_idle = !match_active_q && (drained_q == '1);
 
   assign patch_take = sweep_q && (search_state_q == SEARCH_DECIDED) && patch_idle;
 
@@ -500,16 +495,15 @@ module dsb_c2_decoder #(
     end
   end
 
-  // Find the earliest row still to patch. The lane that closes the row is
-  // seen with its next entry, so that the next row forms without a gap.
+  // Find the earliest row still to patch. Every lane left in the row is seen
+  // with its next entry, so that the next row forms as the last one leaves.
   logic [LANES-1:0]      view_valid;
   logic [LANES-1:0][5:0] view_index;
   logic [LANES-1:0]      earliest;
-  logic [5:0]            earliest_index;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (match_q[lane] && single) begin
+      if (match_q[lane]) begin
         view_valid[lane] = patch_ok_q[lane] && (pending_q[lane] > 4'd1);
         view_index[lane] = lane_next_index[lane];
       end else begin
@@ -520,16 +514,12 @@ module dsb_c2_decoder #(
   end
 
   always_comb begin
-    earliest_index = 6'd0;
     for (int lane = 0; lane < LANES; lane++) begin
       earliest[lane] = view_valid[lane];
       for (int other = 0; other < LANES; other++) begin
         if ((other != lane) && view_valid[other] && (view_index[other] < view_index[lane])) begin
           earliest[lane] = 1'b0;
         end
-      end
-      if (earliest[lane]) begin
-        earliest_index = earliest_index | view_index[lane];
       end
     end
   end
@@ -544,13 +534,14 @@ module dsb_c2_decoder #(
     if (!rst_n) begin
       patch_ok_q <= '0;
       pending_q <= '0;
+      drained_q <= '1;
       patch_group_q <= 7'd0;
       taken_q <= 7'd0;
       match_q <= '0;
       match_active_q <= 1'b0;
-      match_index_q <= 6'd0;
     end else if (restart) begin
       pending_q <= '0;
+      drained_q <= '1;
       taken_q <= 7'd0;
       match_q <= '0;
       match_active_q <= 1'b0;
@@ -560,9 +551,13 @@ module dsb_c2_decoder #(
         pending_q <= decided_pushed;
         patch_group_q <= search_group_q;
         taken_q <= taken_q + 7'd1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          drained_q[lane] <= (decided_pushed[lane] == 4'd0);
+        end
       end else begin
         for (int lane = 0; lane < LANES; lane++) begin
           pending_q[lane] <= pending_q[lane] - {3'd0, lane_pop[lane]};
+          drained_q[lane] <= drained_q[lane] || (lane_pop[lane] && (pending_q[lane] == 4'd1));
         end
       end
       if (issue) begin
@@ -573,7 +568,6 @@ module dsb_c2_decoder #(
       end
       if (form) begin
         match_active_q <= 1'b1;
-        match_index_q <= earliest_index;
         match_q <= earliest;
       end
     end
@@ -584,6 +578,7 @@ module dsb_c2_decoder #(
   logic [7:0]           selected_denominator;
   logic [7:0]           selected_byte;
   logic [2:0]           selected_lane;
+  logic [5:0]           selected_index;
   logic [5:0]           selected_row;
   logic [5:0]           patch_word;
   logic                 patch_parity;
@@ -594,7 +589,9 @@ module dsb_c2_decoder #(
     selected_denominator = 8'h00;
     selected_byte = 8'h00;
     selected_lane = 3'd0;
+    selected_index = 6'd0;
     for (int lane = 0; lane < LANES; lane++) begin
+      selected_index = selected_index | ({6{lowest[lane]}} & lane_index[lane]);
       selected_numerator = selected_numerator | ({8{lowest[lane]}} & lane_numerator[lane]);
       selected_denominator = selected_denominator | ({8{lowest[lane]}} & lane_denominator[lane]);
       selected_byte = selected_byte | ({8{lowest[lane]}} & lane_kept[lane]);
@@ -605,11 +602,11 @@ module dsb_c2_decoder #(
   end
 
   if (KEEP_BYTES) begin : g_patch_upward
-    assign selected_row = match_index_q;
+    assign selected_row = selected_index;
     assign patch_word = patch_group_q[6:1];
     assign patch_parity = patch_group_q[0];
   end else begin : g_patch_downward
-    assign selected_row = ~match_index_q;
+    assign selected_row = ~selected_index;
     assign patch_word = patch_group_q[5:0];
     assign patch_parity = 1'b0;
   end
@@ -664,8 +661,12 @@ module dsb_c2_decoder #(
   always_comb begin
     assembly_mask_next = assembly_mask_q;
     assembly_data_next = assembly_data_q;
-    assembly_mask_next[out_position] = 1'b1;
-    assembly_data_next[8*out_position +: 8] = out_patch;
+    for (int position = 0; position < 8; position++) begin
+      if (out_position == 3'(position)) begin
+        assembly_mask_next[position] = 1'b1;
+        assembly_data_next[8*position +: 8] = out_patch;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -750,16 +751,23 @@ module dsb_c2_decoder #(
   logic [6:0]   ev_corrected_q;
   logic [3:0]   ev_failed_q;
 
+  // Mark the failed columns of a group
+  logic fail_active;
+
+  assign fail_active = fail_all_q && (fail_group_q != GROUP_COUNT);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       column_fail_q <= '0;
     end else if (start) begin
       column_fail_q <= '0;
     end else if (!clear) begin
-      if (fail_all_q && (fail_group_q != GROUP_COUNT)) begin
-        column_fail_q[fail_group_q * LANES +: LANES] <= '1;
-      end else if (patch_take) begin
-        column_fail_q[search_group_q * LANES +: LANES] <= ~decided_ok;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (fail_active && (fail_group_q == 7'(group))) begin
+          column_fail_q[group*LANES +: LANES] <= '1;
+        end else if (!fail_active && patch_take && (search_group_q == 7'(group))) begin
+          column_fail_q[group*LANES +: LANES] <= ~decided_ok;
+        end
       end
     end
   end

@@ -46,10 +46,15 @@ module dsb_c2_forney
   // rather than multipliers
   function automatic logic [7:0] power_of_two(input logic [7:0] value, input int exponent);
     logic [7:0] result;
+    logic [7:0] basis;
     result = 8'h00;
     for (int position = 0; position < 8; position++) begin
+      basis = gf_alpha_pow(position);
+      for (int step = 0; step < exponent; step++) begin
+        basis = gf_mul(basis, basis);
+      end
       if (value[position]) begin
-        result = result ^ gf_alpha_pow(position << exponent);
+        result = result ^ basis;
       end
     end
     return result;

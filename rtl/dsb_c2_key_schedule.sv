@@ -16,6 +16,7 @@ module dsb_c2_key_schedule (
 
   output logic [10:0] term_select,
   output logic [9:0]  syndrome_select,
+  output logic        read_evaluator,
   output logic [10:0] write_select,
   output logic [10:0] store_select,
   output logic        write_locator,
@@ -194,6 +195,7 @@ module dsb_c2_key_schedule (
   // Select the terms that the lanes read this cycle
   assign term_select = working ? term_select_q : '0;
   assign syndrome_select = working ? syndrome_select_q : '0;
+  assign read_evaluator = (phase_q == EVALUATE);
 
   // Pick where the lower evaluator term of a pass goes
   logic [10:0] store_now;

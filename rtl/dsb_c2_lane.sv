@@ -21,6 +21,7 @@ module dsb_c2_lane
   input  logic [3:0]       key_capacity,
   input  logic [10:0]      key_term_select,
   input  logic [9:0]       key_syndrome_select,
+  input  logic             key_read_evaluator,
   input  logic [10:0]      key_write_select,
   input  logic [10:0]      key_store_select,
   input  logic             key_write_locator,
@@ -106,7 +107,6 @@ module dsb_c2_lane
   logic [7:0]       discrepancy_q;
   logic [7:0]       sum_q;
   logic [7:0]       second_sum_q;
-  logic [7:0]       previous_syndrome_q;
   logic [4:0]       length_q;
   logic             overflow_q;
 
@@ -139,32 +139,40 @@ module dsb_c2_lane
       term_syndrome_q <= 8'h00;
     end else begin
       term_q <= term_read;
-      previous_q <= previous_read;
+      previous_q <= key_read_evaluator ? term_read : previous_read;
       term_syndrome_q <= syndrome_read;
     end
   end
 
-  // Update one locator term and accumulate one product, or two evaluator products
-  logic [7:0] scale_input;
+  // Update one locator term and accumulate one product. The evaluator
+  // takes its two products from the same multipliers, with the syndrome of
+  // this term in scale_q and that of the term before in discrepancy_q, so
+  // that its sums stay one multiply deep.
   logic [7:0] scaled_term;
   logic [7:0] shifted_term;
   logic [7:0] updated_term;
-  logic [7:0] product_input;
   logic [7:0] product;
   logic [7:0] sum_next;
   logic       change;
   logic [4:0] length_next;
   logic [7:0] auxiliary_data;
 
-  assign scale_input = key_evaluator ? previous_syndrome_q : scale_q;
-  assign scaled_term = gf_mul(scale_input, term_q);
+  assign scaled_term = gf_mul(scale_q, term_q);
   assign shifted_term = gf_mul(discrepancy_q, previous_q);
   assign updated_term = scaled_term ^ shifted_term;
-  assign product_input = key_evaluator ? term_q : updated_term;
-  assign product = gf_mul(product_input, term_syndrome_q);
-  assign sum_next = key_product_enable ? (sum_q ^ product) : sum_q;
+  assign product = gf_mul(updated_term, term_syndrome_q);
   assign change = (discrepancy_q != 8'h00) && ({length_q, 1'b0} <= {1'b0, key_threshold});
   assign length_next = key_length_base - length_q;
+
+  always_comb begin
+    if (key_evaluator) begin
+      sum_next = sum_q ^ scaled_term;
+    end else if (key_product_enable) begin
+      sum_next = sum_q ^ product;
+    end else begin
+      sum_next = sum_q;
+    end
+  end
 
   always_comb begin
     if (key_store_second) begin
@@ -242,22 +250,14 @@ module dsb_c2_lane
     assign auxiliary_q[index] = auxiliary_term_q;
   end
 
-  // Pair each locator term with the syndrome of the cycle before for the lower evaluator term
+  // Sum the lower evaluator term of a pass
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_sum_q <= 8'h00;
-      previous_syndrome_q <= 8'h00;
+    end else if (key_evaluator && !key_store_second) begin
+      second_sum_q <= second_sum_q ^ shifted_term;
     end else begin
-      if (key_evaluator && !key_store_second) begin
-        second_sum_q <= second_sum_q ^ scaled_term;
-      end else begin
-        second_sum_q <= 8'h00;
-      end
-      if (key_evaluator && !key_pass_end) begin
-        previous_syndrome_q <= term_syndrome_q;
-      end else begin
-        previous_syndrome_q <= 8'h00;
-      end
+      second_sum_q <= 8'h00;
     end
   end
 
@@ -280,11 +280,19 @@ module dsb_c2_lane
       end else begin
         sum_q <= sum_next;
       end
-      if (key_pass_end && !key_evaluator) begin
+      // The last round sums no product, which leaves discrepancy_q at zero
+      // for the top term of the first evaluator pass
+      if (key_evaluator) begin
+        discrepancy_q <= key_pass_end ? 8'h00 : scale_q;
+      end else if (key_pass_end) begin
         discrepancy_q <= sum_next;
       end
-      if (key_iteration_end && change) begin
+      if (key_read_evaluator) begin
+        scale_q <= syndrome_read;
+      end else if (key_iteration_end && change) begin
         scale_q <= discrepancy_q;
+      end
+      if (key_iteration_end && change) begin
         length_q <= length_next;
       end
       if (key_iteration_end && change && (length_next > {1'b0, key_capacity})) begin
@@ -384,11 +392,22 @@ module dsb_c2_lane
     end
   end
 
-  // Decide once every root is found or too few rows are left
+  // Decide once every root is found or too few rows are left. The verdict
+  // is registered, as it is read only after the search has stopped.
   logic [4:0] missing;
+  logic       ok_q;
 
   assign missing = search_length_q - {1'b0, root_count_q};
-  assign search_ok = !search_overflow_q && (missing == 5'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ok_q <= 1'b0;
+    end else begin
+      ok_q <= !search_overflow_q && (missing == 5'd0);
+    end
+  end
+
+  assign search_ok = ok_q;
   assign search_decided = search_overflow_q || (missing == 5'd0) || ({2'd0, missing} > search_left);
   assign search_pushed = pushed_q;
 

@@ -41,6 +41,7 @@ module dsb_c2_patch_queue #(
   logic [2:0]              unread_q;
   logic [2:0]              waiting_q;
   logic [2:0]              ready_q;
+  logic [2:0]              used_q;
 
   logic [DEPTH-1:0][5:0]  row_q;
   logic [DEPTH-1:0][5:0]  word_q;
@@ -125,6 +126,7 @@ module dsb_c2_patch_queue #(
       unread_q <= 3'd0;
       waiting_q <= 3'd0;
       ready_q <= 3'd0;
+      used_q <= 3'd0;
     end else if (clear) begin
       tail_q <= '0;
       issue_q <= '0;
@@ -133,7 +135,9 @@ module dsb_c2_patch_queue #(
       unread_q <= 3'd0;
       waiting_q <= 3'd0;
       ready_q <= 3'd0;
+      used_q <= 3'd0;
     end else begin
+      used_q <= used_q + {2'd0, push} - {2'd0, write_taken};
       if (push) begin
         tail_q <= tail_q + 1'b1;
       end
@@ -156,8 +160,8 @@ module dsb_c2_patch_queue #(
     end
   end
 
-  assign full = ({1'b0, unread_q} + {1'b0, waiting_q} + {1'b0, ready_q}) == 4'(DEPTH);
-  assign empty = (unread_q == 3'd0) && (waiting_q == 3'd0) && (ready_q == 3'd0);
+  assign full = (used_q == 3'(DEPTH));
+  assign empty = (used_q == 3'd0);
 
   assign read_valid = REREAD && (unread_q != 3'd0);
   assign read_row = row_q[issue_q];
