@@ -68,3 +68,11 @@ equivalence: $(FLOW)/4_3_place.v
 	  status=$$?; grep -h 'Verdict' run.log | cut -c1-240 || tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 	@echo "equivalence: PASS"
+
+# Fail at once when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(firstword $(SYNTHESIS_TOOL)) $(firstword $(LAYOUT_TOOL)) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: synthesis, layout, simulation and equivalence tools found"
