@@ -268,4 +268,4 @@ bench-signoff: $(FLOW)/3_pdn.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-bench
 
 # Everything CI runs on a landing
-ci: model-check bench-signoff flow-ci
+ci: tools-check model-check bench-signoff flow-ci

@@ -4,9 +4,9 @@ source flow/setup.tcl
 load_scenes 5_2_cts
 set reports $build/reports
 
-# Keep room on Metal2 and Metal3 for the cell pins and their vias. The
-# reserve is sized so that no gcell edge of the channel mouths goes past
-# it, and the router still finishes in a few minutes.
+# Keep room on Metal2 and Metal3 for the cell pins and their vias. Larger
+# reserves overflow at the mouths of the macro channels, and the router
+# still finishes in a few minutes with these.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.1

@@ -71,7 +71,8 @@ The skew and hold buffer scripts ran on the same layout:
    check: hold buffers of 7_final: 2862 cells, 21969 um2 of 1769945 um2 cell area, 1.24% against 10.0%
 
 Each was also run once with a lowered limit to see it fail, and both
-exited with status 1:
+exited with status 1. The lines below are from that layout. The same
+make targets with the same limits failed likewise on the layout of full2.
 
 .. code-block:: text
 

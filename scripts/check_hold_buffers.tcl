@@ -9,8 +9,8 @@ read_db $build/$stage.odb
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
-# Sum the standard cells and the hold buffers apart. Repair names its hold
-# buffers hold*, and the ECO names its own eco_hold*.
+# Sum the standard cells and the hold buffers apart. Hold repair names
+# every buffer it inserts hold followed by a number.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(eco_)?hold[0-9_]} [$inst getName]]} {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
