@@ -29,7 +29,7 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/netlist_sim.mk
 
-.PHONY: all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
+.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -215,7 +215,11 @@ signoff-run: gds views
 	@mkdir -p build/signoff
 	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 
-signoff: signoff-run check-skew check-hold-buffers
+# The own checks on the final netlist: scan shift, reset from unknown, BIST
+final-netlist-checks: gds
+	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
+
+signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
 	@echo "signoff: PASS"
 
@@ -263,9 +267,9 @@ model-check:
 	python3 -m unittest model.test_model
 	python3 model/make_cases.py --check
 
-# Sign-off of the sources and the testbench
+# Sign-off of the sources, the testbench, its coverage and mutants
 bench-signoff: $(FLOW)/3_pdn.odb
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
 # Everything CI runs on a landing
 ci: tools-check model-check bench-signoff flow-ci

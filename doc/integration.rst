@@ -67,7 +67,9 @@ build/handoff/:
      - ``yardarm_dsb_MODE_CORNER.lib`` for each mode and corner, each
        written in a session with one corner loaded
    * - Netlist and parasitics
-     - ``yardarm_dsb.v``, ``yardarm_dsb_CORNER.spef``
+     - ``yardarm_dsb.v``, ``yardarm_dsb.spef`` (one extraction, with the
+       kit's nominal rules, since the flow's rules have one model) and
+       ``yardarm_dsb.def``
    * - Constraints
      - ``yardarm_dsb_MODE.sdc``
    * - Scan chain definition
