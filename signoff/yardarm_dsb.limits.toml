@@ -98,3 +98,20 @@ max = 15360
 [[goal]]
 figure = "bench_bist_cycles"
 max = 7999
+
+# Outline fixed at RTL freeze: 52% starting utilization at 4:1 gives a
+# core of 5,664.96 x 1,398.60 um and a die of 5,685.12 x 1,421.28 um
+[[goal]]
+figure = "die_width_um"
+min = 5685.11
+max = 5685.13
+
+[[goal]]
+figure = "die_height_um"
+min = 1421.27
+max = 1421.29
+
+[[goal]]
+figure = "die_area_um2"
+min = 8080100
+max = 8080200

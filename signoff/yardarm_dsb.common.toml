@@ -1,0 +1,35 @@
+# Files, modes and scan of the block, shared by its sign-off configurations
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/yardarm_dsb.v"
+def = "build/flow/7_final.def"
+gds = "build/flow/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yardarm_dsb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yardarm_dsb_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/yardarm_dsb_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Scan flops, chains and their port buffers are added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps the flops for scan flops and stitches the chains, whose ports stand tied off in the RTL"
+
+# Lockup latches where a chain passes between clk and ring_clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds a shifted bit for half a period where a chain crosses from one clock to the other"
