@@ -7,3 +7,11 @@ include = ["signoff/yardarm_dsb.limits.toml", "signoff/yardarm_dsb.crossings.tom
 # release of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
+
+# Peak power window, the higher of the two that the workload marks: the C2
+# sweep of one half under full-rate ingest gave 121.8 mW and the stream of
+# a half 67.4 mW on the frozen layout (runs/power_windows.rst)
+[power]
+workload = "test=workload"
+from_ns = "c2_window_start_ns"
+to_ns = "c2_window_end_ns"
