@@ -80,7 +80,9 @@
       "tb/dsb_tap_master.sv",
       "tb/yardarm_dsb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -95,7 +97,8 @@
       "+test=tap",
       "+test=mbist_midstream",
       "+test=resets",
-      "+test=scan"
+      "+test=scan",
+      "+test=cutoffs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1610,6 +1610,8 @@ module yardarm_dsb_tb;
     expect_counters("scan", rows_counts(sixteen));
   endtask
 
+  `include "dsb_tb_cutoffs.svh"
+
   // Select the run and keep a watchdog on it
   initial begin
     string test_name;
@@ -1651,6 +1653,7 @@ module yardarm_dsb_tb;
       "mbist_midstream": run_mbist_midstream();
       "resets": run_resets();
       "scan": run_scan();
+      "cutoffs": run_cutoffs();
       default: abandon($sformatf("no run named '%s'", test_name));
     endcase
     if (!u_stream.idle()) miss($sformatf("%0d packets never arrived", u_stream.expected.size()));
