@@ -15,7 +15,8 @@
     bit [63:0] landed;
     pair_t pair;
 
-    // Start lane 4 last, so that its header is the last one served before the cut
+    // Start lane 4 last. Its header is then served last, and after the cut its
+    // release waits behind the other fifteen while its next header arrives.
     @(posedge clk);
     base = cycle + 20;
     cut = base + 400;
