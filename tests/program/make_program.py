@@ -1,0 +1,338 @@
+#!/usr/bin/env python3
+"""Test program in STIL"""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import stil  # noqa: E402
+from stil_vectors import top_ports  # noqa: E402
+
+TOP = "yardarm_dsb"
+CLOCKS = ("clk", "ring_clk", "tck")
+
+TAP_PERIOD = 50.0
+CORE_PERIOD = 8.695
+SHIFT_PERIOD = 40.0
+
+IR_SCAN = 0b1000
+IR_MBIST = 0b1001
+IR_RING = 0b1010
+IR_CAPTURE = 0b0101
+MBIST_BITS = 18
+RING_BITS = 24
+
+# March C- is 10 operations on each of 512 words, so done cannot be set
+# before this many core cycles after the request.
+MARCH_CYCLES = 5120
+BIST_CYCLES = 5200
+SCRATCH = 0x04
+
+TAP_NEXT = {
+    "reset": ("idle", "reset"), "idle": ("idle", "select_dr"),
+    "select_dr": ("capture_dr", "select_ir"), "capture_dr": ("shift_dr", "exit1_dr"),
+    "shift_dr": ("shift_dr", "exit1_dr"), "exit1_dr": ("pause_dr", "update_dr"),
+    "pause_dr": ("pause_dr", "exit2_dr"), "exit2_dr": ("shift_dr", "update_dr"),
+    "update_dr": ("idle", "select_dr"), "select_ir": ("capture_ir", "reset"),
+    "capture_ir": ("shift_ir", "exit1_ir"), "shift_ir": ("shift_ir", "exit1_ir"),
+    "exit1_ir": ("pause_ir", "update_ir"), "pause_ir": ("pause_ir", "exit2_ir"),
+    "exit2_ir": ("shift_ir", "update_ir"), "update_ir": ("idle", "select_dr"),
+}
+
+
+class Block:
+    """Ports of the block and the waveform tables that every file shares."""
+
+    def __init__(self, netlist):
+        ports = top_ports(netlist, TOP)
+        self.inputs = []
+        self.outputs = []
+        self.buses = {}
+        for port, (direction, width, low) in ports.items():
+            names = [port] if width == 0 else [f"{port}[{bit}]" for bit in range(low, low + width)]
+            if width:
+                self.buses[port] = names
+            (self.inputs if direction == "input" else self.outputs).extend(names)
+        for needed in CLOCKS + ("tms", "tdi", "trst_n", "rst_n", "ring_rst_n", "scan_en", "tdo", "tdo_en"):
+            if needed not in self.inputs + self.outputs:
+                raise SystemExit(f"make program: {TOP} has no port {needed}")
+
+    def document(self, title):
+        doc = stil.Document(title)
+        for name in self.inputs:
+            doc.signal(name, "In")
+        for name in self.outputs:
+            doc.signal(name, "Out")
+        doc.group("all_in", self.inputs)
+        doc.group("all_out", self.outputs)
+        data_in = [name for name in self.inputs if name not in CLOCKS]
+        doc.group("data_in", data_in)
+        for port, names in self.buses.items():
+            doc.group(port, names)
+        return doc
+
+    def table(self, doc, name, period, clock_edges, strobe):
+        data_in = doc.groups["data_in"]
+        waveforms = {"data_in": {"01": [(0.0, "D/U")]}, "all_out": {"LHXT": [(strobe, "L/H/X/T")]}}
+        for clock in CLOCKS:
+            shapes = {"01": [(0.0, "D/U")]}
+            if clock in clock_edges:
+                shapes["P"] = clock_edges[clock]
+            waveforms[clock] = shapes
+        assert all(name not in CLOCKS for name in data_in)
+        doc.table(name, period, waveforms)
+
+    # The clocks rise apart from each other and from the input changes at 0 ns
+    def tap_table(self, doc):
+        late = [(5.0, "U"), (30.0, "D")]
+        self.table(doc, "tap", TAP_PERIOD, {"tck": [(0.0, "D"), (25.0, "U")], "clk": late, "ring_clk": late}, 20.0)
+
+    def core_table(self, doc):
+        self.table(doc, "core", CORE_PERIOD, {"clk": [(0.0, "D"), (4.35, "U")]}, 3.0)
+
+    def shift_tables(self, doc):
+        edges = [(0.0, "D"), (20.0, "U")]
+        self.table(doc, "shift", SHIFT_PERIOD, {"clk": edges, "ring_clk": edges}, 10.0)
+        self.table(doc, "capture", SHIFT_PERIOD, {"clk": edges, "ring_clk": edges}, 10.0)
+
+    def start(self, body, levels):
+        """Set every pin, inputs low unless given, outputs unchecked."""
+        inputs = "".join(levels.get(name, "0") for name in self.inputs)
+        body.C({"all_in": inputs, "all_out": "X" * len(self.outputs)})
+
+
+class Tap:
+    """TAP sequences, one tck cycle a vector, with tdo and tdo_en expected."""
+
+    def __init__(self, body):
+        self.body = body
+        self.state = None
+        self.vectors = 0
+
+    def cycle(self, tms, tdi=0, tdo="X", extra=None):
+        if self.state is None:
+            enable = "X"
+        else:
+            enable = "H" if self.state in ("shift_dr", "shift_ir") else "L"
+        values = {"tck": "P", "tms": str(tms), "tdi": str(tdi), "tdo": tdo, "tdo_en": enable}
+        values.update(extra or {})
+        self.body.V(values)
+        self.vectors += 1
+        if self.state is not None:
+            self.state = TAP_NEXT[self.state][tms]
+
+    def reset(self, cycles=2, extra=None):
+        """Hold trst_n low with tms high, then release it."""
+        for _ in range(cycles):
+            self.cycle(1, extra={"trst_n": "0", **(extra or {})})
+            self.state = "reset"
+        self.body.C({"trst_n": "1"})
+
+    def to_idle(self):
+        for _ in range(5):
+            self.cycle(1)
+        self.state = "reset"
+        self.cycle(0)
+
+    def idle(self, cycles):
+        for _ in range(cycles):
+            assert self.state in ("idle", "update_dr", "update_ir")
+            self.cycle(0)
+
+    def shift(self, length, value, expected):
+        """Shift from a capture state to Exit1, least significant bit first."""
+        for index in range(length):
+            bit = "X" if expected is None else "LH"[(expected >> index) & 1]
+            self.cycle(1 if index == length - 1 else 0, (value >> index) & 1, bit)
+
+    def load_ir(self, code):
+        assert self.state == "idle"
+        for tms in (1, 1, 0, 0):
+            self.cycle(tms)
+        self.shift(4, code, IR_CAPTURE)
+        self.cycle(1)
+        self.cycle(0)
+
+    def scan_dr(self, length, value, expected, settle=4):
+        """Scan a data register from Run-Test/Idle. The idle cycles first let
+        the synchronizers in front of Capture-DR see the other clocks' state."""
+        self.idle(settle)
+        for tms in (1, 0, 0):
+            self.cycle(tms)
+        self.shift(length, value, expected)
+        self.cycle(1)
+        self.cycle(0)
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words and words[0] == "chain":
+                chains.append((int(words[1]), words[2], words[3], int(words[4])))
+    if not chains:
+        raise SystemExit(f"make program: no chain in {path}")
+    return chains
+
+
+def flush_data(length, phase):
+    return "".join("0011"[(index + phase) % 4] for index in range(length))
+
+
+def scan_program(block, chains_path):
+    chains = read_chains(chains_path)
+    doc = block.document("Yardarm-DSB scan protocol and chain flush")
+    block.tap_table(doc)
+    block.shift_tables(doc)
+    for number, scan_in, scan_out, length in chains:
+        doc.chain(f"chain_{number}", length, scan_in, scan_out)
+    doc.group("_si", [scan_in for _, scan_in, _, _ in chains])
+    doc.group("_so", [scan_out for _, _, scan_out, _ in chains])
+    count = len(chains)
+
+    # Select SCAN through the TAP, with both resets inactive
+    setup = doc.macro("test_setup")
+    setup.W("tap")
+    block.start(setup, {"rst_n": "1", "ring_rst_n": "1", "tms": "1", "axis_tready": "1"})
+    tap = Tap(setup)
+    tap.reset()
+    tap.to_idle()
+    tap.load_ir(IR_SCAN)
+    tap.idle(2)
+
+    # Shift with scan_en high, strobe before each rising edge
+    load_unload = doc.procedure("load_unload")
+    load_unload.W("shift")
+    load_unload.V({"scan_en": "1", "clk": "0", "ring_clk": "0", "tck": "0", "_so": "X" * count})
+    load_unload.shift().V({"_si": "#" * count, "_so": "#" * count, "clk": "P", "ring_clk": "P"})
+
+    # One capture pulse on both clocks with scan_en low
+    capture = doc.procedure("capture")
+    capture.W("capture")
+    capture.V({"scan_en": "0", "clk": "P", "ring_clk": "P", "tck": "0", "_so": "X" * count})
+
+    pattern = doc.pattern("chain_flush")
+    pattern.W("tap")
+    pattern.macro("test_setup")
+    first = {}
+    second = {}
+    for number, scan_in, scan_out, length in chains:
+        data = flush_data(length, number)
+        first[scan_in] = data
+        first[scan_out] = "X" * length
+        second[scan_in] = data
+        second[scan_out] = data.replace("0", "L").replace("1", "H")
+    pattern.call("load_unload", first)
+    pattern.call("load_unload", second)
+    pattern.W("shift")
+    pattern.V({"scan_en": "0", "clk": "0", "ring_clk": "0", "_si": "0" * count, "_so": "X" * count})
+    longest = max(length for _, _, _, length in chains)
+    return doc, {"tap_vectors": tap.vectors, "shift_vectors": 2 * (longest + 1) + 1, "longest": longest}
+
+
+def mbist_program(block):
+    doc = block.document("Yardarm-DSB memory BIST through the TAP")
+    block.tap_table(doc)
+    block.core_table(doc)
+    pattern = doc.pattern("mbist")
+    tap = Tap(pattern)
+    stopped = {"clk": "0"}
+    counts = {"tap_vectors": 0, "core_vectors": 0}
+
+    def core(cycles):
+        pattern.W("core")
+        pattern.loop(cycles).V({"clk": "P", "tck": "0", "ring_clk": "0"})
+        pattern.C({"clk": "0"})
+        counts["core_vectors"] += cycles
+        pattern.W("tap")
+
+    # Reset every domain, then let the core leave reset
+    pattern.W("tap")
+    block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
+    tap.reset(4, {"ring_clk": "P", **stopped})
+    pattern.C({"ring_rst_n": "1"})
+    for _ in range(8):
+        tap.cycle(1, extra={"ring_clk": "P", **stopped})
+    core(10)
+    pattern.C({"rst_n": "1"})
+    core(10)
+
+    # Select MBIST and read the result of no run
+    tap.to_idle()
+    tap.load_ir(IR_MBIST)
+    tap.scan_dr(MBIST_BITS, 0, 0)
+
+    # Request the run, whose capture still shows no run
+    tap.scan_dr(MBIST_BITS, 1, 0)
+
+    # Poll once before March C- can have ended, then once after its limit
+    core(MARCH_CYCLES)
+    tap.scan_dr(MBIST_BITS, 1, 0b01)
+    core(BIST_CYCLES - MARCH_CYCLES)
+    passed = (0xFFFF << 2) | 0b11
+    tap.scan_dr(MBIST_BITS, 1, passed)
+
+    # Clear the request, after which done and the pass bits stay
+    tap.scan_dr(MBIST_BITS, 0, passed)
+    core(20)
+    tap.scan_dr(MBIST_BITS, 0, passed & ~1)
+    tap.idle(2)
+    counts["tap_vectors"] = tap.vectors
+    return doc, counts
+
+
+def ring_program(block, value):
+    doc = block.document("Yardarm-DSB register ring access through the TAP")
+    block.tap_table(doc)
+    pattern = doc.pattern("ring_access")
+    tap = Tap(pattern)
+    running = {"clk": "P", "ring_clk": "P"}
+
+    # Reset every domain with all clocks running
+    pattern.W("tap")
+    block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
+    pattern.C(running)
+    tap.reset(4)
+    pattern.C({"rst_n": "1", "ring_rst_n": "1"})
+    for _ in range(8):
+        tap.cycle(1)
+
+    # Write SCRATCH, read it back, and capture the read
+    tap.to_idle()
+    tap.load_ir(IR_RING)
+    write = (1 << 23) | (SCRATCH << 16) | value
+    read = SCRATCH << 16
+    tap.scan_dr(RING_BITS, write, 0)
+    tap.scan_dr(RING_BITS, read, (1 << 23) | (SCRATCH << 16), settle=8)
+    tap.scan_dr(RING_BITS, read, (1 << 23) | (SCRATCH << 16) | value, settle=8)
+    tap.idle(2)
+    return doc, {"tap_vectors": tap.vectors}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("program", choices=["scan", "mbist", "ring"])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--ring-value", type=lambda text: int(text, 0), default=0xA5C3)
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    block = Block(args.netlist)
+    if args.program == "scan":
+        if not args.chains:
+            raise SystemExit("make program: scan needs --chains")
+        doc, counts = scan_program(block, args.chains)
+    elif args.program == "mbist":
+        doc, counts = mbist_program(block)
+    else:
+        doc, counts = ring_program(block, args.ring_value)
+    doc.write(args.output)
+    summary = ", ".join(f"{key} {value}" for key, value in counts.items())
+    print(f"make program: {args.program} written to {args.output} ({summary})")
+
+
+if __name__ == "__main__":
+    main()
