@@ -28,6 +28,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/unit.mk
 include tools/netlist_sim.mk
+include tools/program.mk
 
 .PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
 all: place
