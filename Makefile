@@ -29,6 +29,7 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/netlist_sim.mk
 include tools/program.mk
+include tools/sram_patterns.mk
 
 .PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
 all: place
@@ -216,9 +217,11 @@ signoff-run: gds views
 	@mkdir -p build/signoff
 	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 
-# The own checks on the final netlist: scan shift, reset from unknown, BIST
+# The own checks on the final netlist: scan shift, reset from unknown, BIST,
+# and the SRAM functional-pin patterns with their planted faults
 final-netlist-checks: gds
 	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory sram-replay sram-faults NETLIST=$(FLOW)/7_final.v
 
 signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
