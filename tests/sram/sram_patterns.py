@@ -616,6 +616,7 @@ def main():
                         help="input level during capture")
     parser.add_argument("--patterns", required=True, help="pattern file to write")
     parser.add_argument("--coverage", required=True, help="pin fault list to write")
+    parser.add_argument("--cones", help="scan flops of every pin's cone, to write")
     arguments = parser.parse_args()
 
     held = []
@@ -627,6 +628,14 @@ def main():
     generator = Generator(design, capture_clocks=2)
     generator.set_inputs({name: int(value) for name, value in (text.rsplit("=", 1) for text in arguments.input)})
     generator.prepare()
+    if arguments.cones:
+        with open(arguments.cones, "w") as output:
+            for (index, pin, bit), (net, entries, flops) in generator.cones.items():
+                output.write(f"{design.macro_names[index]} {pin}[{bit}] {len(entries)} cells: {' '.join(flops)}\n")
+            for name, sources in generator.observers.items():
+                for index, bit in sources:
+                    output.write(f"{design.macro_names[index]} A_DOUT[{bit}] captured by {name}\n")
+        log(f"cones written to {arguments.cones}")
 
     # Generate and check the patterns
     started = time.time()
