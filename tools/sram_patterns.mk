@@ -25,7 +25,8 @@ $(SRAM_STIL): $(NETLIST) $(SCAN_CHAINS) $(SRAM_SOURCES) FORCE
 	@mkdir -p $(SRAM_DIR) $(PROGRAM_DIR)
 	@echo "sram-patterns: $(NETLIST) with $(SCAN_CHAINS)"
 	@python3 tests/sram/sram_patterns.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --liberty $(SRAM_LIBERTY) \
-	  $(SRAM_CAPTURE) --patterns $(SRAM_DIR)/patterns.json --coverage $(SRAM_DIR)/pin_faults.txt
+	  $(SRAM_CAPTURE) --patterns $(SRAM_DIR)/patterns.json --coverage $(SRAM_DIR)/pin_faults.txt \
+	  --cones $(SRAM_DIR)/cones.txt
 	@python3 tests/sram/sram_stil.py --patterns $(SRAM_DIR)/patterns.json --netlist $(NETLIST) \
 	  --output $@ --strobes $(SRAM_DIR)/strobes.json
 
