@@ -151,10 +151,13 @@ scripts/check_floorplan.
      - medium
      - Every macro's ``A_MEN`` and ``A_BIST_MEN`` are low while
        ``scan_en`` is high, so shift never writes and a word written in
-       one capture survives the next load. Patterns that write each macro
-       through its functional pins in one capture and read it back in the
-       next are still to be generated.
+       one capture survives the next load. Scan patterns write every
+       macro through its functional pins in one capture and read the word
+       back in the next. They observe every functional pin at both levels
+       but ``A_DLY``, which is tied high, and ``A_MEN`` stuck at 1, which
+       acts only in shift.
      - the buffer unit bench shifts random values into the BIST and
        select registers and checks both enables and the stored words
-       (seen to fail with the ``A_BIST_MEN`` gate removed); the
-       functional-pin patterns are open (see the README).
+       (seen to fail with the ``A_BIST_MEN`` gate removed);
+       ``make sram-replay`` and ``make sram-faults`` on the final netlist
+       (run record "SRAM functional-pin patterns").

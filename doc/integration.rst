@@ -77,6 +77,8 @@ build/handoff/:
        port and its flops and lockup latches in shift order
    * - Test description
      - the BIST and TAP sequences below
+   * - SRAM functional-pin patterns
+     - ``program/yardarm_dsb_sram.stil``, written by ``make sram-patterns``
 
 Test program
 ------------
@@ -93,3 +95,11 @@ To run scan, load the SCAN instruction (0b1000). Test mode is then high:
 the macros are idle while ``scan_en`` is high. Drive ``clk`` and
 ``ring_clk`` from one 25 MHz tester clock. Load BYPASS to leave test mode,
 which resets the core and the ring node.
+
+The functional pins of the macros are tested by scan patterns in
+``yardarm_dsb_sram.stil``. Each pattern is one load and two capture
+pulses with ``scan_en`` low. The first pulse writes or reads the same word
+in all sixteen macros, and the second takes the read data into the
+capture registers. Apply the patterns in their order, because each read
+expects the words that earlier patterns wrote. The file must be written
+again from every new netlist and chain definition.
