@@ -215,6 +215,7 @@ def scan_program(block, chains_path):
 
     pattern = doc.pattern("chain_flush")
     pattern.W("tap")
+    pattern.comment("Select SCAN through the TAP")
     pattern.macro("test_setup")
     first = {}
     second = {}
@@ -224,32 +225,33 @@ def scan_program(block, chains_path):
         first[scan_out] = "X" * length
         second[scan_in] = data
         second[scan_out] = data.replace("0", "L").replace("1", "H")
+    pattern.comment("Load 0011 into every chain")
     pattern.call("load_unload", first)
+    pattern.comment("Load again and unload the first load")
     pattern.call("load_unload", second)
+    pattern.comment("End of shift")
     pattern.W("shift")
     pattern.V({"scan_en": "0", "clk": "0", "ring_clk": "0", "_si": "0" * count, "_so": "X" * count})
-    longest = max(length for _, _, _, length in chains)
-    return doc, {"tap_vectors": tap.vectors, "shift_vectors": 2 * (longest + 1) + 1, "longest": longest}
+    return doc
 
 
-def mbist_program(block):
+def mbist_program(block, first_poll):
     doc = block.document("Yardarm-DSB memory BIST through the TAP")
     block.tap_table(doc)
     block.core_table(doc)
     pattern = doc.pattern("mbist")
     tap = Tap(pattern)
     stopped = {"clk": "0"}
-    counts = {"tap_vectors": 0, "core_vectors": 0}
 
     def core(cycles):
         pattern.W("core")
         pattern.loop(cycles).V({"clk": "P", "tck": "0", "ring_clk": "0"})
         pattern.C({"clk": "0"})
-        counts["core_vectors"] += cycles
         pattern.W("tap")
 
     # Reset every domain, then let the core leave reset
     pattern.W("tap")
+    pattern.comment("Reset every domain")
     block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
     tap.reset(4, {"ring_clk": "P", **stopped})
     pattern.C({"ring_rst_n": "1"})
@@ -260,27 +262,34 @@ def mbist_program(block):
     core(10)
 
     # Select MBIST and read the result of no run
+    pattern.comment("Select MBIST and read the idle result")
     tap.to_idle()
     tap.load_ir(IR_MBIST)
     tap.scan_dr(MBIST_BITS, 0, 0)
 
     # Request the run, whose capture still shows no run
+    pattern.comment("Request the run")
     tap.scan_dr(MBIST_BITS, 1, 0)
 
     # Poll once before March C- can have ended, then once after its limit
-    core(MARCH_CYCLES)
+    pattern.comment("Run March C-")
+    core(first_poll)
+    pattern.comment("Poll, active and not done")
     tap.scan_dr(MBIST_BITS, 1, 0b01)
-    core(BIST_CYCLES - MARCH_CYCLES)
+    pattern.comment("Run to the end of the limit")
+    core(BIST_CYCLES - first_poll)
+    pattern.comment("Poll, done with sixteen pass bits")
     passed = (0xFFFF << 2) | 0b11
     tap.scan_dr(MBIST_BITS, 1, passed)
 
     # Clear the request, after which done and the pass bits stay
+    pattern.comment("Clear the request")
     tap.scan_dr(MBIST_BITS, 0, passed)
     core(20)
+    pattern.comment("Read the kept result")
     tap.scan_dr(MBIST_BITS, 0, passed & ~1)
     tap.idle(2)
-    counts["tap_vectors"] = tap.vectors
-    return doc, counts
+    return doc
 
 
 def ring_program(block, value):
@@ -292,6 +301,7 @@ def ring_program(block, value):
 
     # Reset every domain with all clocks running
     pattern.W("tap")
+    pattern.comment("Reset every domain")
     block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
     pattern.C(running)
     tap.reset(4)
@@ -300,15 +310,19 @@ def ring_program(block, value):
         tap.cycle(1)
 
     # Write SCRATCH, read it back, and capture the read
+    pattern.comment("Select RING")
     tap.to_idle()
     tap.load_ir(IR_RING)
     write = (1 << 23) | (SCRATCH << 16) | value
     read = SCRATCH << 16
+    pattern.comment("Write SCRATCH")
     tap.scan_dr(RING_BITS, write, 0)
+    pattern.comment("Read SCRATCH, capture the write")
     tap.scan_dr(RING_BITS, read, (1 << 23) | (SCRATCH << 16), settle=8)
+    pattern.comment("Capture the read")
     tap.scan_dr(RING_BITS, read, (1 << 23) | (SCRATCH << 16) | value, settle=8)
     tap.idle(2)
-    return doc, {"tap_vectors": tap.vectors}
+    return doc
 
 
 def main():
@@ -317,6 +331,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--ring-value", type=lambda text: int(text, 0), default=0xA5C3)
+    parser.add_argument("--first-poll", type=int, default=MARCH_CYCLES)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -324,15 +339,32 @@ def main():
     if args.program == "scan":
         if not args.chains:
             raise SystemExit("make program: scan needs --chains")
-        doc, counts = scan_program(block, args.chains)
+        doc = scan_program(block, args.chains)
     elif args.program == "mbist":
-        doc, counts = mbist_program(block)
+        if not MARCH_CYCLES <= args.first_poll < BIST_CYCLES:
+            raise SystemExit(f"make program: the first poll must come {MARCH_CYCLES} to {BIST_CYCLES - 1} cycles after the request")
+        doc = mbist_program(block, args.first_poll)
     else:
-        doc, counts = ring_program(block, args.ring_value)
+        doc = ring_program(block, args.ring_value)
     doc.write(args.output)
-    summary = ", ".join(f"{key} {value}" for key, value in counts.items())
-    print(f"make program: {args.program} written to {args.output} ({summary})")
+    print(f"make program: {args.program} written to {args.output}")
+
+    # Count the vectors of each step at each table
+    steps = {}
+    for cycle in stil.cycles(stil.read(args.output)):
+        steps.setdefault((cycle.pattern, cycle.note), {}).setdefault(cycle.table, 0)
+        steps[(cycle.pattern, cycle.note)][cycle.table] += 1
+    total = 0.0
+    for (pattern, note), counts in steps.items():
+        time = sum(count * doc.tables[table][0] for table, count in counts.items())
+        total += time
+        text = ", ".join(f"{count} {table}" for table, count in counts.items())
+        print(f"make program: {pattern}: {note}: {text} ({time:.1f} ns)")
+    print(f"make program: {args.program} takes {total / 1000.0:.2f} us")
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except stil.StilError as error:
+        raise SystemExit(f"make program: {error}")

@@ -263,6 +263,9 @@ class Parser:
     def peek(self):
         return self.items[self.index][1] if self.index < len(self.items) else None
 
+    def annotation(self):
+        return self.index < len(self.items) and self.items[self.index][0] == "annotation"
+
     def take(self, expected=None):
         if self.index >= len(self.items):
             raise StilError("unexpected end of file")
@@ -314,6 +317,9 @@ def parse(text):
     parser.take()
     parser.take(";")
     while parser.peek() is not None:
+        if parser.annotation():
+            parser.take()
+            continue
         keyword = parser.take()
         if keyword == "Header":
             parser.take("{")
@@ -426,10 +432,11 @@ def parse_timing(parser, doc):
 def parse_block(parser, block):
     parser.take("{")
     while parser.peek() != "}":
-        keyword = parser.take()
-        if keyword == "Ann":
+        if parser.annotation():
             block.comment(parser.take())
-        elif keyword.endswith(":"):
+            continue
+        keyword = parser.take()
+        if keyword.endswith(":"):
             continue
         elif keyword in ("W", "WaveformTable"):
             block.W(parser.take())
@@ -469,19 +476,20 @@ def parse_block(parser, block):
 # Expansion
 
 class Cycle:
-    __slots__ = ("pattern", "number", "table", "values")
+    __slots__ = ("pattern", "number", "table", "values", "note")
 
-    def __init__(self, pattern, number, table, values):
+    def __init__(self, pattern, number, table, values, note):
         self.pattern = pattern
         self.number = number
         self.table = table
         self.values = values
+        self.note = note
 
 
 def cycles(doc):
     """Yield every vector of every pattern, with the waveform character of each signal."""
     for name, body in doc.patterns.items():
-        state = {"table": None, "values": {}, "count": 0}
+        state = {"table": None, "values": {}, "count": 0, "note": None}
         yield from run_block(doc, name, body, state, None)
 
 
@@ -513,7 +521,9 @@ def run_block(doc, pattern, block, state, parameters):
                 if state["table"] is None:
                     raise StilError(f"pattern {pattern}: vector before any W statement")
                 state["count"] += 1
-                yield Cycle(pattern, state["count"], state["table"], state["values"])
+                yield Cycle(pattern, state["count"], state["table"], state["values"], state["note"])
+        elif kind == "Ann":
+            state["note"] = statement[1]
         elif kind == "Loop":
             for _ in range(statement[1]):
                 yield from run_block(doc, pattern, statement[2], state, parameters)
@@ -541,6 +551,10 @@ def make_parameters(doc, body, values):
         if len(members) != 1:
             raise StilError(f"Call data for group {target} is not supported, give each signal")
         data[members[0]] = text
+    for name, (length, scan_in, scan_out) in doc.chains.items():
+        for signal in (scan_in, scan_out):
+            if signal in data and len(data[signal]) != length:
+                raise StilError(f"{len(data[signal])} bits of scan data for {signal}, chain {name} has {length}")
     shifts = max((len(text) for text in data.values()), default=0)
     for signal, text in data.items():
         pad = shifts - len(text)

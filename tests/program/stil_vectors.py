@@ -165,4 +165,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except stil.StilError as error:
+        raise SystemExit(f"stil vectors: {error}")
