@@ -7,6 +7,7 @@ PROGRAM_FILES = $(patsubst %,$(PROGRAM_DIR)/$(DESIGN)_%.stil,$(PROGRAM_NAMES))
 PROGRAM_SOURCES = tests/program/stil.py tests/program/make_program.py tests/program/stil_vectors.py
 PROGRAM_FAULT_CHAIN ?= 3
 PROGRAM_FAULT_STAGE ?= 600
+PROGRAM_ARGS ?=
 
 # One replay: $(call program_replay,NAME,STIL,NETLIST). The run's status
 # and log are kept; the caller decides what result it wants.
@@ -38,7 +39,7 @@ test-program: $(PROGRAM_FILES)
 
 $(PROGRAM_DIR)/$(DESIGN)_%.stil: $(NETLIST) $(SCAN_CHAINS) $(PROGRAM_SOURCES) FORCE
 	@mkdir -p $(PROGRAM_DIR)
-	@python3 tests/program/make_program.py $* --netlist $(NETLIST) --chains $(SCAN_CHAINS) -o $@
+	@python3 tests/program/make_program.py $* --netlist $(NETLIST) --chains $(SCAN_CHAINS) $(PROGRAM_ARGS) -o $@
 
 # Replay every file, and fail at the end if any replay failed
 program-replay: test-program
