@@ -193,6 +193,7 @@ handoff: gds views
 	@cp $(FLOW)/views/$(DESIGN).lef $(VIEW_FILES) $(HANDOFF)/
 	@for mode in $(MODES); do cp $(FLOW)/7_final_$$mode.sdc $(HANDOFF)/$(DESIGN)_$$mode.sdc; done
 	@cp $(FLOW)/scan/$(DESIGN).chains $(HANDOFF)/$(DESIGN)_chains.txt
+	@$(MAKE) --no-print-directory test-program NETLIST=$(FLOW)/7_final.v
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Clock skew and hold buffer targets of the final layout
@@ -216,9 +217,11 @@ signoff-run: gds views
 	@mkdir -p build/signoff
 	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 
-# The own checks on the final netlist: scan shift, reset from unknown, BIST
+# The own checks on the final netlist: scan shift, reset from unknown, BIST,
+# and the replay of the test program with its planted faults
 final-netlist-checks: gds
 	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory program-replay program-faults NETLIST=$(FLOW)/7_final.v
 
 signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
