@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,6 +12,7 @@ from stil_vectors import top_ports  # noqa: E402
 
 TOP = "yardarm_dsb"
 CLOCKS = ("clk", "ring_clk", "tck")
+RESET_LOW_CELL = re.compile(r"^sg13g2_s?dfrbp")
 
 TAP_PERIOD = 50.0
 CORE_PERIOD = 8.695
@@ -165,24 +167,52 @@ class Tap:
         self.cycle(0)
 
 
-def read_chains(path):
+def cell_types(netlist):
+    """Cell of every instance, by instance name without escapes."""
+    cells = {}
+    instance = re.compile(r"^\s*(\w+)\s+\\?(\S+)\s*\(")
+    with open(netlist) as source:
+        for line in source:
+            match = instance.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                cells[match.group(2)] = match.group(1)
+    return cells
+
+
+def read_chains(path, cells):
+    """Chains with the reset value of each flop, from scan_in to scan_out.
+    The value comes from the flop's cell and not from its register's name:
+    a register that resets to 1 is kept inverted in a flop that resets to 0,
+    and the chain shifts the flop's own value."""
     chains = []
+    resets = {}
     with open(path) as source:
         for line in source:
             words = line.split()
-            if words and words[0] == "chain":
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
                 chains.append((int(words[1]), words[2], words[3], int(words[4])))
+                resets[chains[-1][0]] = []
+            elif words[0] != "lockup":
+                if not chains:
+                    raise SystemExit(f"make program: flop before the first chain in {path}")
+                cell = cells.get(words[0], "")
+                resets[chains[-1][0]].append("0" if RESET_LOW_CELL.search(cell) else "X")
     if not chains:
         raise SystemExit(f"make program: no chain in {path}")
-    return chains
+    for number, _, _, length in chains:
+        if len(resets[number]) != length:
+            raise SystemExit(f"make program: chain {number} has length {length} and {len(resets[number])} flops")
+    return chains, resets
 
 
 def flush_data(length, phase):
     return "".join("0011"[(index + phase) % 4] for index in range(length))
 
 
-def scan_program(block, chains_path):
-    chains = read_chains(chains_path)
+def scan_program(block, netlist, chains_path):
+    chains, resets = read_chains(chains_path, cell_types(netlist))
     doc = block.document("Yardarm-DSB scan protocol and chain flush")
     block.tap_table(doc)
     block.shift_tables(doc)
@@ -229,6 +259,37 @@ def scan_program(block, chains_path):
     pattern.call("load_unload", first)
     pattern.comment("Load again and unload the first load")
     pattern.call("load_unload", second)
+    pattern.comment("End of shift")
+    pattern.W("shift")
+    pattern.V({"scan_en": "0", "clk": "0", "ring_clk": "0", "_si": "0" * count, "_so": "X" * count})
+
+    # Load every flop with the opposite of its reset value, pulse the capture
+    # clocks with both resets low, and unload the reset values. The result of
+    # a capture is known without simulation only under reset.
+    pattern = doc.pattern("reset_capture")
+    pattern.W("tap")
+    pattern.comment("Select SCAN through the TAP")
+    pattern.macro("test_setup")
+    load = {}
+    unload = {}
+    unknown = 0
+    for number, scan_in, scan_out, length in chains:
+        order = resets[number][::-1]
+        unknown += order.count("X")
+        load[scan_in] = "".join({"0": "1", "1": "0", "X": "0"}[value] for value in order)
+        load[scan_out] = "X" * length
+        unload[scan_in] = "0" * length
+        unload[scan_out] = "".join({"0": "L", "1": "H", "X": "X"}[value] for value in order)
+    if unknown:
+        print(f"make program: {unknown} flops have no known reset value and are not checked")
+    pattern.comment("Load the opposite of every reset value")
+    pattern.call("load_unload", load)
+    pattern.comment("Capture with both resets low")
+    pattern.C({"rst_n": "0", "ring_rst_n": "0"})
+    pattern.call("capture")
+    pattern.C({"rst_n": "1", "ring_rst_n": "1"})
+    pattern.comment("Unload the reset values")
+    pattern.call("load_unload", unload)
     pattern.comment("End of shift")
     pattern.W("shift")
     pattern.V({"scan_en": "0", "clk": "0", "ring_clk": "0", "_si": "0" * count, "_so": "X" * count})
@@ -339,7 +400,7 @@ def main():
     if args.program == "scan":
         if not args.chains:
             raise SystemExit("make program: scan needs --chains")
-        doc = scan_program(block, args.chains)
+        doc = scan_program(block, args.netlist, args.chains)
     elif args.program == "mbist":
         if not MARCH_CYCLES <= args.first_poll < BIST_CYCLES:
             raise SystemExit(f"make program: the first poll must come {MARCH_CYCLES} to {BIST_CYCLES - 1} cycles after the request")
