@@ -1,0 +1,353 @@
+Test program
+============
+
+The test program of Yardarm-DSB is three STIL files (IEEE 1450-1999) at
+the block's ports. ``make test-program`` writes them into
+build/handoff/program/ from the netlist's port list and the scan chain
+definition, and ``make program-replay`` replays each file, as written, on
+the netlist in the simulator. The files are what the chip's test team
+receives. They map the block's ports to the chip's pads and add the chip's
+own setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Patterns
+     - Purpose
+   * - ``yardarm_dsb_scan.stil``
+     - ``chain_flush``, ``reset_capture``
+     - scan protocol, chain test and a capture under reset
+   * - ``yardarm_dsb_mbist.stil``
+     - ``mbist``
+     - March C- on all sixteen macros, with the pass bit of each
+   * - ``yardarm_dsb_ring.stil``
+     - ``ring_access``
+     - a write and read-back of SCRATCH through the TAP
+
+Every file declares every port bit as a signal (``"lane_data[5]"``), with
+the groups ``all_in``, ``all_out``, one group for each bus, and ``_si`` and
+``_so`` for the scan ports. Each pattern starts by setting every input and
+leaves every output unchecked until a strobe is wanted, so a pattern does
+not depend on the one before it.
+
+Waveform tables
+---------------
+
+Every input other than a clock changes at 0 ns of its vector. Outputs are
+strobed once in each vector, before the clock edge of that vector, so a
+strobe sees what the previous edge launched. ``P`` is a clock pulse and
+``0`` a stopped clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Period
+     - Clock pulses
+     - Strobe
+   * - ``tap``
+     - 50 ns (``tck`` at 20 MHz)
+     - ``tck`` rises at 25 ns and falls at the next vector's start,
+       ``clk`` and ``ring_clk`` rise at 5 ns and fall at 30 ns
+     - 20 ns
+   * - ``core``
+     - 8.695 ns (``clk`` at 115 MHz)
+     - ``clk`` rises at 4.35 ns and falls at the next vector's start
+     - 3 ns
+   * - ``shift``
+     - 40 ns (25 MHz)
+     - ``clk`` and ``ring_clk`` together, rising at 20 ns, falling at the
+       next vector's start
+     - 10 ns
+   * - ``capture``
+     - 40 ns (25 MHz)
+     - as ``shift``
+     - 10 ns
+
+The block launches ``tdo`` on the rising edge of ``tck``, and the chip's
+TAP path retimes it on the falling edge, which is the start of the next
+vector. The ``tdo`` strobe at 20 ns sees the same bit in both cases.
+
+In the ``tap`` table ``clk`` and ``ring_clk`` run at 20 MHz where a
+pattern pulses them, because one tester period then serves all three
+clocks. The BIST pattern stops ``clk`` during TAP vectors and runs it at
+115 MHz in ``core`` vectors only, so its cycle count is exact.
+
+Scan file
+---------
+
+``ScanStructures`` lists the sixteen chains with their ports and lengths
+from the chain definition (chains 0 to 2 have 1,187 flops, chains 3 to 15
+have 1,186). The lockup latch in chain 6 passes its bit on in the same
+cycle and adds no shift.
+
+The macro ``test_setup`` holds ``trst_n`` low for two ``tck`` cycles with
+``tms`` high, moves the TAP to Run-Test/Idle and loads SCAN (0b1000),
+expecting the instruction capture 0b0101 on ``tdo``. ``rst_n`` and
+``ring_rst_n`` stay high, since in test mode they act on the registers
+directly. The procedure ``load_unload`` raises ``scan_en`` in one vector
+with the clocks stopped and then shifts once for every bit of the longest
+chain. ``capture`` gives one pulse on both clocks with ``scan_en`` low.
+
+Scan data in a ``Call`` lists the first bit shifted in first, which ends
+in the flop next to ``scan_out``, and the first bit out first, which is
+that same flop's value before the first shift. A chain shorter than the
+longest is padded, its scan-in before its data (with its first bit) and
+its scan-out after it (with ``X``).
+
+The chain bit of a flop is the flop's own value. The 24 registers that
+reset to 1 are held inverted in flops that reset to 0, so their chain bit
+is the complement of the register value. Note this when you write patterns
+that load registers through the chains.
+
+.. list-table:: ``chain_flush`` and ``reset_capture``
+   :header-rows: 1
+
+   * - Step
+     - Table
+     - Vectors
+     - Time (us)
+   * - Select SCAN through the TAP
+     - ``tap``
+     - 20
+     - 1.00
+   * - Load 0011 into every chain (each chain starts at another phase)
+     - ``shift``
+     - 1,188
+     - 47.52
+   * - Load again and unload the first load
+     - ``shift``
+     - 1,188
+     - 47.52
+   * - End of shift
+     - ``shift``
+     - 1
+     - 0.04
+   * - Select SCAN through the TAP
+     - ``tap``
+     - 20
+     - 1.00
+   * - Load the opposite of every reset value
+     - ``shift``
+     - 1,188
+     - 47.52
+   * - Capture with ``rst_n`` and ``ring_rst_n`` low
+     - ``capture``
+     - 1
+     - 0.04
+   * - Unload the reset values
+     - ``shift``
+     - 1,188
+     - 47.52
+   * - End of shift
+     - ``shift``
+     - 1
+     - 0.04
+
+The file takes 192.2 us on the tester. Outside a reset the result of a
+capture needs simulation to predict, so the file's only capture is taken
+under reset, which also shows that both resets act directly in test mode.
+
+Memory BIST file
+----------------
+
+The pattern resets every domain, selects MBIST (0b1001), reads the 18-bit
+MBIST register with no run (all zeros), and requests the run by shifting 1
+into bit 0. The two polls that follow bracket the run. The first comes
+5,120 ``clk`` cycles after the request, where March C- cannot have ended,
+and expects BIST-active set and done clear. The second comes 5,200 cycles
+after the request and expects done and all sixteen pass bits set. The
+pattern then clears the request and reads the kept result once more.
+
+Each register scan is preceded by four Run-Test/Idle cycles. The TAP takes
+done through a two-flop synchronizer and the pass bits on the cycle after
+done is seen, and with ``clk`` stopped only ``tck`` moves them forward.
+
+.. list-table:: ``mbist``
+   :header-rows: 1
+
+   * - Step
+     - ``tap`` vectors
+     - ``core`` vectors
+     - Time (us)
+   * - Reset every domain
+     - 12
+     - 20
+     - 0.77
+   * - Select MBIST and read the idle result
+     - 43
+     -
+     - 2.15
+   * - Request the run
+     - 27
+     -
+     - 1.35
+   * - Run March C-
+     -
+     - 5,120
+     - 44.52
+   * - Poll, active and not done
+     - 27
+     -
+     - 1.35
+   * - Run to the end of the limit
+     -
+     - 80
+     - 0.70
+   * - Poll, done with sixteen pass bits
+     - 27
+     -
+     - 1.35
+   * - Clear the request
+     - 27
+     - 20
+     - 1.52
+   * - Read the kept result
+     - 29
+     -
+     - 1.45
+
+The file takes 55.16 us on the tester, 192 ``tck`` cycles and 5,240 ``clk``
+cycles. Done was seen at the first poll when that poll came 5,132 ``clk``
+cycles after the request, and not at 5,131, so the run ends in the
+5,132nd cycle, within the specification's 8,000. The generator's
+``--first-poll N`` option moves the first poll (``make program-replay
+PROGRAM_ARGS='--first-poll N'``), and this is how the figure was found. The
+file keeps 5,120 and 5,200 so that a change of a cycle or two in the
+request's path does not fail it.
+
+Ring access file
+----------------
+
+The pattern runs all three clocks from the ``tap`` table, releases the
+resets, selects RING (0b1010) and scans the 24-bit RING register three
+times. The first scan writes 0xA5C3 to SCRATCH (0x04) and captures the
+reset state (all zeros). The second starts a read of SCRATCH and captures
+the write's result (done, address 0x04, data 0). The third captures the
+read (done, address 0x04, data 0xA5C3). Eight Run-Test/Idle cycles before
+the second and third scans cover the four ``tck`` and four ``ring_clk``
+cycles in which an access completes. ``--ring-value`` changes the data.
+
+.. list-table:: ``ring_access``
+   :header-rows: 1
+
+   * - Step
+     - ``tap`` vectors
+     - Time (us)
+   * - Reset every domain
+     - 12
+     - 0.60
+   * - Select RING
+     - 16
+     - 0.80
+   * - Write SCRATCH
+     - 33
+     - 1.65
+   * - Read SCRATCH, capture the write
+     - 37
+     - 1.85
+   * - Capture the read
+     - 39
+     - 1.95
+
+The file takes 6.85 us on the tester.
+
+Replay
+------
+
+``make program-replay`` reads each file back with the project's STIL
+reader, expands its macros, procedures, loops and shifts to one record for
+every input change and every strobe, and writes them for ``$readmemh``
+together with the ports of the top module. The testbench
+``tests/program/stil_replay_tb.sv`` drives the netlist's ports at the
+recorded times and compares every strobe with ``!==``, so an unknown value
+is a miss. A miss prints the pattern, vector, signal, expected and seen
+value, and the run ends with ``stil-replay: PASS`` or a failure. The
+netlist runs with the kit's cell and SRAM models and no timing, from an
+unknown state, as the other netlist checks do. ``make program-faults``
+replays three planted faults and passes only when each replay runs to its
+end and reports misses.
+
+Set ``NETLIST`` and ``SCAN_CHAINS`` to choose the netlist and chain
+definition. Their defaults are the placed netlist and the chain definition
+of build/flow. ``make handoff`` writes the files from the final netlist,
+and ``make signoff`` replays them with the faults on it.
+
+The figures on this page come from ``make test-program program-replay
+program-faults`` with ``NETLIST`` and ``SCAN_CHAINS`` set to the routed
+netlist (``7_final.v``) and the chain definition of the frozen layout,
+seed 1.
+
+.. list-table:: Replays on the frozen layout's netlist
+   :header-rows: 1
+
+   * - File
+     - Vectors
+     - Strobes
+     - Misses
+     - Run time (s)
+   * - ``yardarm_dsb_scan.stil``
+     - 4,795
+     - 42,759
+     - 0
+     - 4
+   * - ``yardarm_dsb_mbist.stil``
+     - 5,432
+     - 5,543
+     - 0
+     - 2
+   * - ``yardarm_dsb_ring.stil``
+     - 137
+     - 212
+     - 0
+     - under 1
+
+.. list-table:: Planted faults
+   :header-rows: 1
+
+   * - Fault
+     - File replayed
+     - Misses
+     - Run time (s)
+   * - Scan data pin of chain 3, stage 600, tied low in a copy of the
+       netlist
+     - scan
+     - 593
+     - 6
+   * - ``A_DOUT[37]`` of macro 5 held low in a copy of the netlist
+     - BIST
+     - 3 (the pass bit of macro 5 in three reads)
+     - 2
+   * - Last high ``tdo`` strobe expected low in a copy of the ring file
+     - ring
+     - 1
+     - 1
+
+The converter also refuses a file whose scan data differs in length from
+its chain. A copy of the scan file with one bit removed from chain 5 was
+refused with "1185 bits of scan data for scan_in[5], chain chain_5 has
+1186".
+
+Writing other pattern files
+---------------------------
+
+``tests/program/stil.py`` writes and reads the files, and its opening lines
+describe its use. A new pattern file can take the signals and tables from
+``Block`` in ``tests/program/make_program.py`` and the ``load_unload`` and
+``capture`` procedures of the scan file, and replays with the same
+testbench through ``tests/program/stil_vectors.py``. The reader takes the
+statements that the writer produces: ``W``, ``V``, ``C``, ``Loop``,
+``Shift``, ``Call``, ``Macro`` and annotations, with times in ns or ps and
+the events D, U, Z, N, L, H, X and T.
+
+Not covered
+-----------
+
+* The replays use cells without timing, so they check the order of the
+  events in each table but not the margins against the layout's delays.
+  Those are the shift and functional timing of sign-off.
+* A poll in the BIST file is a fixed wait and one read. The file has no
+  ``MatchLoop``, and the reader does not take one.
+* The files have been replayed only on the frozen layout's netlist. The
+  final netlist is replayed by ``make signoff``.
