@@ -30,7 +30,7 @@ include tools/unit.mk
 include tools/netlist_sim.mk
 include tools/program.mk
 
-.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
+.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -271,9 +271,15 @@ model-check:
 	python3 -m unittest model.test_model
 	python3 model/make_cases.py --check
 
+# STIL library self-test, ahead of every test program
+program-self-test:
+	python3 -m unittest discover -s tests/program -p 'test_*.py'
+
+$(PROGRAM_FILES): program-self-test
+
 # Sign-off of the sources, the testbench, its coverage and mutants
 bench-signoff: $(FLOW)/3_pdn.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
 # Everything CI runs on a landing
-ci: tools-check model-check bench-signoff flow-ci
+ci: tools-check model-check program-self-test bench-signoff flow-ci

@@ -341,6 +341,12 @@ statements that the writer produces: ``W``, ``V``, ``C``, ``Loop``,
 ``Shift``, ``Call``, ``Macro`` and annotations, with times in ns or ps and
 the events D, U, Z, N, L, H, X and T.
 
+``make program-self-test`` writes and reads a small file with two tables
+of different periods and two chains of different lengths, and checks the
+expanded vectors, the padding and the event times. Every ``make
+test-program`` runs it first. It was seen to fail on a copy of the library
+that padded scan-out data before the data instead of after it.
+
 Not covered
 -----------
 

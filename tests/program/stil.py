@@ -113,8 +113,12 @@ class Document:
         if self.title:
             lines += [f"Header {{ Title {quote(self.title)}; }}", ""]
 
+        scan_in = {chain[1] for chain in self.chains.values()}
+        scan_out = {chain[2] for chain in self.chains.values()}
         lines.append("Signals {")
-        lines += [f"  {quote(name)} {direction};" for name, direction in self.signals.items()]
+        for name, direction in self.signals.items():
+            role = " { ScanIn; }" if name in scan_in else " { ScanOut; }" if name in scan_out else ";"
+            lines.append(f"  {quote(name)} {direction}{role}")
         lines += ["}", ""]
 
         if self.groups:
