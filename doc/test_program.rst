@@ -324,6 +324,9 @@ seed 1.
      - 1
      - 1
 
+Repeated runs of the same replays took 1 to 6 s each, and each of the
+targets ``program-replay`` and ``program-faults`` took 10 to 14 s in all.
+
 The converter also refuses a file whose scan data differs in length from
 its chain. A copy of the scan file with one bit removed from chain 5 was
 refused with "1185 bits of scan data for scan_in[5], chain chain_5 has

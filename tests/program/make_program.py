@@ -75,14 +75,12 @@ class Block:
         return doc
 
     def table(self, doc, name, period, clock_edges, strobe):
-        data_in = doc.groups["data_in"]
         waveforms = {"data_in": {"01": [(0.0, "D/U")]}, "all_out": {"LHXT": [(strobe, "L/H/X/T")]}}
         for clock in CLOCKS:
             shapes = {"01": [(0.0, "D/U")]}
             if clock in clock_edges:
                 shapes["P"] = clock_edges[clock]
             waveforms[clock] = shapes
-        assert all(name not in CLOCKS for name in data_in)
         doc.table(name, period, waveforms)
 
     # The clocks rise apart from each other and from the input changes at 0 ns
@@ -110,7 +108,6 @@ class Tap:
     def __init__(self, body):
         self.body = body
         self.state = None
-        self.vectors = 0
 
     def cycle(self, tms, tdi=0, tdo="X", extra=None):
         if self.state is None:
@@ -120,7 +117,6 @@ class Tap:
         values = {"tck": "P", "tms": str(tms), "tdi": str(tdi), "tdo": tdo, "tdo_en": enable}
         values.update(extra or {})
         self.body.V(values)
-        self.vectors += 1
         if self.state is not None:
             self.state = TAP_NEXT[self.state][tms]
 
