@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,6 +12,7 @@ from stil_vectors import top_ports  # noqa: E402
 
 TOP = "yardarm_dsb"
 CLOCKS = ("clk", "ring_clk", "tck")
+RESET_LOW_CELL = re.compile(r"^sg13g2_s?dfrbp")
 
 TAP_PERIOD = 50.0
 CORE_PERIOD = 8.695
@@ -73,14 +75,12 @@ class Block:
         return doc
 
     def table(self, doc, name, period, clock_edges, strobe):
-        data_in = doc.groups["data_in"]
         waveforms = {"data_in": {"01": [(0.0, "D/U")]}, "all_out": {"LHXT": [(strobe, "L/H/X/T")]}}
         for clock in CLOCKS:
             shapes = {"01": [(0.0, "D/U")]}
             if clock in clock_edges:
                 shapes["P"] = clock_edges[clock]
             waveforms[clock] = shapes
-        assert all(name not in CLOCKS for name in data_in)
         doc.table(name, period, waveforms)
 
     # The clocks rise apart from each other and from the input changes at 0 ns
@@ -108,7 +108,6 @@ class Tap:
     def __init__(self, body):
         self.body = body
         self.state = None
-        self.vectors = 0
 
     def cycle(self, tms, tdi=0, tdo="X", extra=None):
         if self.state is None:
@@ -118,7 +117,6 @@ class Tap:
         values = {"tck": "P", "tms": str(tms), "tdi": str(tdi), "tdo": tdo, "tdo_en": enable}
         values.update(extra or {})
         self.body.V(values)
-        self.vectors += 1
         if self.state is not None:
             self.state = TAP_NEXT[self.state][tms]
 
@@ -165,24 +163,52 @@ class Tap:
         self.cycle(0)
 
 
-def read_chains(path):
+def cell_types(netlist):
+    """Cell of every instance, by instance name without escapes."""
+    cells = {}
+    instance = re.compile(r"^\s*(\w+)\s+\\?(\S+)\s*\(")
+    with open(netlist) as source:
+        for line in source:
+            match = instance.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
+                cells[match.group(2)] = match.group(1)
+    return cells
+
+
+def read_chains(path, cells):
+    """Chains with the reset value of each flop, from scan_in to scan_out.
+    The value comes from the flop's cell and not from its register's name:
+    a register that resets to 1 is kept inverted in a flop that resets to 0,
+    and the chain shifts the flop's own value."""
     chains = []
+    resets = {}
     with open(path) as source:
         for line in source:
             words = line.split()
-            if words and words[0] == "chain":
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
                 chains.append((int(words[1]), words[2], words[3], int(words[4])))
+                resets[chains[-1][0]] = []
+            elif words[0] != "lockup":
+                if not chains:
+                    raise SystemExit(f"make program: flop before the first chain in {path}")
+                cell = cells.get(words[0], "")
+                resets[chains[-1][0]].append("0" if RESET_LOW_CELL.search(cell) else "X")
     if not chains:
         raise SystemExit(f"make program: no chain in {path}")
-    return chains
+    for number, _, _, length in chains:
+        if len(resets[number]) != length:
+            raise SystemExit(f"make program: chain {number} has length {length} and {len(resets[number])} flops")
+    return chains, resets
 
 
 def flush_data(length, phase):
     return "".join("0011"[(index + phase) % 4] for index in range(length))
 
 
-def scan_program(block, chains_path):
-    chains = read_chains(chains_path)
+def scan_program(block, netlist, chains_path):
+    chains, resets = read_chains(chains_path, cell_types(netlist))
     doc = block.document("Yardarm-DSB scan protocol and chain flush")
     block.tap_table(doc)
     block.shift_tables(doc)
@@ -215,6 +241,7 @@ def scan_program(block, chains_path):
 
     pattern = doc.pattern("chain_flush")
     pattern.W("tap")
+    pattern.comment("Select SCAN through the TAP")
     pattern.macro("test_setup")
     first = {}
     second = {}
@@ -224,32 +251,64 @@ def scan_program(block, chains_path):
         first[scan_out] = "X" * length
         second[scan_in] = data
         second[scan_out] = data.replace("0", "L").replace("1", "H")
+    pattern.comment("Load 0011 into every chain")
     pattern.call("load_unload", first)
+    pattern.comment("Load again and unload the first load")
     pattern.call("load_unload", second)
+    pattern.comment("End of shift")
     pattern.W("shift")
     pattern.V({"scan_en": "0", "clk": "0", "ring_clk": "0", "_si": "0" * count, "_so": "X" * count})
-    longest = max(length for _, _, _, length in chains)
-    return doc, {"tap_vectors": tap.vectors, "shift_vectors": 2 * (longest + 1) + 1, "longest": longest}
+
+    # Load every flop with the opposite of its reset value, pulse the capture
+    # clocks with both resets low, and unload the reset values. The result of
+    # a capture is known without simulation only under reset.
+    pattern = doc.pattern("reset_capture")
+    pattern.W("tap")
+    pattern.comment("Select SCAN through the TAP")
+    pattern.macro("test_setup")
+    load = {}
+    unload = {}
+    unknown = 0
+    for number, scan_in, scan_out, length in chains:
+        order = resets[number][::-1]
+        unknown += order.count("X")
+        load[scan_in] = "".join({"0": "1", "1": "0", "X": "0"}[value] for value in order)
+        load[scan_out] = "X" * length
+        unload[scan_in] = "0" * length
+        unload[scan_out] = "".join({"0": "L", "1": "H", "X": "X"}[value] for value in order)
+    if unknown:
+        print(f"make program: {unknown} flops have no known reset value and are not checked")
+    pattern.comment("Load the opposite of every reset value")
+    pattern.call("load_unload", load)
+    pattern.comment("Capture with both resets low")
+    pattern.C({"rst_n": "0", "ring_rst_n": "0"})
+    pattern.call("capture")
+    pattern.C({"rst_n": "1", "ring_rst_n": "1"})
+    pattern.comment("Unload the reset values")
+    pattern.call("load_unload", unload)
+    pattern.comment("End of shift")
+    pattern.W("shift")
+    pattern.V({"scan_en": "0", "clk": "0", "ring_clk": "0", "_si": "0" * count, "_so": "X" * count})
+    return doc
 
 
-def mbist_program(block):
+def mbist_program(block, first_poll):
     doc = block.document("Yardarm-DSB memory BIST through the TAP")
     block.tap_table(doc)
     block.core_table(doc)
     pattern = doc.pattern("mbist")
     tap = Tap(pattern)
     stopped = {"clk": "0"}
-    counts = {"tap_vectors": 0, "core_vectors": 0}
 
     def core(cycles):
         pattern.W("core")
         pattern.loop(cycles).V({"clk": "P", "tck": "0", "ring_clk": "0"})
         pattern.C({"clk": "0"})
-        counts["core_vectors"] += cycles
         pattern.W("tap")
 
     # Reset every domain, then let the core leave reset
     pattern.W("tap")
+    pattern.comment("Reset every domain")
     block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
     tap.reset(4, {"ring_clk": "P", **stopped})
     pattern.C({"ring_rst_n": "1"})
@@ -260,27 +319,34 @@ def mbist_program(block):
     core(10)
 
     # Select MBIST and read the result of no run
+    pattern.comment("Select MBIST and read the idle result")
     tap.to_idle()
     tap.load_ir(IR_MBIST)
     tap.scan_dr(MBIST_BITS, 0, 0)
 
     # Request the run, whose capture still shows no run
+    pattern.comment("Request the run")
     tap.scan_dr(MBIST_BITS, 1, 0)
 
     # Poll once before March C- can have ended, then once after its limit
-    core(MARCH_CYCLES)
+    pattern.comment("Run March C-")
+    core(first_poll)
+    pattern.comment("Poll, active and not done")
     tap.scan_dr(MBIST_BITS, 1, 0b01)
-    core(BIST_CYCLES - MARCH_CYCLES)
+    pattern.comment("Run to the end of the limit")
+    core(BIST_CYCLES - first_poll)
+    pattern.comment("Poll, done with sixteen pass bits")
     passed = (0xFFFF << 2) | 0b11
     tap.scan_dr(MBIST_BITS, 1, passed)
 
     # Clear the request, after which done and the pass bits stay
+    pattern.comment("Clear the request")
     tap.scan_dr(MBIST_BITS, 0, passed)
     core(20)
+    pattern.comment("Read the kept result")
     tap.scan_dr(MBIST_BITS, 0, passed & ~1)
     tap.idle(2)
-    counts["tap_vectors"] = tap.vectors
-    return doc, counts
+    return doc
 
 
 def ring_program(block, value):
@@ -292,6 +358,7 @@ def ring_program(block, value):
 
     # Reset every domain with all clocks running
     pattern.W("tap")
+    pattern.comment("Reset every domain")
     block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
     pattern.C(running)
     tap.reset(4)
@@ -300,15 +367,19 @@ def ring_program(block, value):
         tap.cycle(1)
 
     # Write SCRATCH, read it back, and capture the read
+    pattern.comment("Select RING")
     tap.to_idle()
     tap.load_ir(IR_RING)
     write = (1 << 23) | (SCRATCH << 16) | value
     read = SCRATCH << 16
+    pattern.comment("Write SCRATCH")
     tap.scan_dr(RING_BITS, write, 0)
+    pattern.comment("Read SCRATCH, capture the write")
     tap.scan_dr(RING_BITS, read, (1 << 23) | (SCRATCH << 16), settle=8)
+    pattern.comment("Capture the read")
     tap.scan_dr(RING_BITS, read, (1 << 23) | (SCRATCH << 16) | value, settle=8)
     tap.idle(2)
-    return doc, {"tap_vectors": tap.vectors}
+    return doc
 
 
 def main():
@@ -317,6 +388,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--ring-value", type=lambda text: int(text, 0), default=0xA5C3)
+    parser.add_argument("--first-poll", type=int, default=MARCH_CYCLES)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -324,15 +396,32 @@ def main():
     if args.program == "scan":
         if not args.chains:
             raise SystemExit("make program: scan needs --chains")
-        doc, counts = scan_program(block, args.chains)
+        doc = scan_program(block, args.netlist, args.chains)
     elif args.program == "mbist":
-        doc, counts = mbist_program(block)
+        if not MARCH_CYCLES <= args.first_poll < BIST_CYCLES:
+            raise SystemExit(f"make program: the first poll must come {MARCH_CYCLES} to {BIST_CYCLES - 1} cycles after the request")
+        doc = mbist_program(block, args.first_poll)
     else:
-        doc, counts = ring_program(block, args.ring_value)
+        doc = ring_program(block, args.ring_value)
     doc.write(args.output)
-    summary = ", ".join(f"{key} {value}" for key, value in counts.items())
-    print(f"make program: {args.program} written to {args.output} ({summary})")
+    print(f"make program: {args.program} written to {args.output}")
+
+    # Count the vectors of each step at each table
+    steps = {}
+    for cycle in stil.cycles(stil.read(args.output)):
+        steps.setdefault((cycle.pattern, cycle.note), {}).setdefault(cycle.table, 0)
+        steps[(cycle.pattern, cycle.note)][cycle.table] += 1
+    total = 0.0
+    for (pattern, note), counts in steps.items():
+        time = sum(count * doc.tables[table][0] for table, count in counts.items())
+        total += time
+        text = ", ".join(f"{count} {table}" for table, count in counts.items())
+        print(f"make program: {pattern}: {note}: {text} ({time:.1f} ns)")
+    print(f"make program: {args.program} takes {total / 1000.0:.2f} us")
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except stil.StilError as error:
+        raise SystemExit(f"make program: {error}")
