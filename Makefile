@@ -194,7 +194,7 @@ handoff: gds views
 	@cp $(FLOW)/views/$(DESIGN).lef $(VIEW_FILES) $(HANDOFF)/
 	@for mode in $(MODES); do cp $(FLOW)/7_final_$$mode.sdc $(HANDOFF)/$(DESIGN)_$$mode.sdc; done
 	@cp $(FLOW)/scan/$(DESIGN).chains $(HANDOFF)/$(DESIGN)_chains.txt
-	@$(MAKE) --no-print-directory test-program NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory test-program sram-patterns NETLIST=$(FLOW)/7_final.v
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Clock skew and hold buffer targets of the final layout
