@@ -82,15 +82,26 @@ on 4 threads.
      - Wall time
    * - ``make sram-patterns``
      - 30 patterns and a last unload, 29,696 capture strobes
-     - 25 s
+     - 20 to 25 s
    * - ``make sram-replay``
      - PASS, 0 misses in 30,909 strobes (the capture strobes and the
        TAP's ``tdo`` and ``tdo_en``)
-     - 40 s, of which 7 s simulation
+     - 30 to 40 s, of which 5 to 7 s simulation
    * - ``make sram-faults``
      - each of four stuck pins on macro 11 fails the replay, and every
        reported miss names macro 11
      - 56 s
+
+The generator reported on the frozen netlist::
+
+  sram-patterns: shift: A_MEN and A_BIST_MEN of all 16 macros are 0 with the chains unknown
+  sram-patterns: capture: every clock gate is held open by its test enable
+  sram-patterns: cones: 2080 pins from one scan flop, 160 through logic of several
+  sram-patterns: observers: 1024 scan flops take A_DOUT, 1024 of them from one bit; 1024 of 1024 A_DOUT bits reach a scan flop
+  sram-patterns: pins observed at both levels: 3264 of 3296; stuck-at faults detected: 6544 of 6592
+
+Both targets also passed in a fresh clone of the repository, together in
+58 s.
 
 .. list-table:: Planted faults on ``u_buffer.g_macro[11].u_sram.u_macro``
    :header-rows: 1
