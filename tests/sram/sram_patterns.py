@@ -370,8 +370,7 @@ class Generator:
             if name not in design.flop_q:
                 continue
             entries, _ = design.cone(instance.pins["D"])
-            reached = set(instance.pins["D"] for _ in [0]) | {net for index in entries
-                                                              for net in design.entries[index][1]}
+            reached = {instance.pins["D"]} | {net for index in entries for net in design.entries[index][1]}
             sources = sorted(dout_nets[net] for net in reached if net in dout_nets)
             if sources:
                 self.observers[name] = sources
@@ -565,7 +564,7 @@ def coverage(generator):
     return results
 
 
-def pin_label(result, address_bits):
+def pin_label(result):
     wide = result["pin"] in ("A_ADDR", "A_DIN", "A_BM", "A_DOUT")
     return f"{result['pin']}[{result['bit']}]" if wide else result["pin"]
 
@@ -594,11 +593,11 @@ def write_patterns(path, design, generator, patterns):
         json.dump(data, output, indent=1)
 
 
-def write_coverage(path, results, address_bits):
+def write_coverage(path, results):
     with open(path, "w") as output:
         output.write("macro pin stuck_at_0 stuck_at_1\n")
         for result in results:
-            output.write(f"{result['instance']} {pin_label(result, address_bits)} "
+            output.write(f"{result['instance']} {pin_label(result)} "
                          f"{'detected' if result['stuck_at_0'] else 'undetected'} "
                          f"{'detected' if result['stuck_at_1'] else 'undetected'}\n")
 
@@ -645,7 +644,7 @@ def main():
 
     # Count the pins whose faults change a captured bit
     results = coverage(generator)
-    write_coverage(arguments.coverage, results, generator.address_bits)
+    write_coverage(arguments.coverage, results)
     both = sum(1 for result in results if result["stuck_at_0"] and result["stuck_at_1"])
     faults = sum(result["stuck_at_0"] + result["stuck_at_1"] for result in results)
     log(f"pins observed at both levels: {both} of {len(results)}; stuck-at faults detected: "
@@ -654,7 +653,7 @@ def main():
     for result in results:
         for level in ("stuck_at_0", "stuck_at_1"):
             if not result[level]:
-                label = f"{pin_label(result, generator.address_bits)} {level.replace('_', '-')}"
+                label = f"{pin_label(result)} {level.replace('_', '-')}"
                 missed.setdefault(label, []).append(result["macro"])
     for label, macros in sorted(missed.items()):
         log(f"undetected: {label} on {len(macros)} macros")

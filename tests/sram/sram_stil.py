@@ -72,18 +72,20 @@ def main():
                 values[f"scan_in[{chain['scan_in']}]"] = text
         return values
 
+    # One STIL pattern for each load, which unloads the one before
     patterns = data["patterns"]
-    unknown = [["X" * len(chain["flops"]) for chain in chains]]
-    zeros = [["0" * len(chain["flops"]) for chain in chains]]
+    unknown = ["X" * len(chain["flops"]) for chain in chains]
+    zeros = ["0" * len(chain["flops"]) for chain in chains]
     for number, pattern in enumerate(patterns + [None]):
         name = pattern["name"] if pattern else "sram_unload"
         body = doc.pattern(name)
         body.W("tap")
         if number == 0:
             body.macro("test_setup")
-        previous = patterns[number - 1]["unload"] if number else unknown[0]
-        values = scan_data(pattern["load"] if pattern else zeros[0], "load")
+        previous = patterns[number - 1]["unload"] if number else unknown
+        values = scan_data(pattern["load"] if pattern else zeros, "load")
         values.update(scan_data(previous, "unload"))
+        body.comment(pattern["text"] if pattern else "unload of the last pattern")
         body.call("load_unload", values)
         if pattern:
             for _ in range(data["capture_clocks"]):
