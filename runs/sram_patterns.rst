@@ -101,7 +101,9 @@ The generator reported on the frozen netlist::
   sram-patterns: pins observed at both levels: 3264 of 3296; stuck-at faults detected: 6544 of 6592
 
 Both targets also passed in a fresh clone of the repository, together in
-58 s.
+58 s. The patterns written from the placed netlist of the same layout
+(``4_3_place.v``, 79,057 instances, no clock trees) gave the same counts,
+and their replay on that netlist passed.
 
 .. list-table:: Planted faults on ``u_buffer.g_macro[11].u_sram.u_macro``
    :header-rows: 1
