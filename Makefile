@@ -28,8 +28,10 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/unit.mk
 include tools/netlist_sim.mk
+include tools/program.mk
+include tools/sram_patterns.mk
 
-.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
+.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -192,6 +194,7 @@ handoff: gds views
 	@cp $(FLOW)/views/$(DESIGN).lef $(VIEW_FILES) $(HANDOFF)/
 	@for mode in $(MODES); do cp $(FLOW)/7_final_$$mode.sdc $(HANDOFF)/$(DESIGN)_$$mode.sdc; done
 	@cp $(FLOW)/scan/$(DESIGN).chains $(HANDOFF)/$(DESIGN)_chains.txt
+	@$(MAKE) --no-print-directory test-program sram-patterns NETLIST=$(FLOW)/7_final.v
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Clock skew and hold buffer targets of the final layout
@@ -215,9 +218,13 @@ signoff-run: gds views
 	@mkdir -p build/signoff
 	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 
-# The own checks on the final netlist: scan shift, reset from unknown, BIST
+# The own checks on the final netlist: scan shift, reset from unknown, BIST,
+# the replay of the test program and the SRAM functional-pin patterns, each
+# with its planted faults
 final-netlist-checks: gds
 	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory program-replay program-faults NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory sram-replay sram-faults NETLIST=$(FLOW)/7_final.v
 
 signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
@@ -267,9 +274,15 @@ model-check:
 	python3 -m unittest model.test_model
 	python3 model/make_cases.py --check
 
+# STIL library self-test, ahead of every test program
+program-self-test:
+	python3 -m unittest discover -s tests/program -p 'test_*.py'
+
+$(PROGRAM_FILES): program-self-test
+
 # Sign-off of the sources, the testbench, its coverage and mutants
 bench-signoff: $(FLOW)/3_pdn.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
 # Everything CI runs on a landing
-ci: tools-check model-check bench-signoff flow-ci
+ci: tools-check model-check program-self-test bench-signoff flow-ci
