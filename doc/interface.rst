@@ -205,7 +205,8 @@ A header is good when its CRC matches and its reserved bits are 0. A bad
 header is counted in HEADER_ERRORS and the lane ignores bytes until its
 next ``lane_start``. A ``lane_start`` that arrives before a pair is
 complete abandons that pair: its row does not land, and a later copy of
-that row in the same half is accepted as a first copy. Bytes with no pair in
+that row in the same half is accepted as a first copy when its header
+ends at least one cycle after that ``lane_start``. Bytes with no pair in
 progress are ignored. A row lands when all 480 of its bytes have arrived
 under a good, accepted header before its half closes.
 
@@ -530,6 +531,12 @@ Where requests meet
      - Outcome
    * - Two lanes present headers for one row in one cycle
      - one copy lands and the other is a duplicate; which one is free
+   * - A ``lane_start`` that abandons an accepted pair, and a header for
+       that row on another lane
+     - a header whose last byte arrives one cycle or more after the
+       ``lane_start`` finds the row free and is accepted. One that ended
+       earlier, or in the same cycle, may be served before the row is
+       freed, so whether it is accepted or counted as a duplicate is free
    * - An ingest write and a C1 patch, C1 read or C2 access on one macro
      - the ingest write goes first and the other waits; they never address
        the same word, so the order is free

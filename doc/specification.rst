@@ -82,7 +82,7 @@ Units
      - Function
    * - ``dsb_ingest``, 16 ``dsb_lane_rx``
      - header check, byte packing, per-lane word holding, round-robin
-       header lookup and write port
+       header lookup with row releases served first, and write port
    * - ``dsb_sequencer``
      - half ownership, header and close rules, erasure flags, drain order
    * - ``dsb_buffer``, 16 ``dsb_sram``

@@ -50,8 +50,10 @@ module dsb_ingest (
   logic [15:0][5:0]  lane_word_index;
   logic [15:0][63:0] lane_word_data;
 
-  logic       header_grant_valid;
-  logic [3:0] header_grant_index;
+  logic [15:0] header_request;
+  logic        release_pending_q;
+  logic        header_grant_valid;
+  logic [3:0]  header_grant_index;
   logic       offer_valid_q;
   logic       offer_good_q;
   logic       offer_stale_q;
@@ -107,11 +109,25 @@ module dsb_ingest (
 
   assign lane_active = |byte_seen;
 
+  // Serve releases ahead of headers, so that a header finished after an
+  // abandoning lane_start finds its row free. The flag is registered to
+  // keep the OR of 16 lanes out of the arbiter path, so a header can still
+  // pass a release in the release's first cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_pending_q <= 1'b0;
+    end else begin
+      release_pending_q <= |lane_hdr_release;
+    end
+  end
+
+  assign header_request = lane_hdr_request & (lane_hdr_release | {16{!release_pending_q}});
+
   // Header arbiter
   dsb_ingest_arbiter u_header_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
-    .request     (lane_hdr_request),
+    .request     (header_request),
     .advance     (1'b1),
     .grant_valid (header_grant_valid),
     .grant_index (header_grant_index)

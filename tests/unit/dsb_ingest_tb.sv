@@ -14,6 +14,9 @@ module dsb_ingest_tb;
   logic [5:0]   hdr_row;
   logic         hdr_accept;
   logic         hdr_half;
+  logic         rel_valid;
+  logic         rel_half;
+  logic [5:0]   rel_row;
   logic [1:0]   half_open;
   logic         lane_active;
   logic         wr_valid;
@@ -40,6 +43,9 @@ module dsb_ingest_tb;
     .hdr_row         (hdr_row),
     .hdr_accept      (hdr_accept),
     .hdr_half        (hdr_half),
+    .rel_valid       (rel_valid),
+    .rel_half        (rel_half),
+    .rel_row         (rel_row),
     .half_open       (half_open),
     .lane_active     (lane_active),
     .wr_valid        (wr_valid),
@@ -167,11 +173,31 @@ module dsb_ingest_tb;
     end
   endtask
 
-  // Sequencer model: accept good headers into half sds[0] while it is open
+  // Sequencer model: accept good headers into half sds[0] while it is open,
+  // and with claims on, only rows that no accepted pair holds
   bit model_accept = 1'b1;
+  bit model_claims = 1'b0;
+  bit claimed [2][64];
+  int duplicates = 0;
+  logic row_held;
 
   assign hdr_half = hdr_sds[0];
-  assign hdr_accept = hdr_valid && hdr_good && model_accept && !clear && half_open[hdr_sds[0]];
+  assign row_held = model_claims && claimed[hdr_sds[0]][hdr_row];
+  assign hdr_accept = hdr_valid && hdr_good && model_accept && !clear && half_open[hdr_sds[0]] && !row_held;
+
+  always @(posedge clk) begin
+    if (rst_n && model_claims) begin
+      if (rel_valid) begin
+        claimed[rel_half][rel_row] <= 1'b0;
+      end
+      if (hdr_accept) begin
+        claimed[hdr_half][hdr_row] <= 1'b1;
+      end
+      if (hdr_valid && hdr_good && row_held) begin
+        duplicates++;
+      end
+    end
+  end
 
   typedef struct {
     bit good;
@@ -501,6 +527,57 @@ module dsb_ingest_tb;
         check(landed[half][row] == 1, $sformatf("half %0d row %0d landed once", half, row));
       end
     end
+
+    $display("test: header for a row that another lane has just abandoned");
+    forbid_all();
+    expect_row(0, 60, 8'h60);
+    for (int half = 0; half < 2; half++) begin
+      for (int row = 0; row < 64; row++) begin
+        claimed[half][row] = 1'b0;
+      end
+    end
+    model_claims = 1'b1;
+    duplicates = 0;
+    offers.delete();
+    send_pair(8, 8'h60, 60, HEADER_GOOD, 100, 8);
+    check((offers.size() == 1) && offers[0].accepted, "lane 8 holds row 60");
+    offers.delete();
+
+    // Lanes 9 to 6 finish headers as lane 8 restarts, and lane 7 finishes
+    // the copy of row 60 one cycle later, so the release of row 60 waits
+    // behind 14 headers unless it is served first
+    lanes_done = 0;
+    fork
+      for (int lane = 0; lane < 16; lane++) begin
+        if ((lane != 7) && (lane != 8)) begin
+          fork
+            automatic int other = lane;
+            begin
+              send_pair(other, 8'h60, other, HEADER_GOOD, 4, 8);
+              lanes_done++;
+            end
+          join_none
+        end
+      end
+      begin
+        @(negedge clk);
+        send_pair(7, 8'h60, 60, HEADER_GOOD, 4, 8);
+      end
+      begin
+        repeat (24) @(negedge clk);
+        send_pair(8, 8'h60, 61, HEADER_BAD_CRC, 4, 8);
+      end
+    join
+    wait (lanes_done == 14);
+    repeat (60) @(posedge clk);
+    check(offer_count(60, 1'b0) == 1, "copy of row 60 offered once");
+    foreach (offers[index]) begin
+      if (offers[index].row == 60) begin
+        check(offers[index].accepted, "copy of row 60 after the abandoning lane_start is accepted");
+      end
+    end
+    check(duplicates == 0, $sformatf("no duplicate after the release, saw %0d", duplicates));
+    model_claims = 1'b0;
 
     check(write_errors == 0, $sformatf("write port model saw %0d errors", write_errors));
     check(activity_errors == 0, "lane_active follows lane_valid");
