@@ -7,6 +7,7 @@ module dsb_buffer_tb;
   // bench sees them at the fifth
   localparam int RETURN_EDGES = 5;
   localparam int RANDOM_CYCLES = 20000;
+  localparam int RETURN_SLOTS = 8;
 
   typedef enum int {
     MODE_QUIET,
@@ -144,7 +145,12 @@ module dsb_buffer_tb;
   int      fill_index;
   int      sweep_index;
   int      sweep_returned;
-  return_t returns [3][$];
+  // Returns in flight, a ring per requester. Verilator 5.046 pushes to the
+  // wrong queue of an array of queues indexed by a loop variable, so the
+  // bench keeps fixed rings instead.
+  return_t returns [3][RETURN_SLOTS];
+  int      return_head [3];
+  int      return_count [3];
   logic [63:0] bist_expected [16][4];
   bit      bist_check [16][4];
   int      stop_left;
@@ -266,9 +272,11 @@ module dsb_buffer_tb;
 
       // Check returns due now
       for (int i = 0; i < 3; i++) begin
-        if (returns[i].size() > 0 && returns[i][0].due == cycle) begin
+        if (return_count[i] > 0 && returns[i][return_head[i]].due == cycle) begin
           return_t expected;
-          expected = returns[i].pop_front();
+          expected = returns[i][return_head[i]];
+          return_head[i] = (return_head[i] + 1) % RETURN_SLOTS;
+          return_count[i]--;
           check(return_valid[i] === 1'b1, $sformatf("read %0d return missing", i));
           if (expected.check) begin
             logic [63:0] known_bits;
@@ -321,7 +329,9 @@ module dsb_buffer_tb;
           entry.data = memory[macro][address];
           entry.known = known[macro][address];
           entry.check = !gated;
-          returns[i].push_back(entry);
+          check(return_count[i] < RETURN_SLOTS, $sformatf("read %0d has more than %0d returns in flight", i, RETURN_SLOTS));
+          returns[i][(return_head[i] + return_count[i]) % RETURN_SLOTS] = entry;
+          return_count[i]++;
           any_read = 1;
           if (gated) begin
             gated_takes++;
@@ -511,6 +521,8 @@ module dsb_buffer_tb;
     for (int i = 0; i < 3; i++) begin
       write_request[i] = '0;
       read_request[i] = '0;
+      return_head[i] = 0;
+      return_count[i] = 0;
     end
     bist_men = '0;
     bist_wen = '0;
