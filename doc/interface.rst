@@ -206,7 +206,7 @@ header is counted in HEADER_ERRORS and the lane ignores bytes until its
 next ``lane_start``. A ``lane_start`` that arrives before a pair is
 complete abandons that pair: its row does not land, and a later copy of
 that row in the same half is accepted as a first copy when its header
-ends at least one cycle after that ``lane_start``. Bytes with no pair in
+ends in the cycle of that ``lane_start`` or later. Bytes with no pair in
 progress are ignored. A row lands when all 480 of its bytes have arrived
 under a good, accepted header before its half closes.
 
@@ -533,10 +533,10 @@ Where requests meet
      - one copy lands and the other is a duplicate; which one is free
    * - A ``lane_start`` that abandons an accepted pair, and a header for
        that row on another lane
-     - a header whose last byte arrives one cycle or more after the
-       ``lane_start`` finds the row free and is accepted. One that ended
-       earlier, or in the same cycle, may be served before the row is
-       freed, so whether it is accepted or counted as a duplicate is free
+     - a header whose last byte arrives in the cycle of the ``lane_start``
+       or later finds the row free and is accepted. One that ended earlier
+       may be served before the row is freed, so whether it is accepted or
+       counted as a duplicate is free
    * - An ingest write and a C1 patch, C1 read or C2 access on one macro
      - the ingest write goes first and the other waits; they never address
        the same word, so the order is free

@@ -43,6 +43,7 @@ module dsb_ingest (
   logic [15:0][5:0]  lane_hdr_row;
   logic [15:0]       lane_hdr_release;
   logic [15:0]       lane_hdr_release_half;
+  logic [15:0]       lane_pair_cut;
   logic [15:0]       lane_word_valid;
   logic [15:0]       lane_word_grant;
   logic [15:0]       lane_word_half;
@@ -96,6 +97,7 @@ module dsb_ingest (
       .hdr_row     (lane_hdr_row[lane]),
       .hdr_release      (lane_hdr_release[lane]),
       .hdr_release_half (lane_hdr_release_half[lane]),
+      .pair_cut         (lane_pair_cut[lane]),
       .hdr_accept  (hdr_accept),
       .hdr_half    (hdr_half),
       .word_valid  (lane_word_valid[lane]),
@@ -109,15 +111,16 @@ module dsb_ingest (
 
   assign lane_active = |byte_seen;
 
-  // Serve releases ahead of headers, so that a header finished after an
-  // abandoning lane_start finds its row free. The flag is registered to
-  // keep the OR of 16 lanes out of the arbiter path, so a header can still
-  // pass a release in the release's first cycle.
+  // Serve releases ahead of headers, so that a header finished with or
+  // after an abandoning lane_start finds its row free. The flag is
+  // registered to keep the OR of 16 lanes out of the arbiter path, and is
+  // raised a cycle early by any start in a pair, since a start that turns
+  // out not to abandon one costs only a cycle of header lookup.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_pending_q <= 1'b0;
     end else begin
-      release_pending_q <= |lane_hdr_release;
+      release_pending_q <= |{lane_pair_cut, lane_hdr_release};
     end
   end
 

@@ -19,6 +19,7 @@ module dsb_lane_rx (
   output logic [5:0]  hdr_row,
   output logic        hdr_release,
   output logic        hdr_release_half,
+  output logic        pair_cut,
   input  logic        hdr_accept,
   input  logic        hdr_half,
 
@@ -248,6 +249,9 @@ module dsb_lane_rx (
       release_q <= 1'b0;
     end
   end
+
+  // Flag a start that may cut an accepted pair one cycle before its release
+  assign pair_cut = start_byte && ((state_q == LANE_ROW) || (state_q == LANE_WAIT));
 
   // Offer a release first, then the header, and the header only after the
   // held word is written, because the acceptance replaces the row and

@@ -543,9 +543,9 @@ module dsb_ingest_tb;
     check((offers.size() == 1) && offers[0].accepted, "lane 8 holds row 60");
     offers.delete();
 
-    // Lanes 9 to 6 finish headers as lane 8 restarts, and lane 7 finishes
-    // the copy of row 60 one cycle later, so the release of row 60 waits
-    // behind 14 headers unless it is served first
+    // Lanes 9 to 6 and lane 7, with its copy of row 60, finish headers in
+    // the cycle in which lane 8 restarts, so the release of row 60 waits
+    // behind 15 headers unless it is served first
     lanes_done = 0;
     fork
       for (int lane = 0; lane < 16; lane++) begin
@@ -559,10 +559,7 @@ module dsb_ingest_tb;
           join_none
         end
       end
-      begin
-        @(negedge clk);
-        send_pair(7, 8'h60, 60, HEADER_GOOD, 4, 8);
-      end
+      send_pair(7, 8'h60, 60, HEADER_GOOD, 4, 8);
       begin
         repeat (24) @(negedge clk);
         send_pair(8, 8'h60, 61, HEADER_BAD_CRC, 4, 8);
@@ -573,7 +570,7 @@ module dsb_ingest_tb;
     check(offer_count(60, 1'b0) == 1, "copy of row 60 offered once");
     foreach (offers[index]) begin
       if (offers[index].row == 60) begin
-        check(offers[index].accepted, "copy of row 60 after the abandoning lane_start is accepted");
+        check(offers[index].accepted, "copy of row 60 ending with the abandoning lane_start is accepted");
       end
     end
     check(duplicates == 0, $sformatf("no duplicate after the release, saw %0d", duplicates));
