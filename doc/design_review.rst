@@ -127,7 +127,8 @@ scripts/check_floorplan.
        cycles; later bytes for it are discarded.
      - ``headers`` (each close rule, IDLE_LIMIT = 0); ``decode``
        (``missing_rows``); ``workload`` (the last sub-dataset closes on
-       the idle rule).
+       the idle rule). The sign-off fault ``close_on_full_half``, which
+       closes a half only when it is full, fails ``decode``.
    * - DR-13
      - After an overflow the host receives sub-datasets 10, 11 and 13 as
        normal packets and cannot tell that 12 is missing.
@@ -135,6 +136,8 @@ scripts/check_floorplan.
      - ``axis_tid`` carries the sub-dataset number, constant through a
        packet.
      - ``backpressure`` checks ``axis_tid`` of every packet after a drop.
+       The sign-off fault ``constant_tid``, which holds ``axis_tid`` at 0,
+       fails the bench.
    * - DR-14
      - Capture from a ``clk`` snapshot register into a ``ring_clk``
        register is timed in no mode, because ``func`` and ``bist`` treat
@@ -142,7 +145,9 @@ scripts/check_floorplan.
      - medium
      - The ``shift`` SDC leaves ``scan_en`` free, so shift and capture
        paths, hold between ``clk`` and ``ring_clk`` included, are timed.
-     - sign-off timing in ``shift`` at both corners.
+     - sign-off timing in ``shift`` at both corners. No fault covers it
+       yet, because with ``scan_en`` held at 1 in the ``shift`` SDC the
+       sign-off ``constrained`` check still passed.
    * - DR-15
      - A stuck net on a macro's functional ``A_DIN``, ``A_BM`` or address
        pin passes March C- (which drives only the BIST pins) and scan
@@ -156,5 +161,6 @@ scripts/check_floorplan.
        next are still to be generated.
      - the buffer unit bench shifts random values into the BIST and
        select registers and checks both enables and the stored words
-       (seen to fail with the ``A_BIST_MEN`` gate removed); the
+       (seen to fail with the ``A_BIST_MEN`` gate removed, which the
+       sign-off fault ``bist_write_in_shift`` repeats); the
        functional-pin patterns are open (see the README).

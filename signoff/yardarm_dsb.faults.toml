@@ -1,0 +1,27 @@
+# Faults that plant the design review's failing cases
+
+# DR-12: no close rule but a full half
+[[fault]]
+name = "close_on_full_half"
+patch = "tests/faults/close_on_full_half.patch"
+fails = "bench:run/test=decode"
+
+# DR-13: packets without their sub-dataset number
+[[fault]]
+name = "constant_tid"
+patch = "tests/faults/constant_tid.patch"
+fails = "bench"
+
+# DR-15: BIST writes during shift
+[[fault]]
+name = "bist_write_in_shift"
+patch = "tests/faults/bist_write_in_shift.patch"
+command = "make unit-dsb_buffer"
+says = "unit: dsb_buffer FAIL"
+
+# Header for a row that another lane has just abandoned
+[[fault]]
+name = "release_in_turn"
+patch = "tests/faults/release_in_turn.patch"
+command = "make unit-dsb_ingest"
+says = "FAIL: copy of row 60 ending with the abandoning lane_start is accepted"
