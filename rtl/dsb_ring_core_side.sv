@@ -10,18 +10,17 @@ module dsb_ring_core_side (
   input  logic [5:0]       half_state,
   output logic [8:0][15:0] held_counter_values,
   output logic [5:0]       held_half_state,
-  output logic             held_valid,
   output logic             cfg_enable,
   output logic [15:0]      cfg_idle_limit
 );
 
   logic request_sync;
   logic ack_q;
+  logic exchange;
   logic enable_q;
   logic [15:0] idle_limit_q;
   logic [8:0][15:0] counters_q;
   logic [5:0] half_state_q;
-  logic valid_q;
 
   dsb_sync #(
     .WIDTH (1)
@@ -32,33 +31,35 @@ module dsb_ring_core_side (
     .q     (request_sync)
   );
 
-  // Exchange on a new request, release when it falls. The valid bit goes
-  // with the held values, so that a copy taken across a core reset is
-  // refused by the ring side instead of reading the cleared registers.
+  assign exchange = request_sync && !ack_q;
+
+  // Exchange on a new request, release when it falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q <= 1'b0;
-      valid_q <= 1'b0;
       enable_q <= 1'b1;
       idle_limit_q <= 16'h0100;
-      counters_q <= '0;
-      half_state_q <= '0;
-    end else if (request_sync && !ack_q) begin
+    end else if (exchange) begin
       ack_q <= 1'b1;
-      valid_q <= 1'b1;
       enable_q <= ring_enable;
       idle_limit_q <= ring_idle_limit;
-      counters_q <= counter_values;
-      half_state_q <= half_state;
     end else if (!request_sync) begin
       ack_q <= 1'b0;
+    end
+  end
+
+  // Keep the held values through rst_n, because the ring node can still see
+  // the acknowledge for two ring_clk edges after the reset drops it
+  always_ff @(posedge clk) begin
+    if (exchange) begin
+      counters_q <= counter_values;
+      half_state_q <= half_state;
     end
   end
 
   assign transfer_ack = ack_q;
   assign held_counter_values = counters_q;
   assign held_half_state = half_state_q;
-  assign held_valid = valid_q;
   assign cfg_enable = enable_q;
   assign cfg_idle_limit = idle_limit_q;
 

@@ -58,13 +58,13 @@ module dsb_ring_node (
   // Transfer loop with the core clock
   logic [1:0]       settle_q;
   logic             loop_request_q;
+  logic             loop_start;
   logic             loop_ack;
   logic             loop_ack_sync;
   logic             snap_enable_q;
   logic [15:0]      snap_idle_limit_q;
   logic [8:0][15:0] held_counter_values;
   logic [5:0]       held_half_state;
-  logic             held_valid;
   logic [8:0][15:0] counter_copy_q;
   logic [5:0]       half_state_copy_q;
 
@@ -204,14 +204,19 @@ module dsb_ring_node (
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       tap_ack_q <= 1'b0;
-      tap_error_q <= 1'b0;
-      tap_rdata_q <= '0;
     end else if (tap_go) begin
       tap_ack_q <= 1'b1;
-      tap_error_q <= tap_access_error;
-      tap_rdata_q <= tap_write ? 16'h0000 : read_value;
     end else if (!tap_request_sync) begin
       tap_ack_q <= 1'b0;
+    end
+  end
+
+  // Keep the result through ring_rst_n, because the TAP can still see the
+  // acknowledge for two tck edges after the reset drops it
+  always_ff @(posedge ring_clk) begin
+    if (tap_go) begin
+      tap_error_q <= tap_access_error;
+      tap_rdata_q <= tap_write ? 16'h0000 : read_value;
     end
   end
 
@@ -227,27 +232,32 @@ module dsb_ring_node (
 
   // Start only once the synchronizer shows the real acknowledge, because one
   // left high by a transfer cut by reset would otherwise read as low
+  assign loop_start = !loop_request_q && !loop_ack_sync && settle_q[1];
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       settle_q <= '0;
       loop_request_q <= 1'b0;
-      snap_enable_q <= 1'b1;
-      snap_idle_limit_q <= 16'h0100;
       counter_copy_q <= '0;
       half_state_copy_q <= '0;
     end else begin
       settle_q <= {settle_q[0], 1'b1};
       if (loop_request_q && loop_ack_sync) begin
         loop_request_q <= 1'b0;
-        if (held_valid) begin
-          counter_copy_q <= held_counter_values;
-          half_state_copy_q <= held_half_state;
-        end
-      end else if (!loop_request_q && !loop_ack_sync && settle_q[1]) begin
+        counter_copy_q <= held_counter_values;
+        half_state_copy_q <= held_half_state;
+      end else if (loop_start) begin
         loop_request_q <= 1'b1;
-        snap_enable_q <= control_enable_q;
-        snap_idle_limit_q <= idle_limit_q;
       end
+    end
+  end
+
+  // Keep the snapshot through ring_rst_n, because the core can still see the
+  // request for two clk edges after the reset drops it
+  always_ff @(posedge ring_clk) begin
+    if (loop_start) begin
+      snap_enable_q <= control_enable_q;
+      snap_idle_limit_q <= idle_limit_q;
     end
   end
 
@@ -262,7 +272,6 @@ module dsb_ring_node (
     .half_state          (half_state),
     .held_counter_values (held_counter_values),
     .held_half_state     (held_half_state),
-    .held_valid          (held_valid),
     .cfg_enable          (cfg_enable),
     .cfg_idle_limit      (cfg_idle_limit)
   );

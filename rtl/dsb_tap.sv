@@ -68,6 +68,8 @@ module dsb_tap (
 
   logic        ring_update;
   logic        ring_idle;
+  logic        ring_issue_update;
+  logic        ring_issue_waiting;
   logic        ring_ack_sync;
   logic        ring_request_q;
   logic        ring_write_q;
@@ -241,35 +243,43 @@ module dsb_tap (
   // Issue the access when the handshake is back at rest. The request and the
   // command it carries then stay fixed until the acknowledge is seen. An
   // Update-DR during a request waits in the command registers.
+  assign ring_issue_update = !tap_reset && ring_update && ring_idle;
+  assign ring_issue_waiting = !tap_reset && !ring_update && ring_start_q && ring_idle;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ring_request_q <= 1'b0;
       ring_start_q <= 1'b0;
-      ring_write_q <= 1'b0;
-      ring_address_q <= '0;
-      ring_wdata_q <= '0;
     end else if (tap_reset) begin
       ring_request_q <= 1'b0;
       ring_start_q <= 1'b0;
-    end else if (ring_update && ring_idle) begin
+    end else if (ring_issue_update) begin
       ring_request_q <= 1'b1;
       ring_start_q <= 1'b0;
-      ring_write_q <= dr_shift_q[23];
-      ring_address_q <= dr_shift_q[21:16];
-      ring_wdata_q <= dr_shift_q[15:0];
     end else if (ring_update) begin
       ring_start_q <= 1'b1;
       if (ring_request_q && ring_ack_sync) begin
         ring_request_q <= 1'b0;
       end
-    end else if (ring_start_q && ring_idle) begin
+    end else if (ring_issue_waiting) begin
       ring_request_q <= 1'b1;
       ring_start_q <= 1'b0;
+    end else if (ring_request_q && ring_ack_sync) begin
+      ring_request_q <= 1'b0;
+    end
+  end
+
+  // Keep the command through trst_n, because the node can still see the
+  // request for two ring_clk edges after the reset drops it
+  always_ff @(posedge tck) begin
+    if (ring_issue_update) begin
+      ring_write_q <= dr_shift_q[23];
+      ring_address_q <= dr_shift_q[21:16];
+      ring_wdata_q <= dr_shift_q[15:0];
+    end else if (ring_issue_waiting) begin
       ring_write_q <= command_write_q;
       ring_address_q <= command_address_q;
       ring_wdata_q <= command_wdata_q;
-    end else if (ring_request_q && ring_ack_sync) begin
-      ring_request_q <= 1'b0;
     end
   end
 

@@ -42,25 +42,25 @@ reason = "The MBIST request is a TAP register bit into u_mbist.u_request_sync. D
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.ring_write_q", "u_tap.ring_address_q", "u_tap.ring_wdata_q"]
-reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. The one exception is data_q[7:0], which also loads read_value in a read frame for another node and is never used in that frame."
+reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The command registers have no reset, so trst_n drops the request but leaves the command that the node may still take in the next two ring_clk edges. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. The one exception is data_q[7:0], which also loads read_value in a read frame for another node and is never used in that frame."
 
 # Ring node result into the TAP
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.tap_rdata_q", "u_ring.tap_error_q"]
-reason = "The node loads the result in the ring_clk edge that raises tap_ack_q and changes it only on the next tap_go, which needs a new request. The TAP takes it when the synchronized acknowledge is high while its request is still up, and drops the request in that edge."
+reason = "The node loads the result in the ring_clk edge that raises tap_ack_q and changes it only on the next tap_go, which needs a new request. The result registers have no reset, so ring_rst_n drops the acknowledge but leaves the result that the TAP may still take in the next two tck edges. The TAP takes it when the synchronized acknowledge is high while its request is still up, and drops the request in that edge."
 
 # Ring configuration into the core
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snap_enable_q", "u_ring.snap_idle_limit_q"]
-reason = "The node loads the snapshot in the ring_clk edge that raises loop_request_q and changes it only at the next rise, which waits until the core has dropped its acknowledge. The core side takes it once, in the first clk edge with the synchronized request high and ack_q low."
+reason = "The node loads the snapshot in the ring_clk edge that raises loop_request_q and changes it only at the next rise, which waits until the core has dropped its acknowledge. The snapshot registers have no reset, so ring_rst_n drops the request but leaves the values that the core may still take in the next two clk edges. The core side takes it once, in the first clk edge with the synchronized request high and ack_q low."
 
 # Counters and half states into the ring node
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_core_side.counters_q", "u_ring.u_core_side.half_state_q", "u_ring.u_core_side.valid_q"]
-reason = "The core side loads the counters, the half states and valid_q in the clk edge that raises ack_q and holds them until the next request. The node copies them when the synchronized acknowledge is high while loop_request_q is still up, and drops the request in that edge."
+from = ["u_ring.u_core_side.counters_q", "u_ring.u_core_side.half_state_q"]
+reason = "The core side loads the counters and the half states in the clk edge that raises ack_q and holds them until the next request. These registers have no reset, so rst_n drops the acknowledge but leaves the values that the node may still copy in the next two ring_clk edges. The node copies them when the synchronized acknowledge is high while loop_request_q is still up, and drops the request in that edge."
 
 # BIST pass bits into the TAP
 [[crossing]]
