@@ -155,7 +155,7 @@ module dsb_ring_node (
         3'd2: begin
           if (write_q) begin
             data_q[15:8] <= ring_in_data;
-          end else begin
+          end else if (serve_q) begin
             data_q[7:0] <= read_value[7:0];
           end
         end

@@ -42,7 +42,7 @@ reason = "The MBIST request is a TAP register bit into u_mbist.u_request_sync. D
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.ring_write_q", "u_tap.ring_address_q", "u_tap.ring_wdata_q"]
-reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The command registers have no reset, so trst_n drops the request but leaves the command that the node may still take in the next two ring_clk edges. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. The one exception is data_q[7:0], which also loads read_value in a read frame for another node and is never used in that frame."
+reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The command registers have no reset, so trst_n drops the request but leaves the command that the node may still take in the next two ring_clk edges. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. data_q[7:0] takes read_value only in a read frame addressed to this node, when access_address is the frame's own."
 
 # Ring node result into the TAP
 [[crossing]]
