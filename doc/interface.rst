@@ -74,18 +74,60 @@ What each reset does alone:
        sent on ``ring_out_*`` while the reset is low. The core keeps
        running and takes the reset values of CONTROL and IDLE_LIMIT within
        16 ``ring_clk`` cycles after the node leaves reset. A TAP access to
-       the node that is pending completes after the node leaves reset.
+       the node that is pending completes after the node leaves reset, as
+       given below.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset, the instruction becomes BYPASS,
        test mode falls and the MBIST request clears, so a BIST run that
-       was active is left as described under Memory BIST. A pending TAP
-       access to the ring node is dropped. The core and the ring node are
-       otherwise unaffected.
+       was active is left as described under Memory BIST. The TAP forgets
+       a pending access to the ring node, which the node may still
+       perform, as given below. The core and the ring node are otherwise
+       unaffected.
 
 No port takes a transfer while the logic behind it is in reset: lane bytes
 are ignored and ``axis_tvalid`` is low while the core is in reset, ring
 bytes are ignored and ``ring_out_frame`` is low while the ring node is in
 reset, and ``tdo_en`` is low while ``trst_n`` is low.
+
+Inside the block, the TAP and the ring node exchange each TAP access, and
+the ring node and the core exchange CONTROL and IDLE_LIMIT for STATUS and
+the counters at least once in every 16 ``ring_clk`` cycles. A reset of one
+side drops that side's request or acknowledge at once but keeps the data
+that goes with it. The other side can still see the request or
+acknowledge for two edges of its own clock, and then takes the data as it
+stood before the reset, never reset values or a mix of old and new bits.
+A side takes nothing while its own reset is low.
+
+.. list-table:: Resets during a transfer between clocks
+   :header-rows: 1
+
+   * - Reset
+     - Transfer
+     - Outcome
+   * - ``rst_n``
+     - counters and STATUS to the ring node
+     - The node keeps its copy, or takes the one that the core made at
+       its last exchange before the reset. Reads show the counters that
+       the reset cleared from the first transfer after the core leaves
+       reset.
+   * - ``ring_rst_n``
+     - CONTROL and IDLE_LIMIT to the core
+     - The core keeps the values that it works with, or takes the ones
+       that the registers held when the transfer started. It takes the
+       reset values from the first transfer after the node leaves reset.
+   * - ``ring_rst_n``
+     - TAP access
+     - The node performs the access after it leaves reset, unless the TAP
+       has already taken the result of the access performed before the
+       reset. The TAP reports done with the whole result (read data and
+       error) of one of them, and a written register ends with either
+       its reset value or the written value.
+   * - ``trst_n``
+     - TAP access
+     - The RING data register reads done = 0. The node performs the
+       access as shifted in, within 4 ``ring_clk`` cycles, or not at all,
+       so a written register ends with either its old value or the
+       written value. No other access is performed.
 
 Ports
 -----

@@ -205,7 +205,10 @@ scan chains and are held in reset while test mode is high, so leaving test
 mode always ends with a clean release, and in test mode the resets follow
 their ports. ``trst_n`` resets the TAP directly. Crossings between clocks
 use two-flop synchronizers with the data held stable by a four-phase
-handshake. Clock gates are the kit's ``sg13g2_slgcp_1`` behind
+handshake. The registers that hold a handshake's data have no reset,
+because the receiving side can still see the request or acknowledge for
+two of its own edges after the sender's reset has dropped it, and must
+then find the data unchanged. Clock gates are the kit's ``sg13g2_slgcp_1`` behind
 ``dsb_clock_gate``, and their test enable is ``scan_en`` OR test mode.
 
 Test
