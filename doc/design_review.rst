@@ -158,3 +158,54 @@ scripts/check_floorplan.
        select registers and checks both enables and the stored words
        (seen to fail with the ``A_BIST_MEN`` gate removed); the
        functional-pin patterns are open (see the README).
+   * - DR-16
+     - ``trst_n`` during a TAP access clears the ring command with the
+       request, while the node's synchronized request stays high for two
+       more ``ring_clk`` edges. The node then performs an access with a
+       cleared command, or with a mix of old and cleared bits when the
+       reset meets its edge, such as a write of 0 to CONTROL.
+     - medium
+     - The command registers have no reset and change only in the
+       ``tck`` edge that raises the request. A cut access is performed as
+       shifted in, or not at all.
+     - reset sweep of ``trst_n`` across TAP accesses; fault
+       ``tap_command_reset``.
+   * - DR-17
+     - ``rst_n`` during a transfer clears the counter and STATUS copies
+       and their valid bit, while the ring node still sees the
+       acknowledge for two ``ring_clk`` edges. A copy taken in the edge
+       of the reset can mix old and cleared bits.
+     - medium
+     - The copies have no reset and change only in the ``clk`` edge that
+       raises the acknowledge. The valid bit is removed.
+     - reset sweep of ``rst_n`` across ring transfers; fault
+       ``core_copy_reset``.
+   * - DR-18
+     - ``ring_rst_n`` during a transfer clears the CONTROL and IDLE_LIMIT
+       snapshot while the core still sees the request for two ``clk``
+       edges. The core then takes the reset values, enabling a core that
+       the host had disabled, while the node is still in reset.
+     - medium
+     - The snapshot has no reset and changes only in the ``ring_clk``
+       edge that raises the request.
+     - reset sweep of ``ring_rst_n`` across ring transfers; fault
+       ``snapshot_reset``.
+   * - DR-19
+     - ``ring_rst_n`` just after the node has answered a TAP access
+       clears its result while the TAP still sees the acknowledge for two
+       ``tck`` edges. The TAP then reports done with read data 0 and no
+       error, whatever the access returned.
+     - medium
+     - The result has no reset and changes only in the ``ring_clk`` edge
+       that raises the acknowledge.
+     - reset sweep of ``ring_rst_n`` across TAP accesses; fault
+       ``tap_result_reset``.
+   * - DR-20
+     - In a read frame for another node, the node loads the low read
+       byte from a read select addressed by the TAP command, a ``tck``
+       bus that can change in any ``ring_clk`` cycle. The byte is loaded
+       again before any use, so the risk is a metastable flop.
+     - low
+     - The byte loads only in a read frame addressed to this node, where
+       the select is the frame's own address.
+     - fault ``ring_read_unqualified``.
