@@ -17,6 +17,8 @@ module dsb_ring_core_side (
   logic request_sync;
   logic ack_q;
   logic exchange;
+  logic [3:0] settle_count_q;
+  logic settled;
   logic enable_q;
   logic [15:0] idle_limit_q;
   logic [8:0][15:0] counters_q;
@@ -31,7 +33,19 @@ module dsb_ring_core_side (
     .q     (request_sync)
   );
 
-  assign exchange = request_sync && !ack_q;
+  // Wait 16 cycles after reset before the first exchange. The ring node can
+  // still see the acknowledge from before the reset for three ring_clk
+  // edges, and copies the held values in any of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count_q <= '0;
+    end else if (!settled) begin
+      settle_count_q <= settle_count_q + 4'd1;
+    end
+  end
+
+  assign settled = settle_count_q == 4'd15;
+  assign exchange = request_sync && !ack_q && settled;
 
   // Exchange on a new request, release when it falls
   always_ff @(posedge clk or negedge rst_n) begin
