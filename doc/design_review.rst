@@ -174,12 +174,16 @@ scripts/check_floorplan.
      - ``rst_n`` during a transfer clears the counter and STATUS copies
        and their valid bit, while the ring node still sees the
        acknowledge for two ``ring_clk`` edges. A copy taken in the edge
-       of the reset can mix old and cleared bits.
+       of the reset can mix old and cleared bits. A reset of minimum
+       length (4 ``clk`` cycles) also lets the core come out of reset and
+       load new copies before the node has seen the acknowledge fall, so
+       the node copies them in the edge where they change.
      - medium
      - The copies have no reset and change only in the ``clk`` edge that
-       raises the acknowledge. The valid bit is removed.
-     - reset sweep of ``rst_n`` across ring transfers; fault
-       ``core_copy_reset``.
+       raises the acknowledge. The valid bit is removed. The core waits
+       16 ``clk`` cycles after reset before its first exchange.
+     - reset sweep of ``rst_n`` across ring transfers; faults
+       ``core_copy_reset`` and ``core_exchange_early``.
    * - DR-18
      - ``ring_rst_n`` during a transfer clears the CONTROL and IDLE_LIMIT
        snapshot while the core still sees the request for two ``clk``

@@ -9,6 +9,10 @@ patch = "tests/faults/core_copy_reset.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/core_exchange_early.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/snapshot_reset.patch"
 fails = "bench"
 
