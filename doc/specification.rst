@@ -208,10 +208,10 @@ use two-flop synchronizers with the data held stable by a four-phase
 handshake. The registers that hold a handshake's data have no reset,
 because the receiving side can still see the request or acknowledge for
 two of its own edges after the sender's reset has dropped it, and must
-then find the data unchanged. For the same reason the core waits 16
-``clk`` cycles after ``rst_n`` before its first exchange with the ring
-node, because a reset of minimum length can end before the node has seen
-the acknowledge fall. Clock gates are the kit's ``sg13g2_slgcp_1`` behind
+then find the data unchanged. The core also waits 16 ``clk`` cycles
+after ``rst_n`` before its first exchange with the ring node, because a
+reset of minimum length can end before the node has seen the acknowledge
+fall. Clock gates are the kit's ``sg13g2_slgcp_1`` behind
 ``dsb_clock_gate``, and their test enable is ``scan_en`` OR test mode.
 
 Test
