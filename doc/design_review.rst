@@ -168,8 +168,10 @@ scripts/check_floorplan.
      - The command registers have no reset and change only in the
        ``tck`` edge that raises the request. A cut access is performed as
        shifted in, or not at all.
-     - reset sweep of ``trst_n`` across TAP accesses; fault
-       ``tap_command_reset``.
+     - ``reset_sweep`` (``trst_n`` across a TAP write), which the frozen
+       RTL passes too. Fault ``tap_command_reset`` is caught by no run,
+       because in simulation the cleared command is a read of ID; it
+       stays listed in signoff/pending.
    * - DR-17
      - ``rst_n`` during a transfer clears the counter and STATUS copies
        and their valid bit, while the ring node still sees the
@@ -182,8 +184,9 @@ scripts/check_floorplan.
      - The copies have no reset and change only in the ``clk`` edge that
        raises the acknowledge. The valid bit is removed. The core waits
        16 ``clk`` cycles after reset before its first exchange.
-     - reset sweep of ``rst_n`` across ring transfers; faults
-       ``core_copy_reset`` and ``core_exchange_early``.
+     - ``reset_sweep`` (``rst_n`` across the counter copy, 5 of 74 cases
+       failed before the wait); faults ``core_copy_reset`` and
+       ``core_exchange_early``.
    * - DR-18
      - ``ring_rst_n`` during a transfer clears the CONTROL and IDLE_LIMIT
        snapshot while the core still sees the request for two ``clk``
@@ -192,8 +195,8 @@ scripts/check_floorplan.
      - medium
      - The snapshot has no reset and changes only in the ``ring_clk``
        edge that raises the request.
-     - reset sweep of ``ring_rst_n`` across ring transfers; fault
-       ``snapshot_reset``.
+     - ``reset_sweep`` (``ring_rst_n`` across the configuration copy);
+       fault ``snapshot_reset``.
    * - DR-19
      - ``ring_rst_n`` just after the node has answered a TAP access
        clears its result while the TAP still sees the acknowledge for two
@@ -202,7 +205,7 @@ scripts/check_floorplan.
      - medium
      - The result has no reset and changes only in the ``ring_clk`` edge
        that raises the acknowledge.
-     - reset sweep of ``ring_rst_n`` across TAP accesses; fault
+     - ``reset_sweep`` (``ring_rst_n`` across a TAP read); fault
        ``tap_result_reset``.
    * - DR-20
      - In a read frame for another node, the node loads the low read
@@ -212,4 +215,6 @@ scripts/check_floorplan.
      - low
      - The byte loads only in a read frame addressed to this node, where
        the select is the frame's own address.
-     - fault ``ring_read_unqualified``.
+     - no run. Fault ``ring_read_unqualified`` is caught by no run,
+       because the byte is never used; it stays listed in
+       signoff/pending.
