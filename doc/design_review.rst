@@ -170,8 +170,8 @@ scripts/check_floorplan.
        shifted in, or not at all.
      - ``reset_sweep`` (``trst_n`` across a TAP write), which the frozen
        RTL passes too. Fault ``tap_command_reset`` is caught by no run,
-       because in simulation the cleared command is a read of ID; it
-       stays listed in signoff/pending.
+       because in simulation the cleared command is a read of ID, and
+       stays on the pending list.
    * - DR-17
      - ``rst_n`` during a transfer clears the counter and STATUS copies
        and their valid bit, while the ring node still sees the
@@ -216,5 +216,4 @@ scripts/check_floorplan.
      - The byte loads only in a read frame addressed to this node, where
        the select is the frame's own address.
      - no run. Fault ``ring_read_unqualified`` is caught by no run,
-       because the byte is never used; it stays listed in
-       signoff/pending.
+       because the byte is never used, and stays on the pending list.
