@@ -60,7 +60,7 @@ reason = "The node loads the snapshot in the ring_clk edge that raises loop_requ
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_core_side.counters_q", "u_ring.u_core_side.half_state_q"]
-reason = "The core side loads the counters and the half states in the clk edge that raises ack_q and holds them until the next request. These registers have no reset, so rst_n drops the acknowledge but leaves the values that the node may still copy in the next two ring_clk edges. The node copies them when the synchronized acknowledge is high while loop_request_q is still up, and drops the request in that edge."
+reason = "The core side loads the counters and the half states in the clk edge that raises ack_q and holds them until the next request. These registers have no reset, so rst_n drops the acknowledge but leaves the values that the node may still copy in the next two ring_clk edges, and the core makes no exchange for 16 clk cycles after rst_n, so a short reset cannot reload them under an acknowledge that the node still sees from before it. The node copies them when the synchronized acknowledge is high while loop_request_q is still up, and drops the request in that edge."
 
 # BIST pass bits into the TAP
 [[crossing]]
