@@ -167,3 +167,62 @@ scripts/check_floorplan.
        sign-off fault ``bist_write_in_shift`` repeats);
        ``make sram-replay`` and ``make sram-faults`` on the final netlist
        (run record "SRAM functional-pin patterns").
+   * - DR-16
+     - ``trst_n`` during a TAP access clears the ring command with the
+       request, while the node's synchronized request stays high for two
+       more ``ring_clk`` edges. The node then performs an access with a
+       cleared command, or with a mix of old and cleared bits when the
+       reset meets its edge, such as a write of 0 to CONTROL.
+     - medium
+     - The command registers have no reset and change only in the
+       ``tck`` edge that raises the request. A cut access is performed as
+       shifted in, or not at all.
+     - ``reset_sweep`` (``trst_n`` across a TAP write), which the frozen
+       RTL passes too. Fault ``tap_command_reset`` is caught by no run,
+       because in simulation the cleared command is a read of ID, and
+       stays on the pending list.
+   * - DR-17
+     - ``rst_n`` during a transfer clears the counter and STATUS copies
+       and their valid bit, while the ring node still sees the
+       acknowledge for two ``ring_clk`` edges. A copy taken in the edge
+       of the reset can mix old and cleared bits. A reset of minimum
+       length (4 ``clk`` cycles) also lets the core come out of reset and
+       load new copies before the node has seen the acknowledge fall, so
+       the node copies them in the edge where they change.
+     - medium
+     - The copies have no reset and change only in the ``clk`` edge that
+       raises the acknowledge. The valid bit is removed. The core waits
+       16 ``clk`` cycles after reset before its first exchange.
+     - ``reset_sweep`` (``rst_n`` across the counter copy, 5 of 74 cases
+       failed before the wait); faults ``core_copy_reset`` and
+       ``core_exchange_early``.
+   * - DR-18
+     - ``ring_rst_n`` during a transfer clears the CONTROL and IDLE_LIMIT
+       snapshot while the core still sees the request for two ``clk``
+       edges. The core then takes the reset values, enabling a core that
+       the host had disabled, while the node is still in reset.
+     - medium
+     - The snapshot has no reset and changes only in the ``ring_clk``
+       edge that raises the request.
+     - ``reset_sweep`` (``ring_rst_n`` across the configuration copy);
+       fault ``snapshot_reset``.
+   * - DR-19
+     - ``ring_rst_n`` just after the node has answered a TAP access
+       clears its result while the TAP still sees the acknowledge for two
+       ``tck`` edges. The TAP then reports done with read data 0 and no
+       error, whatever the access returned.
+     - medium
+     - The result has no reset and changes only in the ``ring_clk`` edge
+       that raises the acknowledge.
+     - ``reset_sweep`` (``ring_rst_n`` across a TAP read); fault
+       ``tap_result_reset``.
+   * - DR-20
+     - In a read frame for another node, the node loads the low read
+       byte from a read select addressed by the TAP command, a ``tck``
+       bus that can change in any ``ring_clk`` cycle. The byte is loaded
+       again before any use, so the risk is a metastable flop.
+     - low
+     - The byte loads only in a read frame addressed to this node, where
+       the select is the frame's own address.
+     - no run. Fault ``ring_read_unqualified`` is caught by no run,
+       because the byte is never used, and stays on the pending list.
