@@ -78,6 +78,7 @@
       "tb/dsb_ring_master.sv",
       "tb/dsb_stream_monitor.sv",
       "tb/dsb_tap_master.sv",
+      "tb/dsb_lane_meter.sv",
       "tb/yardarm_dsb_tb.sv"
     ],
     "inc": [],

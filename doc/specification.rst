@@ -267,4 +267,9 @@ horizontal centre line and the VSS taps on one just south of it, and
 sign-off takes exactly those points as the sources. The limit of 2% static
 drop at 1.25 times peak power is 1.6% at peak power, because static drop
 is linear in current. Peak is the higher of the C2 window and the stream
-window under full-rate ingest, both measured by the workload.
+window under full-rate ingest, both measured by the workload. The workload
+fails if any lane goes more than 8 cycles without a byte inside either
+window, and it reports the fewest bytes a lane carried and the slowest
+lane's cycles per byte in each (``FIGURE c2_window_lane_cycles_per_byte``,
+8.007 in the sign-off bench run of the frozen RTL, and ``stream_window_lane_cycles_per_byte``,
+8.000).

@@ -91,6 +91,12 @@ module yardarm_dsb_tb;
     .axis_tready (axis_tready)
   );
 
+  dsb_lane_meter u_meter (
+    .clk        (clk),
+    .cycle      (cycle),
+    .lane_valid (lane_valid)
+  );
+
   dsb_ring_master u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
@@ -553,6 +559,9 @@ module yardarm_dsb_tb;
     longint drain;
     longint worst;
     realtime c2_seen;
+    longint c2_seen_edge;
+    int fewest;
+    real slowest;
     logic [15:0] status;
     row_kinds_t errata;
     counter_set_t errata_counts;
@@ -594,6 +603,7 @@ module yardarm_dsb_tb;
           if (cycle - last[index] > 15360) abandon("workload: measured half never reached C2");
         end while (status[2:0] != HALF_IN_C2 && status[2:0] != HALF_STREAMING);
         c2_seen = $realtime;
+        c2_seen_edge = cycle;
         progress($sformatf("workload: STATUS 0x%04h shows half 0 in C2 by cycle %0d", status, cycle));
       end
     end
@@ -615,6 +625,15 @@ module yardarm_dsb_tb;
     $display("FIGURE c2_window_end_ns %0.1f", u_stream.finished[WINDOW].first_time);
     $display("FIGURE stream_window_start_ns %0.1f", u_stream.finished[WINDOW].first_time);
     $display("FIGURE stream_window_end_ns %0.1f", u_stream.finished[WINDOW].last_time);
+
+    // Check full-rate ingest on every lane through both windows
+    u_meter.check_window("c2", c2_seen_edge, u_stream.finished[WINDOW].first_edge, fewest, slowest);
+    $display("FIGURE c2_window_ingest_bytes_per_lane_min %0d", fewest);
+    $display("FIGURE c2_window_lane_cycles_per_byte %0.3f", slowest);
+    u_meter.check_window("stream", u_stream.finished[WINDOW].first_edge, u_stream.finished[WINDOW].last_edge,
+                         fewest, slowest);
+    $display("FIGURE stream_window_ingest_bytes_per_lane_min %0d", fewest);
+    $display("FIGURE stream_window_lane_cycles_per_byte %0.3f", slowest);
 
     // Check every counter, so that no row was dropped
     expect_counters("workload", wanted);
