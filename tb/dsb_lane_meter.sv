@@ -34,7 +34,7 @@ module dsb_lane_meter
       previous = first;
       widest = 0;
       count = 0;
-      foreach (byte_edges[lane][index]) begin
+      for (int index = 0; index < byte_edges[lane].size(); index++) begin
         if (byte_edges[lane][index] >= first && byte_edges[lane][index] <= last) begin
           if (byte_edges[lane][index] - previous > widest) widest = byte_edges[lane][index] - previous;
           previous = byte_edges[lane][index];
