@@ -81,7 +81,7 @@
       "tb/dsb_lane_meter.sv",
       "tb/yardarm_dsb_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [
       "tests/cases"
     ],

@@ -892,6 +892,10 @@ module yardarm_dsb_tb;
 
     wait_packets(4, 40000, "headers");
     expect_counters("headers", counts(3, 2, 6, 126, 0, 0, 9 * ROW_BYTES, 2 * ROW_BYTES, 4));
+
+    // Send a row again within 20 cycles of the cut of its first pair
+    run_abandoned_pair(8'h26, 40, 21, 5);
+    expect_counters("headers abandoned pairs", counts(3 + 15 * 21, 2, 6, 126 + ROWS, 0, 0, 9 * ROW_BYTES, 3 * ROW_BYTES, 5));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1628,6 +1632,8 @@ module yardarm_dsb_tb;
     wait_packets(1, 30000, "scan");
     expect_counters("scan", rows_counts(sixteen));
   endtask
+
+  `include "dsb_abandoned_pair.svh"
 
   // Select the run and keep a watchdog on it
   initial begin
