@@ -1634,6 +1634,7 @@ module yardarm_dsb_tb;
   endtask
 
   `include "dsb_abandoned_pair.svh"
+  `include "dsb_reset_sweep.svh"
 
   // Select the run and keep a watchdog on it
   initial begin
@@ -1676,6 +1677,7 @@ module yardarm_dsb_tb;
       "mbist_midstream": run_mbist_midstream();
       "resets": run_resets();
       "scan": run_scan();
+      "reset_sweep": run_reset_sweep();
       default: abandon($sformatf("no run named '%s'", test_name));
     endcase
     if (!u_stream.idle()) miss($sformatf("%0d packets never arrived", u_stream.expected.size()));

@@ -1,0 +1,230 @@
+// Reset sweeps at the clock crossings
+
+  // Offsets of each sweep, in cycles of the clock that takes the data
+  localparam int TAP_OFFSETS = 8;
+  localparam int NODE_OFFSETS = 6;
+  localparam int LOOP_OFFSETS = 37;
+
+  function automatic string phase_name(int phase);
+    return (phase == 0) ? "rising" : "falling";
+  endfunction
+
+  // Report one sweep, with the offsets that failed
+  function automatic void sweep_result(string name, int cases, int found, string failed);
+    if (found != 0) miss($sformatf("reset_sweep: %s failed in %0d of %0d cases (%s)", name, found, cases, failed));
+    else progress($sformatf("reset_sweep: %s passed in all %0d cases", name, cases));
+  endfunction
+
+  // ring_rst_n while the TAP waits for the result of a read of ID. The node
+  // may be reset before or after it answers, and the access must still
+  // complete with the right value once the node is out of reset.
+  task automatic sweep_ring_reset_tap_result();
+    logic [63:0] captured;
+    logic [23:0] wanted;
+    int found;
+    string failed;
+    found = 0;
+    failed = "";
+    wanted = {1'b1, 1'b0, REG_ID, ID_VALUE};
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < TAP_OFFSETS; offset++) begin
+        u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured, 1);
+
+        // Pulse the node reset an edge of tck after Update-DR
+        fork
+          u_tap.idle(16);
+          begin
+            repeat (offset) @(posedge tck);
+            if (phase == 1) @(negedge tck);
+            #1.0;
+            pulse_ring_reset(4 * RING_PERIOD);
+          end
+        join
+
+        // Fetch the result
+        wait_ring(8);
+        u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured);
+        u_tap.idle(2);
+        if (captured[23:0] !== wanted) begin
+          found++;
+          failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
+          progress($sformatf("reset_sweep: ring_rst_n at %s tck edge %0d after Update-DR: TAP read of ID returned 0x%06h, expected 0x%06h",
+                             phase_name(phase), offset, captured[23:0], wanted));
+        end
+      end
+    end
+    sweep_result("ring_rst_n across a TAP read", 2 * TAP_OFFSETS, found, failed);
+  endtask
+
+  // trst_n while the node takes a TAP write to SCRATCH. The access is
+  // dropped or done, so SCRATCH holds the old or the new value.
+  task automatic sweep_tap_reset_ring_command();
+    logic [63:0] captured;
+    logic [15:0] previous;
+    logic [15:0] written;
+    logic [15:0] value;
+    int found;
+    string failed;
+    found = 0;
+    failed = "";
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < NODE_OFFSETS; offset++) begin
+        ring_read(REG_SCRATCH, previous);
+        written = ~previous ^ (16'h0101 * (offset + 1));
+        u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, written}, captured, 1);
+
+        // Pulse trst_n an edge of ring_clk after Update-DR, with tms high at the release
+        fork
+          begin
+            fork
+              u_tap.idle(20);
+            join_none
+            repeat (offset) @(posedge ring_clk);
+            if (phase == 1) @(negedge ring_clk);
+            #1.0;
+            disable fork;
+          end
+        join
+        u_tap.tms_high();
+        pulse_tap_reset(2 * TCK_PERIOD);
+        u_tap.after_reset();
+        #0.5;
+        u_tap.first_edge_idle();
+        u_tap.load_ir(IR_RING);
+
+        // Check SCRATCH and a TAP access after the reset
+        wait_ring(10);
+        ring_read(REG_SCRATCH, value);
+        if (value !== previous && value !== written) begin
+          found++;
+          failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
+          progress($sformatf("reset_sweep: trst_n at %s ring_clk edge %0d after Update-DR: SCRATCH 0x%04h, not 0x%04h or 0x%04h",
+                             phase_name(phase), offset, value, previous, written));
+        end
+        scratch_value = value;
+        tap_ring(0, REG_SCRATCH, 16'h0, value, "reset_sweep after trst_n");
+      end
+    end
+    sweep_result("trst_n across a TAP write", 2 * NODE_OFFSETS, found, failed);
+  endtask
+
+  // rst_n while the node copies the counters. A ring read served at the
+  // third ring_clk edge after rst_n falls comes before any copy that the core
+  // can make after the reset, so it must return the count from before it.
+  task automatic sweep_core_reset_counters();
+    logic [15:0] value;
+    realtime anchor;
+    realtime edge_time;
+    realtime pulse_time;
+    realtime launch_time;
+    pair_t pair;
+    int found;
+    string failed;
+    found = 0;
+    failed = "";
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < LOOP_OFFSETS; offset++) begin
+
+        // Count one bad header on every lane
+        pair = make_pair(CASE_CLEAN, 0, 8'h50);
+        pair.bad_crc = 1;
+        pair.length = HEADER_BYTES;
+        for (int lane = 0; lane < LANES; lane++) void'(u_lanes.add_pair(lane, pair));
+        wait_lanes(200, "reset_sweep counters");
+        wait_ring(20);
+        ring_read(REG_COUNTERS + HEADER_ERRORS, value);
+        if (value !== 16'd16) miss($sformatf("reset_sweep: HEADER_ERRORS 0x%04h before rst_n, expected 16", value));
+
+        // Start the read one ring_clk edge before the pulse
+        @(posedge ring_clk);
+        anchor = $realtime;
+        pulse_time = anchor + 2 * RING_PERIOD + phase * RING_PERIOD / 2.0 + offset * clk_period + 0.5;
+        edge_time = anchor + RING_PERIOD * $floor((pulse_time - anchor) / RING_PERIOD);
+        launch_time = edge_time - RING_PERIOD + 1.0;
+        #(launch_time - $realtime);
+        fork
+          ring_read(REG_COUNTERS + HEADER_ERRORS, value);
+          begin
+            #(pulse_time - launch_time);
+            pulse_core_reset(4 * clk_period);
+          end
+        join
+        if (value !== 16'd16) begin
+          found++;
+          failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
+          progress($sformatf("reset_sweep: rst_n %0d clk cycles after a %s ring_clk edge: HEADER_ERRORS read 0x%04h, expected 16",
+                             offset, phase_name(phase), value));
+        end
+
+        // Read the cleared count once the copy is current
+        wait_ring(20);
+        ring_read(REG_COUNTERS + HEADER_ERRORS, value);
+        if (value !== 16'd0) miss($sformatf("reset_sweep: HEADER_ERRORS 0x%04h after rst_n, expected 0", value));
+      end
+    end
+    sweep_result("rst_n across the counter copy", 2 * LOOP_OFFSETS, found, failed);
+  endtask
+
+  // ring_rst_n while the core takes CONTROL = 0. Headers whose last byte
+  // arrives while the node is in reset must still be dropped, because the
+  // core takes no configuration from a node in reset.
+  task automatic sweep_ring_reset_config();
+    logic [15:0] before_count;
+    logic [15:0] after_count;
+    longint pulse_cycle;
+    pair_t pair;
+    int found;
+    string failed;
+    found = 0;
+    failed = "";
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < LOOP_OFFSETS; offset++) begin
+        ring_write(REG_CONTROL, 16'h0000);
+        wait_ring(20);
+        ring_read(REG_COUNTERS + DROPPED_ROWS, before_count);
+
+        // Send one header on each lane, the last bytes one cycle apart from the fourth cycle of the pulse
+        @(posedge ring_clk);
+        @(posedge clk);
+        pulse_cycle = cycle + 24 + offset;
+        for (int lane = 0; lane < LANES; lane++) begin
+          pair = make_pair(CASE_CLEAN, lane, 8'h60 + lane);
+          pair.length = HEADER_BYTES;
+          pair.start = pulse_cycle + 4 + lane - BYTE_GAP * (HEADER_BYTES - 1);
+          void'(u_lanes.add_pair(lane, pair));
+        end
+        wait_edge(pulse_cycle);
+        if (phase == 1) @(negedge clk);
+        #0.5;
+        pulse_ring_reset(4 * RING_PERIOD);
+
+        // Count the drops once the node and the core have the reset values
+        wait_lanes(200, "reset_sweep configuration");
+        wait_ring(24);
+        ring_read(REG_COUNTERS + DROPPED_ROWS, after_count);
+        if (after_count - before_count != LANES) begin
+          found++;
+          failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
+          progress($sformatf("reset_sweep: ring_rst_n %0d clk cycles after a ring_clk edge, %s clk edge: %0d of 16 headers dropped with CONTROL = 0",
+                             offset, phase_name(phase), after_count - before_count));
+        end
+
+        // Clear any half that a header opened
+        pulse_core_reset(4 * clk_period);
+        wait_clk(4);
+      end
+    end
+    sweep_result("ring_rst_n across the configuration copy", 2 * LOOP_OFFSETS, found, failed);
+  endtask
+
+  task automatic run_reset_sweep();
+    power_up(0);
+    u_tap.load_ir(IR_RING);
+    sweep_ring_reset_tap_result();
+    sweep_tap_reset_ring_command();
+    sweep_core_reset_counters();
+    sweep_ring_reset_config();
+    wait_ring(20);
+    expect_ring_state("reset_sweep end");
+    expect_register(REG_STATUS, 16'h0000, "reset_sweep end");
+  endtask
