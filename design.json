@@ -96,7 +96,8 @@
       "+test=tap",
       "+test=mbist_midstream",
       "+test=resets",
-      "+test=scan"
+      "+test=scan",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

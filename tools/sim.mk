@@ -5,7 +5,7 @@ SIM_DIR = build/sim
 SIM_SEED ?= 1
 SIM_PERIOD_NS ?= 8.695
 SIM_THREADS ?= 2
-SIM_RUNS = workload decode backpressure headers ring tap mbist_midstream resets scan
+SIM_RUNS = workload decode backpressure headers ring tap mbist_midstream resets scan reset_sweep
 
 SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_RTL = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
