@@ -217,6 +217,68 @@
     sweep_result("ring_rst_n across the configuration copy", 2 * LOOP_OFFSETS, found, failed);
   endtask
 
+  // All three resets at once across a TAP read, with counts and a changed
+  // SCRATCH behind them. Everything must come back at its reset value and
+  // work at once.
+  task automatic sweep_all_resets();
+    logic [63:0] captured;
+    logic [15:0] value;
+    pair_t pair;
+    int found;
+    int misses_before;
+    string failed;
+    found = 0;
+    failed = "";
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int offset = 0; offset < TAP_OFFSETS; offset++) begin
+        misses_before = misses;
+        pair = make_pair(CASE_CLEAN, 0, 8'h70);
+        pair.bad_crc = 1;
+        pair.length = HEADER_BYTES;
+        void'(u_lanes.add_pair(offset, pair));
+        ring_write(REG_SCRATCH, 16'h5A00 + offset);
+        wait_lanes(200, "reset_sweep all");
+        u_tap.scan_dr(24, {40'h0, 2'b00, REG_COUNTERS + HEADER_ERRORS, 16'h0000}, captured, 1);
+
+        // Pulse all three at their minimum lengths, tms high at the release
+        fork
+          begin
+            fork
+              u_tap.idle(20);
+            join_none
+            repeat (offset) @(posedge tck);
+            if (phase == 1) @(negedge tck);
+            #1.0;
+            disable fork;
+          end
+        join
+        u_tap.tms_high();
+        fork
+          pulse_core_reset(4 * clk_period);
+          pulse_ring_reset(4 * RING_PERIOD);
+          pulse_tap_reset(2 * TCK_PERIOD);
+        join
+        u_tap.after_reset();
+        #0.5;
+        u_tap.first_edge_idle();
+        u_tap.load_ir(IR_RING);
+
+        // Check the reset values through the ring and the TAP
+        wait_ring(20);
+        expect_ring_state($sformatf("reset_sweep all %s+%0d", phase_name(phase), offset));
+        expect_register(REG_STATUS, 16'h0000, $sformatf("reset_sweep all %s+%0d", phase_name(phase), offset));
+        ring_read(REG_COUNTERS + HEADER_ERRORS, value);
+        if (value !== 16'h0000) miss($sformatf("reset_sweep all %s+%0d: HEADER_ERRORS 0x%04h after rst_n", phase_name(phase), offset, value));
+        tap_ring(0, REG_SCRATCH, 16'h0, 16'h0000, $sformatf("reset_sweep all %s+%0d", phase_name(phase), offset));
+        if (misses != misses_before) begin
+          found++;
+          failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
+        end
+      end
+    end
+    sweep_result("all three resets across a TAP read", 2 * TAP_OFFSETS, found, failed);
+  endtask
+
   task automatic run_reset_sweep();
     power_up(0);
     u_tap.load_ir(IR_RING);
@@ -224,6 +286,7 @@
     sweep_tap_reset_ring_command();
     sweep_core_reset_counters();
     sweep_ring_reset_config();
+    sweep_all_resets();
     wait_ring(20);
     expect_ring_state("reset_sweep end");
     expect_register(REG_STATUS, 16'h0000, "reset_sweep end");
