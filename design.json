@@ -78,6 +78,7 @@
       "tb/dsb_ring_master.sv",
       "tb/dsb_stream_monitor.sv",
       "tb/dsb_tap_master.sv",
+      "tb/dsb_lane_meter.sv",
       "tb/yardarm_dsb_tb.sv"
     ],
     "inc": [
@@ -98,7 +99,8 @@
       "+test=mbist_midstream",
       "+test=resets",
       "+test=scan",
-      "+test=cutoffs"
+      "+test=cutoffs",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

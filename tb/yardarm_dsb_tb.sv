@@ -91,6 +91,12 @@ module yardarm_dsb_tb;
     .axis_tready (axis_tready)
   );
 
+  dsb_lane_meter u_meter (
+    .clk        (clk),
+    .cycle      (cycle),
+    .lane_valid (lane_valid)
+  );
+
   dsb_ring_master u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
@@ -553,6 +559,9 @@ module yardarm_dsb_tb;
     longint drain;
     longint worst;
     realtime c2_seen;
+    longint c2_seen_edge;
+    int fewest;
+    real slowest;
     logic [15:0] status;
     row_kinds_t errata;
     counter_set_t errata_counts;
@@ -594,6 +603,7 @@ module yardarm_dsb_tb;
           if (cycle - last[index] > 15360) abandon("workload: measured half never reached C2");
         end while (status[2:0] != HALF_IN_C2 && status[2:0] != HALF_STREAMING);
         c2_seen = $realtime;
+        c2_seen_edge = cycle;
         progress($sformatf("workload: STATUS 0x%04h shows half 0 in C2 by cycle %0d", status, cycle));
       end
     end
@@ -615,6 +625,15 @@ module yardarm_dsb_tb;
     $display("FIGURE c2_window_end_ns %0.1f", u_stream.finished[WINDOW].first_time);
     $display("FIGURE stream_window_start_ns %0.1f", u_stream.finished[WINDOW].first_time);
     $display("FIGURE stream_window_end_ns %0.1f", u_stream.finished[WINDOW].last_time);
+
+    // Check full-rate ingest on every lane through both windows
+    u_meter.check_window("c2", c2_seen_edge, u_stream.finished[WINDOW].first_edge, fewest, slowest);
+    $display("FIGURE c2_window_ingest_bytes_per_lane_min %0d", fewest);
+    $display("FIGURE c2_window_lane_cycles_per_byte %0.3f", slowest);
+    u_meter.check_window("stream", u_stream.finished[WINDOW].first_edge, u_stream.finished[WINDOW].last_edge,
+                         fewest, slowest);
+    $display("FIGURE stream_window_ingest_bytes_per_lane_min %0d", fewest);
+    $display("FIGURE stream_window_lane_cycles_per_byte %0.3f", slowest);
 
     // Check every counter, so that no row was dropped
     expect_counters("workload", wanted);
@@ -873,6 +892,10 @@ module yardarm_dsb_tb;
 
     wait_packets(4, 40000, "headers");
     expect_counters("headers", counts(3, 2, 6, 126, 0, 0, 9 * ROW_BYTES, 2 * ROW_BYTES, 4));
+
+    // Send a row again within 20 cycles of the cut of its first pair
+    run_abandoned_pair(8'h26, 40, 21, 5);
+    expect_counters("headers abandoned pairs", counts(3 + 15 * 21, 2, 6, 126 + ROWS, 0, 0, 9 * ROW_BYTES, 3 * ROW_BYTES, 5));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1611,6 +1634,8 @@ module yardarm_dsb_tb;
   endtask
 
   `include "dsb_tb_cutoffs.svh"
+  `include "dsb_abandoned_pair.svh"
+  `include "dsb_reset_sweep.svh"
 
   // Select the run and keep a watchdog on it
   initial begin
@@ -1654,6 +1679,7 @@ module yardarm_dsb_tb;
       "resets": run_resets();
       "scan": run_scan();
       "cutoffs": run_cutoffs();
+      "reset_sweep": run_reset_sweep();
       default: abandon($sformatf("no run named '%s'", test_name));
     endcase
     if (!u_stream.idle()) miss($sformatf("%0d packets never arrived", u_stream.expected.size()));
