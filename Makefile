@@ -29,7 +29,7 @@ include tools/sim.mk
 include tools/unit.mk
 include tools/netlist_sim.mk
 
-.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
+.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -169,22 +169,106 @@ VIEW_NAMES = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(
 VIEW_FILES = $(patsubst %,$(FLOW)/views/$(DESIGN)_%.lib,$(VIEW_NAMES))
 
 $(FLOW)/stamps/views: $(FLOW)/7_final.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/views.tcl,)
+	$(call stamp,$< $(FLOW)/7_final.spef $(CONSTRAINTS) flow/views.tcl flow/abstract.tcl,)
 
 $(FLOW)/views/$(DESIGN)_%.lib: export VIEW = $*
 $(FLOW)/views/$(DESIGN)_%.lib: $(FLOW)/stamps/views
 	@echo "stage: timing view $*"
 	$(call run_layout,flow/views.tcl,8_view_$*)
 
-$(FLOW)/views/$(DESIGN).lef: $(FLOW)/views/$(DESIGN)_func_slow.lib
+$(FLOW)/views/$(DESIGN).lef: $(FLOW)/stamps/views
+	@echo "stage: abstract"
+	$(call run_layout,flow/abstract.tcl,8_abstract)
 
 views: $(VIEW_FILES) $(FLOW)/views/$(DESIGN).lef
 
-# Hand-off to chip integration
-HANDOFF = build/handoff
+# Each view against the flat routed block in its mode and corner. Both
+# sides are measured in runs of their own, with one corner loaded.
+VIEW_CHECK = $(FLOW)/view_check
 
-handoff: gds views
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+$(VIEW_CHECK)/%.flat: export VIEW = $*
+$(VIEW_CHECK)/%.flat: export VIEW_CHECK_SIDE = flat
+$(VIEW_CHECK)/%.flat: export VIEW_CHECK_TABLE = $@
+$(VIEW_CHECK)/%.flat: $(FLOW)/7_final.v $(FLOW)/7_final.spef $(CONSTRAINTS) scripts/check_views.tcl
+	@mkdir -p $(VIEW_CHECK)
+	$(call run_layout,scripts/check_views.tcl,9_view_check_$*_flat)
+
+$(VIEW_CHECK)/%.model: export VIEW = $*
+$(VIEW_CHECK)/%.model: export VIEW_CHECK_SIDE = model
+$(VIEW_CHECK)/%.model: export VIEW_CHECK_TABLE = $@
+$(VIEW_CHECK)/%.model: export VIEW_CHECK_FLAT = $(VIEW_CHECK)/$*.flat
+$(VIEW_CHECK)/%.model: export VIEW_LIB = $(FLOW)/views/$(DESIGN)_$*.lib
+$(VIEW_CHECK)/%.model: $(FLOW)/views/$(DESIGN)_%.lib $(VIEW_CHECK)/%.flat constraints/electrical.sdc scripts/check_views.tcl
+	$(call run_layout,scripts/check_views.tcl,9_view_check_$*_model)
+
+VIEW_CHECK_TABLES = $(foreach view,$(VIEW_NAMES),$(VIEW_CHECK)/$(view).flat $(VIEW_CHECK)/$(view).model)
+
+check-views: $(VIEW_CHECK_TABLES) scripts/compare_views.py
+	@status=0; for view in $(VIEW_NAMES); do \
+	  python3 scripts/compare_views.py --view $$view --flat $(VIEW_CHECK)/$$view.flat \
+	    --model $(VIEW_CHECK)/$$view.model --report $(REPORTS)/view_check_$$view.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
+	echo "check-views: PASS, $(words $(VIEW_NAMES)) views"
+
+# The view check must fail on a view whose arcs are 3% long, on the
+# shift mode's view and on the fast corner's view, each set against the
+# flat block in the functional mode at the slow corner
+VIEW_FAULTS = $(FLOW)/view_faults
+
+$(VIEW_FAULTS)/$(DESIGN)_scaled.lib: $(FLOW)/views/$(DESIGN)_func_slow.lib
+	@mkdir -p $(VIEW_FAULTS)
+	@perl -pe 's/(-?\d+\.\d+(?:e-?\d+)?)/sprintf("%.5f", $$1 * 1.03)/ge if /^\s*(values\(|")/' $< > $@
+
+$(VIEW_FAULTS)/scaled.model: export VIEW = func_slow
+$(VIEW_FAULTS)/scaled.model: export VIEW_CHECK_SIDE = model
+$(VIEW_FAULTS)/scaled.model: export VIEW_CHECK_TABLE = $@
+$(VIEW_FAULTS)/scaled.model: export VIEW_CHECK_FLAT = $(VIEW_CHECK)/func_slow.flat
+$(VIEW_FAULTS)/scaled.model: export VIEW_LIB = $(VIEW_FAULTS)/$(DESIGN)_scaled.lib
+$(VIEW_FAULTS)/scaled.model: $(VIEW_FAULTS)/$(DESIGN)_scaled.lib $(VIEW_CHECK)/func_slow.flat scripts/check_views.tcl
+	$(call run_layout,scripts/check_views.tcl,9_view_fault_scaled)
+
+VIEW_FAULT_MODELS = scaled:$(VIEW_FAULTS)/scaled.model mode:$(VIEW_CHECK)/shift_slow.model corner:$(VIEW_CHECK)/func_fast.model
+
+check-views-faults: $(foreach fault,$(VIEW_FAULT_MODELS),$(lastword $(subst :, ,$(fault)))) $(VIEW_CHECK)/func_slow.flat scripts/compare_views.py
+	@for fault in $(VIEW_FAULT_MODELS); do \
+	  name=$${fault%%:*}; model=$${fault#*:}; \
+	  echo "check-views-faults: $$name, $$model against the flat func_slow block"; \
+	  if python3 scripts/compare_views.py --view func_slow --flat $(VIEW_CHECK)/func_slow.flat \
+	      --model $$model --report $(VIEW_FAULTS)/$$name.txt > $(VIEW_FAULTS)/$$name.log; then \
+	    echo "check-views-faults: FAIL, the $$name fault passed"; exit 1; fi; \
+	  tail -1 $(VIEW_FAULTS)/$$name.log; \
+	done
+	@echo "check-views-faults: PASS, $(words $(VIEW_FAULT_MODELS)) faults found"
+
+# Abstract against the routed DEF and the chip's tap points
+check-abstract: $(FLOW)/views/$(DESIGN).lef $(FLOW)/7_final.def scripts/check_abstract.py
+	@python3 scripts/check_abstract.py --lef $(FLOW)/views/$(DESIGN).lef --def $(FLOW)/7_final.def \
+	  --taps $(FLOW)/power_sources.toml
+
+# The abstract check must fail on each of these faults
+ABSTRACT_FAULTS = pin_moved pin_layer pin_missing rail_signal tap_uncovered metal3_open topmetal2_closed
+
+check-abstract-faults: $(FLOW)/views/$(DESIGN).lef $(FLOW)/7_final.def scripts/check_abstract.py scripts/abstract_faults.py
+	@mkdir -p $(FLOW)/abstract_faults
+	@for fault in $(ABSTRACT_FAULTS); do \
+	  echo "check-abstract-faults: $$fault"; \
+	  python3 scripts/abstract_faults.py $$fault $(FLOW)/views/$(DESIGN).lef $(FLOW)/abstract_faults/$$fault.lef || exit 1; \
+	  if python3 scripts/check_abstract.py --lef $(FLOW)/abstract_faults/$$fault.lef --def $(FLOW)/7_final.def \
+	      --taps $(FLOW)/power_sources.toml > $(FLOW)/abstract_faults/$$fault.log 2>&1; then \
+	    echo "check-abstract-faults: FAIL, $$fault passed"; exit 1; fi; \
+	  grep -m 1 -vE '^check-abstract: (outline|[0-9]+ |VDD|VSS|obstructions)' $(FLOW)/abstract_faults/$$fault.log; \
+	done
+	@echo "check-abstract-faults: PASS, $(words $(ABSTRACT_FAULTS)) faults found"
+
+# Hand-off to chip integration. The test program's targets write their
+# STIL files into $(HANDOFF)/program, which the copy below leaves alone.
+HANDOFF = build/handoff
+HANDOFF_PROGRAM =
+
+handoff: gds views $(HANDOFF_PROGRAM)
+	@mkdir -p $(HANDOFF)
+	@find $(HANDOFF) -maxdepth 1 -type f -delete
 	@cp $(FLOW)/7_final.gds $(HANDOFF)/$(DESIGN).gds
 	@cp $(FLOW)/7_final.def $(HANDOFF)/$(DESIGN).def
 	@cp $(FLOW)/7_final.v $(HANDOFF)/$(DESIGN).v
@@ -192,7 +276,9 @@ handoff: gds views
 	@cp $(FLOW)/views/$(DESIGN).lef $(VIEW_FILES) $(HANDOFF)/
 	@for mode in $(MODES); do cp $(FLOW)/7_final_$$mode.sdc $(HANDOFF)/$(DESIGN)_$$mode.sdc; done
 	@cp $(FLOW)/scan/$(DESIGN).chains $(HANDOFF)/$(DESIGN)_chains.txt
-	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+	@python3 scripts/write_manifest.py --handoff $(HANDOFF) --flow $(FLOW) --design $(DESIGN) \
+	  --program-targets "$(HANDOFF_PROGRAM)"
+	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
 # Clock skew and hold buffer targets of the final layout
 check-skew: $(FLOW)/7_final.odb

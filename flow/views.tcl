@@ -1,8 +1,8 @@
-# Abstract and timing view
+# Timing views
 
-# One mode at one corner a run, because with several corners loaded the
-# fast view takes the slow corner's clock-to-output. The flow setup reads
-# the slow corner, so this script does without it.
+# One mode at one corner a session, because with several corners loaded
+# the fast view takes the slow corner's clock-to-output. The flow setup
+# reads the slow corner, so this script does without it.
 set design yardarm_dsb
 set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,22 +19,18 @@ foreach library [dict get $corners $corner] {
 }
 read_db $build/7_final.odb
 
-# Leave the port drivers out of the view, since the model would count the
-# driving cell into every arc
+# Read the mode without port drivers. OpenROAD's model writer counts the
+# clock port's driving cell into every arc, and the chip brings its own
+# drivers anyway.
 rename set_driving_cell set_driving_cell_unused
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 source $platform/setRC.tcl
+read_spef $build/7_final.spef
 
+# Write the timing model
 set views $build/views
 file mkdir $views
-read_spef $build/7_final.spef
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $views/${design}_${mode}_$corner.lib
 puts "view: $views/${design}_${mode}_$corner.lib"
-
-# The abstract is the same in every mode, so the first view writes it
-if {$mode eq "func" && $corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  puts "view: $views/$design.lef"
-}
