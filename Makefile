@@ -261,14 +261,17 @@ check-abstract-faults: $(FLOW)/views/$(DESIGN).lef $(FLOW)/7_final.def scripts/c
 	done
 	@echo "check-abstract-faults: PASS, $(words $(ABSTRACT_FAULTS)) faults found"
 
-# Hand-off to chip integration. The test program's targets write their
-# STIL files into $(HANDOFF)/program, which the copy below leaves alone.
+# Hand-off to chip integration, once the views have passed their checks.
+# The targets in HANDOFF_PROGRAM write the test program's STIL files into
+# $(HANDOFF)/program, which the copy below leaves alone. Without them, any
+# program folder left from an earlier run is removed.
 HANDOFF = build/handoff
 HANDOFF_PROGRAM =
 
-handoff: gds views $(HANDOFF_PROGRAM)
+handoff: gds views check-views check-abstract $(HANDOFF_PROGRAM)
 	@mkdir -p $(HANDOFF)
 	@find $(HANDOFF) -maxdepth 1 -type f -delete
+	@$(if $(strip $(HANDOFF_PROGRAM)),true,rm -rf $(HANDOFF)/program)
 	@cp $(FLOW)/7_final.gds $(HANDOFF)/$(DESIGN).gds
 	@cp $(FLOW)/7_final.def $(HANDOFF)/$(DESIGN).def
 	@cp $(FLOW)/7_final.v $(HANDOFF)/$(DESIGN).v
