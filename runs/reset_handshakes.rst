@@ -1,0 +1,68 @@
+Resets at the clock-crossing handshakes
+=======================================
+
+A reset of one clock domain cleared data that the other side of a
+handshake could still take for two edges of its own clock: the TAP's ring
+command on ``trst_n``, the core's counter and STATUS copies on ``rst_n``,
+and the configuration snapshot and the TAP result on ``ring_rst_n``. The
+crossings check does not judge this, so the reset sweeps of the bench
+(``reset_sweep``) were run on the frozen RTL and after each fix, in the
+four-state simulator.
+
+On the frozen RTL three of the sweeps failed:
+
+.. code-block:: text
+
+   MISS reset_sweep: ring_rst_n across a TAP read failed in 6 of 16 cases ( rising+3 rising+4 rising+5 falling+3 falling+4 falling+5)
+   MISS reset_sweep: rst_n across the counter copy failed in 5 of 74 cases ( rising+0 rising+1 rising+5 falling+8 falling+30)
+   MISS reset_sweep: ring_rst_n across the configuration copy failed in 5 of 74 cases ( rising+0 rising+22 rising+23 falling+22 falling+23)
+
+The first fix took the reset off the data registers of every handshake,
+so that they change only in the edge that raises their request or
+acknowledge. That cleared the TAP read and the configuration sweeps, but
+the counter sweep still failed in the same 5 cases. A trace of the first
+case showed the cause. The 4-cycle ``rst_n`` pulse dropped the core's
+acknowledge for less than two ``ring_clk`` edges. The core came out of
+reset, took new counter values and raised the acknowledge again 6 ns
+before the ring edge at which the node, still seeing the acknowledge from
+before the reset, copied them. The core now waits 16 ``clk`` cycles after
+reset before its first exchange.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Frozen RTL
+     - Data without reset
+     - With the wait
+   * - ``ring_rst_n`` across a TAP read
+     - 6 of 16 failed
+     - pass
+     - pass
+   * - ``trst_n`` across a TAP write
+     - pass
+     - pass
+     - pass
+   * - ``rst_n`` across the counter copy
+     - 5 of 74 failed
+     - 5 of 74 failed
+     - pass
+   * - ``ring_rst_n`` across the configuration copy
+     - 5 of 74 failed
+     - pass
+     - pass
+   * - all three resets across a TAP read
+     - pass
+     - not run
+     - pass
+
+With the fixes, the sign-off bench passed its runs, the crossings check
+passed 17 of 17 items on the synthesized netlist, and synthesis gave
+68,105 cells. The sign-off faults check caught four of the six planted
+faults in ``reset_sweep``. The trst_n clear of the TAP command and the
+read byte load in foreign frames were caught by no run, because in
+zero-delay simulation the first only turns a cut access into a read of
+ID and the second loads a byte that is loaded again before any use.
+
+The layout was not rebuilt from these fixes, so timing, gate-level
+simulation, equivalence, coverage and mutants were not run on them.
