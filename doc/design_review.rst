@@ -178,9 +178,10 @@ scripts/check_floorplan.
        ``tck`` edge that raises the request. A cut access is performed as
        shifted in, or not at all.
      - ``reset_sweep`` (``trst_n`` across a TAP write), which the frozen
-       RTL passes too. Fault ``tap_command_reset`` is caught by no run,
-       because in simulation the cleared command is a read of ID, and
-       stays on the pending list.
+       RTL passes too. No fault is planted for it, because in zero-delay
+       simulation the cleared command is a read of ID, which no port
+       shows. The mixed command that it can give in silicon is not
+       simulated.
    * - DR-17
      - ``rst_n`` during a transfer clears the counter and STATUS copies
        and their valid bit, while the ring node still sees the
@@ -224,5 +225,19 @@ scripts/check_floorplan.
      - low
      - The byte loads only in a read frame addressed to this node, where
        the select is the frame's own address.
-     - no run. Fault ``ring_read_unqualified`` is caught by no run,
-       because the byte is never used, and stays on the pending list.
+     - no run and no fault, because the byte is loaded again before any
+       use, so the old behaviour differs at no port in zero-delay
+       simulation.
+   * - DR-21
+     - A lane abandons a pair and releases its row claim through the header
+       arbiter like a header. With fourteen other lanes offering headers
+       in the same cycles, a good header for the same row from a lane that
+       the arbiter serves first finds the row still claimed and counts as
+       a duplicate (15 of 21 offsets on the frozen RTL, ``DUPLICATE_ROWS
+       expected 2, got 17``).
+     - medium
+     - From the cycle of an abandoning ``lane_start``, the arbiter takes
+       only lanes with a release until every release is served, so a copy
+       whose header ends in that cycle or later finds its row free.
+     - ``headers`` (abandoned pair, offsets 0 to 20); the ingest unit
+       bench; fault ``release_in_turn``.

@@ -1,8 +1,7 @@
 # Faults for the reset fixes at the clock-crossing handshakes
-
-[[fault]]
-patch = "tests/faults/tap_command_reset.patch"
-fails = "bench"
+# The TAP command cleared by trst_n and the read byte loaded in foreign
+# frames have no fault here, because in zero-delay simulation neither
+# differs at any port (design review DR-16 and DR-20)
 
 [[fault]]
 patch = "tests/faults/core_copy_reset.patch"
@@ -18,8 +17,4 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/tap_result_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/ring_read_unqualified.patch"
 fails = "bench"
