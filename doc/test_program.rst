@@ -1,8 +1,8 @@
 Test program
 ============
 
-The test program of Yardarm-DSB is three STIL files (IEEE 1450-1999) at
-the block's ports. ``make test-program`` writes them into
+The test program of Yardarm-DSB is four STIL files (IEEE 1450-1999) at
+the block's ports. ``make test-program`` writes three of them into
 build/handoff/program/ from the netlist's port list and the scan chain
 definition, and ``make program-replay`` replays each file, as written, on
 the netlist in the simulator. The files are what the chip's test team
@@ -24,6 +24,13 @@ own setup.
    * - ``yardarm_dsb_ring.stil``
      - ``ring_access``
      - a write and read-back of SCRATCH through the TAP
+   * - ``yardarm_dsb_sram.stil``
+     - 30 RAM-sequential patterns
+     - a write and read-back of every macro through its functional pins
+
+``make sram-patterns`` writes the fourth, and ``make sram-replay`` replays
+it with the same testbench. Its patterns and their pin coverage are in
+the run record "SRAM functional-pin patterns".
 
 Every file declares every port bit as a signal (``"lane_data[5]"``), with
 the groups ``all_in``, ``all_out``, one group for each bus, and ``_si`` and
