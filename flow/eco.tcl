@@ -43,6 +43,43 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_limits_drc.rpt
 
+# Size up weak buffers and inverters that drive long routed nets. Sign-off
+# reads a slew on some nets that the repairs above do not time: an inverter of size 1 drove 3,072 um of scan enable
+# to four SRAM capture gates at 2.62 ns against the 2.51 ns limit. Slew at
+# the slow corner is about 0.8 ns for every 1,000 um on a size 1 driver.
+set eco_length_per_size 1500.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set weak {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} {
+    continue
+  }
+  if {$size > 2} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length [expr {[[$net getWire] getLength] / double($dbu)}]
+    if {$length > $eco_length_per_size * $size} {
+      lappend weak [list $inst ${family}_4 $length]
+    }
+  }
+}
+global_route -start_incremental
+foreach entry $weak {
+  lassign $entry inst stronger length
+  puts [format "eco: %s (%s) drives %.0f um, now %s" [$inst getName] [[$inst getMaster] getName] $length $stronger]
+  $inst swapMaster [[ord::get_db] findMaster $stronger]
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drivers_drc.rpt
+puts "eco: [llength $weak] drivers sized up for long nets"
+
 # Count what the repair left on the metal
 set violations unchecked
 set wiring_faults unchecked

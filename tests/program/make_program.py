@@ -164,14 +164,47 @@ class Tap:
 
 
 def cell_types(netlist):
-    """Cell of every instance, by instance name without escapes."""
+    """Cell of every instance, by instance name without escapes, with the
+    flops whose reset pin is tied inactive marked as having no reset."""
     cells = {}
+    drivers = {}
+    resets = {}
     instance = re.compile(r"^\s*(\w+)\s+\\?(\S+)\s*\(")
+    connection = re.compile(r"\.(\w+)\(\s*\\?([^\s()]+)\s*\)")
+    statement = ""
     with open(netlist) as source:
         for line in source:
-            match = instance.match(line)
-            if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                cells[match.group(2)] = match.group(1)
+            if not statement:
+                match = instance.match(line)
+                if not match or match.group(1) in ("module", "input", "output", "wire", "assign"):
+                    continue
+            statement += line
+            if not statement.rstrip().endswith(";"):
+                continue
+            cell, name = instance.match(statement).groups()
+            pins = dict(connection.findall(statement))
+            statement = ""
+            cells[name] = cell
+            for pin in ("X", "Y", "L_HI", "L_LO"):
+                if pin in pins:
+                    drivers[pins[pin]] = (cell, pins.get("A"))
+            if "RESET_B" in pins:
+                resets[name] = pins["RESET_B"]
+
+    # Trace each reset pin back through buffers and inverters to a tie cell
+    for name, net in resets.items():
+        inverted = False
+        for _ in range(64):
+            cell, source_net = drivers.get(net, ("", None))
+            if cell.startswith("sg13g2_tie"):
+                if (cell == "sg13g2_tiehi") != inverted:
+                    cells[name] = "no_reset:" + cells[name]
+                break
+            if cell.startswith("sg13g2_inv_"):
+                inverted = not inverted
+            elif not cell.startswith("sg13g2_buf_"):
+                break
+            net = source_net
     return cells
 
 
