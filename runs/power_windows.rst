@@ -1,0 +1,69 @@
+Power windows
+=============
+
+The specification's IR-drop limit is 2% static drop per rail at 1.25
+times peak functional power, which is 1.6% at peak. Peak is full-rate
+ingest while the C2 decoder corrects the other half and the streamer
+sends it out. C2 and the stream never work on a half at the same time
+(design review DR-2), so the workload run marks two windows with FIGURE
+lines, and sign-off takes power and drop over each one in its own run
+(``signoff run ... --only power,ir``, each with its own ``--out``).
+
+Both windows hold full-rate ingest. The workload fails if any lane goes
+more than 8 cycles without a byte inside either window, and it prints the
+fewest bytes a lane carried and the slowest lane's cycles per byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - FIGURE names
+     - Span (ns)
+     - Fewest bytes a lane
+     - Cycles per byte
+   * - C2 sweep of one half
+     - ``c2_window_start_ns``, ``c2_window_end_ns``
+     - 416,223 to 484,867
+     - 986
+     - 8.007
+   * - Stream of that half
+     - ``stream_window_start_ns``, ``stream_window_end_ns``
+     - 484,867 to 518,251
+     - 480
+     - 8.000
+
+The figures below come from the routed layout of the fixed RTL before the
+routed ECO sized up 13 weak drivers (sign-off run ``main1`` for the C2
+window, a run with only the stream window named for the other). The
+release run repeats the C2 window on the final layout, and its figures
+are in the README and ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Power (mW)
+     - Clock (mW)
+     - VDD drop
+     - VSS drop
+   * - C2 sweep
+     - 123.0
+     - 27.8
+     - 0.517% (6.20 mV)
+     - 0.491% (5.89 mV)
+   * - Stream
+     - 68.0
+     - 17.5
+     - 0.378% (4.54 mV)
+     - 0.355% (4.25 mV)
+
+On the frozen layout the same two windows gave 121.8 mW and 67.4 mW, and
+the whole workload 86.0 mW. The C2 window is the higher, so
+``signoff/yardarm_dsb.toml`` names it in ``[power] from_ns`` and
+``to_ns`` by its FIGURE lines, which move with the design. Its drop of
+0.52% is a third of the 1.6% limit, so the C2 window stays the binding
+one even with the other window's share of margin.
+
+Activity comes from the simulation without cell delays, so glitch power
+is left out. The drop is static, with ideal supplies at the five
+TopMetal2 taps of each rail.
