@@ -167,3 +167,45 @@ Only the function checks ran. Coverage, the gate-level runs and every
 later check were not run on the new testbench. The sign-off command draws
 the mutants from the RTL, so later edits to the RTL can bring in other
 mutants.
+
+After the reset and header fixes
+--------------------------------
+
+The whole sign-off run ``main1`` of the fixed RTL (the reset handshake
+fixes, the header release fix, the reset sweeps and the abandoned-pair
+case) drew mutants from the changed RTL. It caught 27 of 30 over all
+modules and 19 of 20 in control logic.
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Outcome
+   * - 3
+     - ``dsb_buffer.sv:115``, as before
+     - equivalent, as above
+   * - 24
+     - ``dsb_ingest_arbiter.sv:19``, the same mutation as 23 above
+     - open, as above
+   * - 28
+     - ``dsb_clock_gate.sv:9``, as before
+     - equivalent, as above
+   * - 111
+     - ``dsb_tap.sv:246``, ``!tap_reset`` stuck at 0 in
+       ``ring_issue_update``
+     - open, no test written
+
+Mutant 111 comes from the TAP command fix. It never issues an access in
+the ``tck`` cycle of Update-DR. That cycle then sets ``ring_start_q``, and
+the next cycle issues the access through ``ring_issue_waiting`` from the
+command registers, which Update-DR loaded with the same bits. The access
+is therefore made with the right command one ``tck`` cycle later. This was
+found by reading the RTL and was not simulated. The interface gives the
+time an access may take but no exact latency, so a test would have to
+state one.
