@@ -206,6 +206,7 @@ the ``tck`` cycle of Update-DR. That cycle then sets ``ring_start_q``, and
 the next cycle issues the access through ``ring_issue_waiting`` from the
 command registers, which Update-DR loaded with the same bits. The access
 is therefore made with the right command one ``tck`` cycle later. This was
-found by reading the RTL and was not simulated. The interface gives the
-time an access may take but no exact latency, so a test would have to
-state one.
+found by reading the RTL and was not simulated. The interface bounds an
+access at 4 ``tck`` and 4 ``ring_clk`` cycles after Update-DR. Whether the
+later issue breaks that bound when Capture-DR comes at the smallest
+spacing was not tested, so the mutant stays open.

@@ -1,20 +1,24 @@
 name,figure,value
 yardarm_dsb,bench_bist_cycles,5204
 yardarm_dsb,bench_c2_window_end_ns,484867
+yardarm_dsb,bench_c2_window_ingest_bytes_per_lane_min,986
+yardarm_dsb,bench_c2_window_lane_cycles_per_byte,8.007
 yardarm_dsb,bench_c2_window_start_ns,416223
 yardarm_dsb,bench_drain_cycles,13186
 yardarm_dsb,bench_stream_window_end_ns,518251
+yardarm_dsb,bench_stream_window_ingest_bytes_per_lane_min,480
+yardarm_dsb,bench_stream_window_lane_cycles_per_byte,8
 yardarm_dsb,bench_stream_window_start_ns,484867
-yardarm_dsb,cell_area_um2,1.85935e+06
+yardarm_dsb,cell_area_um2,1.91474e+06
 yardarm_dsb,core_area_um2,7.92301e+06
 yardarm_dsb,die_area_um2,8.08015e+06
-yardarm_dsb,excepted_endpoints,39188
+yardarm_dsb,excepted_endpoints,38834
 yardarm_dsb,exceptions,23
-yardarm_dsb,hold_slack_ns,0.083003
+yardarm_dsb,hold_slack_ns,0.042435
 yardarm_dsb,max_delays_ns,48.695
 yardarm_dsb,period_ns,8.695
-yardarm_dsb,power_mw,85.9877
-yardarm_dsb,setup_slack_ns,1.13485
-yardarm_dsb,synth_cells,68307
-yardarm_dsb,timed_endpoints,199111
-yardarm_dsb,wire_length_um,6.77692e+06
+yardarm_dsb,power_mw,122.999
+yardarm_dsb,setup_slack_ns,0.583968
+yardarm_dsb,synth_cells,68234
+yardarm_dsb,timed_endpoints,198533
+yardarm_dsb,wire_length_um,6.9322e+06
