@@ -85,9 +85,9 @@ Scan file
 ---------
 
 ``ScanStructures`` lists the sixteen chains with their ports and lengths
-from the chain definition (chains 0 to 2 have 1,187 flops, chains 3 to 15
-have 1,186). The lockup latch in chain 6 passes its bit on in the same
-cycle and adds no shift.
+from the chain definition (chains 0 to 6 have 1,183 flops, chains 7 to 15
+have 1,182). The lockup latches in chains 0 and 2 pass their bit on in the
+same cycle and add no shift.
 
 The macro ``test_setup`` holds ``trst_n`` low for two ``tck`` cycles with
 ``tms`` high, moves the TAP to Run-Test/Idle and loads SCAN (0b1000),
@@ -121,12 +121,12 @@ that load registers through the chains.
      - 1.00
    * - Load 0011 into every chain (each chain starts at another phase)
      - ``shift``
-     - 1,188
-     - 47.52
+     - 1,184
+     - 47.36
    * - Load again and unload the first load
      - ``shift``
-     - 1,188
-     - 47.52
+     - 1,184
+     - 47.36
    * - End of shift
      - ``shift``
      - 1
@@ -137,22 +137,22 @@ that load registers through the chains.
      - 1.00
    * - Load the opposite of every reset value
      - ``shift``
-     - 1,188
-     - 47.52
+     - 1,184
+     - 47.36
    * - Capture with ``rst_n`` and ``ring_rst_n`` low
      - ``capture``
      - 1
      - 0.04
    * - Unload the reset values
      - ``shift``
-     - 1,188
-     - 47.52
+     - 1,184
+     - 47.36
    * - End of shift
      - ``shift``
      - 1
      - 0.04
 
-The file takes 192.2 us on the tester. Outside a reset the result of a
+The file takes 191.6 us on the tester. Outside a reset the result of a
 capture needs simulation to predict, so the file's only capture is taken
 under reset, which also shows that both resets act directly in test mode.
 
@@ -283,10 +283,10 @@ and ``make signoff`` replays them with the faults on it.
 
 The figures on this page come from ``make test-program program-replay
 program-faults`` with ``NETLIST`` and ``SCAN_CHAINS`` set to the routed
-netlist (``7_final.v``) and the chain definition of the frozen layout,
-seed 1.
+netlist (``7_final.v``) and the chain definition of the layout of commit
+``2353aaa`` (the release layout), seed 1.
 
-.. list-table:: Replays on the frozen layout's netlist
+.. list-table:: Replays on the final netlist
    :header-rows: 1
 
    * - File
@@ -295,8 +295,8 @@ seed 1.
      - Misses
      - Run time (s)
    * - ``yardarm_dsb_scan.stil``
-     - 4,795
-     - 42,759
+     - 4,779
+     - 42,439
      - 0
      - 4
    * - ``yardarm_dsb_mbist.stil``
@@ -320,8 +320,8 @@ seed 1.
    * - Scan data pin of chain 3, stage 600, tied low in a copy of the
        netlist
      - scan
-     - 593
-     - 6
+     - 591
+     - 4
    * - ``A_DOUT[37]`` of macro 5 held low in a copy of the netlist
      - BIST
      - 3 (the pass bit of macro 5 in three reads)
@@ -335,7 +335,7 @@ Repeated runs of the same replays took 1 to 6 s each, and each of the
 targets ``program-replay`` and ``program-faults`` took 10 to 14 s in all.
 
 The converter also refuses a file whose scan data differs in length from
-its chain. A copy of the scan file with one bit removed from chain 5 was
+its chain. A copy of the frozen layout's scan file with one bit removed from chain 5 was
 refused with "1185 bits of scan data for scan_in[5], chain chain_5 has
 1186".
 
@@ -365,5 +365,4 @@ Not covered
   Those are the shift and functional timing of sign-off.
 * A poll in the BIST file is a fixed wait and one read. The file has no
   ``MatchLoop``, and the reader does not take one.
-* The files have been replayed only on the frozen layout's netlist. The
-  final netlist is replayed by ``make signoff``.
+* ``make signoff`` replays the files on the final netlist of each build.
