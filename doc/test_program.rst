@@ -216,9 +216,9 @@ done is seen, and with ``clk`` stopped only ``tck`` moves them forward.
      - 1.45
 
 The file takes 55.16 us on the tester, 192 ``tck`` cycles and 5,240 ``clk``
-cycles. Done was seen at the first poll when that poll came 5,132 ``clk``
-cycles after the request, and not at 5,131, so the run ends in the
-5,132nd cycle, within the specification's 8,000. The generator's
+cycles. On the frozen layout's netlist, done was seen at the first poll
+when that poll came 5,132 ``clk`` cycles after the request, and not at
+5,131, so the run ended in the 5,132nd cycle, within the specification's 8,000. The generator's
 ``--first-poll N`` option moves the first poll (``make program-replay
 PROGRAM_ARGS='--first-poll N'``), and this is how the figure was found. The
 file keeps 5,120 and 5,200 so that a change of a cycle or two in the
