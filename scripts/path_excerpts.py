@@ -59,7 +59,7 @@ def show(kind, report, count):
         stage = max(path["stages"], default=(0.0, "-", "-"))
         data = sum(delay for delay, _, _ in path["stages"])
         print(f"  {path['slack']:8.3f} ns  {path['group']:<10} {path['start']} -> {path['end']}")
-        print(f"             largest stage {stage[0]:.3f} of {data:.3f} ns at {stage[1]} ({stage[2]})")
+        print(f"             {len(path['stages'])} stages, {data:.3f} ns; largest {stage[0]:.3f} ns at {stage[1]} ({stage[2]})")
 
 
 def main():
