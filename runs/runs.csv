@@ -7,3 +7,5 @@ full2,sign-off,0.933,0.000,0.080,17,0,1804822,whole sign-off
 full3,routed ECO and finish (sign-off ended early),1.246,0.000,0.095,5,0,1884853,flow on extracted wires
 full4,sign-off,1.279,0.000,0.083,5,0,1884900,whole sign-off
 release,sign-off,1.135,0.000,0.083,,0,1859354,whole sign-off (SIGNOFF PASS)
+main1,sign-off (electrical failed: slew at 5 pins),0.584,0.000,0.042,,0,1914740,whole sign-off of the fixed RTL
+release1.0,sign-off with the release bars,0.583,0.000,0.042,,0,1914811,whole sign-off (SIGNOFF PASS)
