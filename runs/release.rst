@@ -264,7 +264,7 @@ Times
    * - ``make handoff``: view and abstract checks, test program, manifest
      - 3 min
    * - The kit's extra DRC rules on the same layout, a run of its own
-     - not finished when this record was written
+     - 2 h 11 min (7,849 s)
 
 Not run or not judged
 ---------------------
@@ -272,5 +272,13 @@ Not run or not judged
 The kit's extra DRC rules are not part of the release run: a release of
 over 10,000 cells leaves them out, and they ran in a configuration of
 their own (``signoff/yardarm_dsb_extra_rules.toml``) on the GDS of the
-same DEF. That run had not finished when this record was written. The stream power window was not run again on the
+same DEF (``--only drc --out build/signoff/drc_extra2``). It passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7849 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The stream power window was not run again on the
 final layout. Density rules were not checked.
