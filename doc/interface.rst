@@ -252,6 +252,18 @@ ends in the cycle of that ``lane_start`` or later. Bytes with no pair in
 progress are ignored. A row lands when all 480 of its bytes have arrived
 under a good, accepted header before its half closes.
 
+One header arbiter serves all sixteen lanes. A lane presents a header in
+the cycle in which its last header byte arrives, and the header then
+waits at the arbiter until it is served. Waiting headers are served one a
+cycle in round-robin lane order: the next header served is the one from
+the waiting lane with the lowest number above the lane served last, or,
+if no waiting lane is above it, from the lowest waiting lane. After
+``rst_n`` the lane served last counts as lane 15. The release of a pair
+that a ``lane_start`` abandons takes a turn in the same order, ahead of
+the headers that wait with it. For example, if lane 2 was served last and
+lanes 4 and 9 present headers in one cycle, lane 4 is served first. The
+header rules below are applied to each header as it is served.
+
 Sub-datasets and halves
 -----------------------
 
@@ -275,9 +287,9 @@ A good header is accepted or dropped by these rules, in this order:
    counted in DROPPED_ROWS, and the number becomes the last dropped
    sub-dataset.
 
-When several lanes present headers in the same cycle, they are served one
-at a time. Which of two copies of one row lands is then free; exactly one
-lands and the other is counted as a duplicate.
+When two lanes present headers for one row in the same cycle, the copy
+from the lane that the arbiter serves first lands and the other is
+counted as a duplicate.
 
 A filling half closes at the first of these:
 
@@ -524,8 +536,18 @@ RING data register: Update-DR starts an access with bit 23 = 1 for a
 write, bits 21 to 16 the address and bits 15 to 0 the write data (bit 22
 is 0). Capture-DR loads bit 23 done, bit 22 error, bits 21 to 16 the
 address and bits 15 to 0 the read data (0 after a write) of the access
-that the last Update-DR started. An access completes within 4 ``tck`` and
-4 ``ring_clk`` cycles while the node is out of reset.
+that the last Update-DR started.
+
+Capture-DR shows the access done, with its result, when the rising edge of
+``tck`` that leaves Capture-DR comes more than 3 ``tck`` cycles plus 3
+``ring_clk`` cycles after the rising edge that leaves Update-DR. At 20 MHz
+``tck`` and 25 MHz ``ring_clk`` that is 6 ``tck`` cycles, for example
+Update-DR, four cycles in Run-Test/Idle, Select-DR-Scan and Capture-DR. An
+earlier Capture-DR may show done = 0. The bound holds while the node is
+out of reset, for an access loaded by a full 24-bit scan that begins after
+``trst_n`` or with a Capture-DR that shows the previous access done. It
+does not cover a ring frame that the node serves in that time, which goes
+first (see Where requests meet).
 
 Memory BIST
 -----------
@@ -572,7 +594,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - Two lanes present headers for one row in one cycle
-     - one copy lands and the other is a duplicate; which one is free
+     - the copy from the lane served first in the round-robin order of
+       Track lanes lands, and the other is counted as a duplicate
    * - A ``lane_start`` that abandons an accepted pair, and a header for
        that row on another lane
      - a header whose last byte arrives in the cycle of the ``lane_start``

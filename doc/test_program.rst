@@ -233,8 +233,10 @@ times. The first scan writes 0xA5C3 to SCRATCH (0x04) and captures the
 reset state (all zeros). The second starts a read of SCRATCH and captures
 the write's result (done, address 0x04, data 0). The third captures the
 read (done, address 0x04, data 0xA5C3). Eight Run-Test/Idle cycles before
-the second and third scans cover the four ``tck`` and four ``ring_clk``
-cycles in which an access completes. ``--ring-value`` changes the data.
+the second and third scans put 11 ``tck`` cycles between the edge that
+leaves Update-DR and the edge that leaves the next Capture-DR. The bound
+in section TAP of the interface asks for 7 with ``ring_clk`` at 20 MHz.
+``--ring-value`` changes the data.
 
 .. list-table:: ``ring_access``
    :header-rows: 1
