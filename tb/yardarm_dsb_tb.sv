@@ -896,6 +896,9 @@ module yardarm_dsb_tb;
     // Send a row again within 20 cycles of the cut of its first pair
     run_abandoned_pair(8'h26, 40, 21, 5);
     expect_counters("headers abandoned pairs", counts(3 + 15 * 21, 2, 6, 126 + ROWS, 0, 0, 9 * ROW_BYTES, 3 * ROW_BYTES, 5));
+
+    // Serve copies of one row in round-robin lane order
+    header_service_order(8'h27);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1634,6 +1637,7 @@ module yardarm_dsb_tb;
   endtask
 
   `include "dsb_tb_cutoffs.svh"
+  `include "dsb_tb_order.svh"
   `include "dsb_abandoned_pair.svh"
   `include "dsb_reset_sweep.svh"
 
