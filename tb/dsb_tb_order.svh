@@ -1,4 +1,4 @@
-// Header service order
+// Header service order and TAP access latency
 
   //--------------------------------------------------------------------------
   // Header service order: two copies of one row in one cycle, after a given lane
@@ -92,4 +92,99 @@
     compare_counters("headers order", found, wanted);
     progress($sformatf("headers order: C1_CORRECTED_BYTES %0d, DUPLICATE_ROWS %0d", found[C1_CORRECTED_BYTES],
                        found[DUPLICATE_ROWS]));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // TAP access latency: Capture-DR at the bound of section TAP in every phase
+  // of ring_clk against the update edge
+
+  localparam int LATENCY_PHASES = 80;
+
+  // Expected RING result of a command
+  function automatic logic [23:0] ring_result(logic [23:0] command);
+    bit error;
+    logic [15:0] data;
+    error = frame_error(command[23:16]);
+    case (command[21:16])
+      REG_ID: data = ID_VALUE;
+      REG_CONTROL: data = control_value;
+      REG_IDLE_LIMIT: data = idle_limit_value;
+      REG_SCRATCH: data = scratch_value;
+      default: data = 16'h0000;
+    endcase
+    if (command[23] || error) data = 16'h0000;
+    return {1'b1, error, command[21:16], data};
+  endfunction
+
+  // Capture each result in the scan that loads the next command, edges tck
+  // cycles after its own update edge, and move ring_clk on by one step while
+  // that scan shifts
+  task automatic tap_latency_sweep(input int edges, output int late, output real first_late_phase,
+                                   output real earliest, output real latest);
+    logic [63:0] captured;
+    logic [23:0] command;
+    logic [23:0] next;
+    logic [23:0] wanted;
+    real phase;
+
+    late = 0;
+    first_late_phase = -1.0;
+    earliest = RING_PERIOD;
+    latest = 0.0;
+    command = {2'b10, REG_SCRATCH, 16'hC35A};
+    u_tap.scan_dr(24, {40'h0, command}, captured);
+    for (int step = 0; step < LATENCY_PHASES; step++) begin
+      phase = ring_rise_time + RING_PERIOD - $realtime;
+      if (phase < earliest) earliest = phase;
+      if (phase > latest) latest = phase;
+      wanted = ring_result(command);
+      if (command[23]) scratch_value = command[15:0];
+      case (step % 4)
+        0: next = {2'b00, REG_SCRATCH, 16'h0000};
+        1: next = {2'b00, REG_ID, 16'h0000};
+        2: next = {2'b00, 6'h3F, 16'h0000};
+        default: next = {2'b10, REG_SCRATCH, 16'(random_word())};
+      endcase
+      u_tap.idle(edges - 3);
+      fork
+        u_tap.scan_dr(24, {40'h0, next}, captured);
+        begin
+          repeat (4) @(posedge tck);
+          ring_stretch = RING_PERIOD / LATENCY_PHASES;
+        end
+      join
+      if (captured[23:0] !== wanted) begin
+        if (late == 0) first_late_phase = phase;
+        late++;
+        if (captured[23] === 1'b1) begin
+          miss($sformatf("tap latency: access to 0x%02h returned 0x%06h, expected 0x%06h",
+                         command[21:16], captured[23:0], wanted));
+        end
+      end
+      command = next;
+    end
+    if (command[23]) scratch_value = command[15:0];
+    u_tap.idle(8);
+  endtask
+
+  task automatic tap_access_latency();
+    int bound;
+    int late;
+    real first_late_phase;
+    real earliest;
+    real latest;
+
+    // Take the smallest count of tck cycles that lasts longer than 3 tck plus 3 ring_clk cycles
+    bound = 0;
+    while (bound * TCK_PERIOD <= 3.0 * TCK_PERIOD + 3.0 * RING_PERIOD) bound++;
+
+    u_tap.load_ir(IR_RING);
+    tap_latency_sweep(bound, late, first_late_phase, earliest, latest);
+    if (late != 0) begin
+      miss($sformatf("tap latency: done = 0 at Capture-DR %0d tck cycles after Update-DR in %0d of %0d phases, first with ring_clk rising %0.2f ns after the update edge",
+                     bound, late, LATENCY_PHASES, first_late_phase));
+    end
+    progress($sformatf("tap: RING result captured %0d tck cycles after Update-DR, ring_clk rising %0.2f to %0.2f ns after the update edge",
+                       bound, earliest, latest));
+    expect_ring_state("tap latency");
   endtask

@@ -126,11 +126,20 @@ module yardarm_dsb_tb;
     end
   end
 
+  // A run moves ring_clk against tck by setting ring_stretch, which lengthens
+  // the next half period once
+  real     ring_stretch = 0.0;
+  realtime ring_rise_time = 0.0;
+
   initial begin
+    real stretch;
     #3.1;
     forever begin
-      #(RING_PERIOD / 2.0);
+      stretch = ring_stretch;
+      ring_stretch = 0.0;
+      #(RING_PERIOD / 2.0 + stretch);
       ring_clk = ~ring_clk;
+      if (ring_clk) ring_rise_time = $realtime;
       if (shift_clocks) clk = ring_clk;
     end
   end
@@ -1098,6 +1107,9 @@ module yardarm_dsb_tb;
     expect_register(REG_IDLE_LIMIT, 16'h0020, "tap write of IDLE_LIMIT");
     tap_ring(1, REG_IDLE_LIMIT, IDLE_LIMIT_RESET, 16'h0, "tap");
     progress("tap: RING register checked");
+
+    // Capture each RING result at the latency bound, in every phase of ring_clk
+    tap_access_latency();
 
     // Run BIST and time it
     u_tap.load_ir(IR_MBIST);
