@@ -210,3 +210,118 @@ found by reading the RTL and was not simulated. The interface bounds an
 access at 4 ``tck`` and 4 ``ring_clk`` cycles after Update-DR. Whether the
 later issue breaks that bound when Capture-DR comes at the smallest
 spacing was not tested, so the mutant stays open.
+
+Service order and access latency
+--------------------------------
+
+Mutants 24 and 111 change only behaviour that the interface left open or
+bounded loosely. The interface now states both exactly, and a new part of
+an existing run checks each statement. Each expected outcome in the bench
+comes from the interface text.
+
+Header service order. Section Track lanes now gives the order in which the
+header arbiter serves waiting headers, one a cycle: the waiting lane with
+the lowest number above the lane served last, else the lowest waiting
+lane, with lane 15 counted as served last after ``rst_n``. Section
+Sub-datasets and halves and the table under Where requests meet give the
+outcome for two lanes that present headers for one row in one cycle: the
+copy from the lane served first lands and the other is a duplicate. The
+``headers`` run now ends with a ``rst_n`` pulse and four such cases:
+lanes 10 and 6 right after the reset, lanes 9 and 4 after lane 2 was
+served alone, lanes 3 and 14 after lane 12, and lanes 11 and 1 after lane
+13. In each case the copy that the rule serves first carries 1, 2, 4 or 8
+bytes that C1 corrects and the other copy is clean, so
+C1_CORRECTED_BYTES must read 15 and each missing bit names the case that
+failed. The stream alone could not tell, since C1 makes both copies the
+same row. Mutant 24 serves lane 9 before lane 4 in the second case.
+
+TAP access latency. The latency from Update-DR to the first Capture-DR
+that shows done was measured on the clean RTL in the four-state
+simulator, with a scratch copy of the bench outside the repository. It
+counts ``tck`` cycles from the edge that leaves Update-DR to the edge
+that leaves Capture-DR. Every access was loaded by a full scan, with the
+ring idle and the node out of reset. For each spacing from 3 to 8 cycles,
+160 accesses moved ``ring_clk`` on by 0.25 ns each, so that its rising
+edge fell from 0.05 to 39.8 ns after the update edge. The same was run
+with mutant 111 planted.
+
+.. list-table:: Phases in which Capture-DR showed done, of 160
+   :header-rows: 1
+
+   * - Spacing (``tck`` cycles)
+     - Clean RTL
+     - Mutant 111
+   * - 3 and 4
+     - 0
+     - 0
+   * - 5
+     - 80 (``ring_clk`` rising 0 to 20 ns after the update edge)
+     - 0
+   * - 6
+     - 160
+     - 80 (``ring_clk`` rising 10 to 30 ns after the update edge)
+   * - 7 and 8
+     - 160
+     - 160
+
+The clean worst case is 6 ``tck`` cycles and the mutant's is 7. The old
+bound of 4 ``tck`` and 4 ``ring_clk`` cycles (360 ns, so 8 ``tck`` cycles)
+covered both. Section TAP now states that Capture-DR shows the access done
+when its edge comes more than 3 ``tck`` cycles plus 3 ``ring_clk`` cycles
+after the edge that leaves Update-DR, which is 6 cycles at the rated
+clocks. The node answers the request at the third ``ring_clk`` edge after
+the update edge, and the TAP sets done at the third ``tck`` edge after the
+answer, which a Capture-DR at the next ``tck`` edge shows, so the bound
+holds at any ratio of the two clocks. This was read from the RTL, and only
+the rated clocks were simulated. The statement excludes a ring frame
+served during the access. The ``tap`` run now captures each RING result at
+exactly that bound in the scan that loads the next command, over 80
+accesses that move ``ring_clk`` on by 0.5 ns each, with reads, writes and
+an unknown address.
+
+Each new part was run with the mutant planted by hand in a scratch copy
+of the RTL outside the repository, with ``make sim-headers`` and ``make
+sim-tap`` in the four-state simulator (seed 1, random start state), and
+with ``signoff run signoff/yardarm_dsb.toml --only design,bench`` in the
+sign-off's Verilator bench. Each mutant failed its run in both. In the
+Verilator bench every other run passed with the mutant planted, and the
+four-state simulator ran only the failing run on each mutant. The clean
+RTL passed all eleven runs in both. The first misses were the same in
+both simulators:
+
+.. code-block:: text
+
+   mutant 24   MISS headers order: after lane 2, lane 4 was not served before lane 9
+               MISS headers order: C1_CORRECTED_BYTES expected 15, got 13
+   mutant 111  MISS tap latency: done = 0 at Capture-DR 6 tck cycles after Update-DR in 40 of 80 phases, first with ring_clk rising 30.30 ns after the update edge
+
+.. list-table:: Verilator run time, best of three on a shared machine
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``headers``
+     - 2.30 s
+     - 2.54 s
+   * - ``tap``
+     - 0.64 s
+     - 1.41 s
+
+The mutant check then ran with ``signoff run signoff/yardarm_dsb.toml
+--only design,bench,mutants -j 4`` on the unchanged RTL and the new
+testbench. It drew mutants 3, 24, 28 and 111 at the same places as
+``main1``, caught 24 in the ``headers`` run and 111 in the ``tap`` run,
+and left 3 and 28, which are equivalent as described above.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 349 s
+   PASS  mutants      2 of 2 items passed, 842 s
+     all      93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+Coverage, the gate-level runs and every later check were not run on the
+new testbench. No run measures a TAP access that meets a ring frame
+served by the node, which the bound leaves out.
