@@ -5,6 +5,17 @@
   localparam int NODE_OFFSETS = 6;
   localparam int LOOP_OFFSETS = 37;
 
+  // Resets in each tck period and periods swept in the BIST result sweep
+  localparam int BIST_STEPS = 6;
+  localparam int BIST_PERIODS = 4;
+
+  // Capture edges after the reset, and tck edges from one MBIST scan to the next
+  localparam int BIST_CAPTURES = 4;
+  localparam int BIST_SCAN_EDGES = 23;
+
+  // Edge of a scan from Run-Test/Idle at which Capture-DR acts
+  localparam int SCAN_CAPTURE_EDGE = 3;
+
   function automatic string phase_name(int phase);
     return (phase == 0) ? "rising" : "falling";
   endfunction
@@ -279,6 +290,161 @@
     sweep_result("all three resets across a TAP read", 2 * TAP_OFFSETS, found, failed);
   endtask
 
+  // A captured BIST result is either done = 0 with pass = 0 or done = 1 with
+  // the pass bits of the run, all set with the kit's good macro model
+  function automatic bit bist_result_good(logic [17:0] result);
+    return !$isunknown(result) && (result[17:1] == 17'h0 || result[17:1] == {16'hFFFF, 1'b1});
+  endfunction
+
+  function automatic string bist_result_text(logic [17:0] result);
+    return $sformatf("done %b, pass bits 0x%04h", result[1], result[17:2]);
+  endfunction
+
+  // Stop tck low and start it again 26 ns after a clk edge. Every BIST run of
+  // the sweep then meets the same tck phase, so its done rises at the same
+  // tck edge after the request.
+  task automatic align_tck();
+    tck_held = 1;
+    @(negedge tck);
+    @(posedge clk);
+    #1.0;
+    tck_held = 0;
+  endtask
+
+  // Request BIST at the fixed tck phase and return at the edge that loads
+  // the request, with the result that the scan captured before it
+  task automatic bist_aligned_request(output logic [17:0] result);
+    align_tck();
+    bist_scan(1'b1, result);
+  endtask
+
+  // Judge a capture of the BIST result made with no reset in the run
+  function automatic void judge_bist_capture(logic [17:0] result, string where, inout int found, inout string failed);
+    if (bist_result_good(result)) return;
+    found++;
+    failed = {failed, " ", where};
+    progress($sformatf("reset_sweep: Capture-DR %s, no reset: %s", where, bist_result_text(result)));
+  endfunction
+
+  // Find the first tck edge after the request whose Capture-DR shows done.
+  // One run polls with one scan after another, and runs with one capture
+  // each then halve the interval.
+  task automatic find_bist_done_edge(output int done_edge);
+    logic [17:0] result;
+    int not_done;
+    int middle;
+    int runs;
+    int captures;
+    int found;
+    string failed;
+    found = 0;
+    failed = "";
+
+    // Poll until done
+    bist_aligned_request(result);
+    judge_bist_capture(result, "before the request", found, failed);
+    captures = 1;
+    done_edge = SCAN_CAPTURE_EDGE;
+    forever begin
+      bist_scan(1'b1, result);
+      judge_bist_capture(result, $sformatf("%0d edges after the request", done_edge), found, failed);
+      captures++;
+      if (result[1] === 1'b1) break;
+      if (done_edge > 1800) abandon("reset_sweep: BIST not done 1800 tck edges after its request");
+      done_edge += BIST_SCAN_EDGES;
+    end
+    bist_scan(1'b0, result);
+    judge_bist_capture(result, "after the request cleared", found, failed);
+    captures++;
+    not_done = done_edge - BIST_SCAN_EDGES;
+    runs = 1;
+
+    // Halve the interval
+    while (done_edge - not_done > 1) begin
+      middle = (not_done + done_edge) / 2;
+      bist_aligned_request(result);
+      judge_bist_capture(result, "before the request", found, failed);
+      u_tap.idle(middle - SCAN_CAPTURE_EDGE);
+      bist_scan(1'b0, result);
+      judge_bist_capture(result, $sformatf("%0d edges after the request", middle), found, failed);
+      captures += 2;
+      if (result[1] === 1'b1) done_edge = middle;
+      else not_done = middle;
+      runs++;
+    end
+    progress($sformatf("reset_sweep: done first seen at Capture-DR %0d tck edges after the BIST request (%0d runs)",
+                       done_edge, runs));
+    sweep_result("BIST result without a reset", captures, found, failed);
+  endtask
+
+  // rst_n across the TAP's take of the BIST result. The TAP sees done at the
+  // second edge after it rises, so done rises in the third tck period before
+  // the done edge. The resets step through that period and the three after
+  // it, less than a clk cycle apart and in both tck phases. Each run captures
+  // the register at one of the first four tck edges after rst_n falls, and
+  // every pairing of period and capture edge occurs. A failed case is listed
+  // as its offset in ns from the done edge and its capture edge.
+  task automatic sweep_core_reset_bist();
+    logic [17:0] result;
+    logic [17:0] settled;
+    int done_edge;
+    int reset_edge;
+    int capture;
+    real delay;
+    real offset;
+    bit wrong;
+    int found;
+    string failed;
+    found = 0;
+    failed = "";
+    u_tap.load_ir(IR_MBIST);
+    find_bist_done_edge(done_edge);
+    for (int step = 0; step < BIST_PERIODS * BIST_STEPS; step++) begin
+      reset_edge = done_edge - 3 + step / BIST_STEPS;
+      delay = 1.0 + (step % BIST_STEPS) * TCK_PERIOD / BIST_STEPS;
+      offset = (reset_edge - done_edge) * TCK_PERIOD + delay;
+      capture = 1 + step % BIST_CAPTURES;
+      wrong = 0;
+      bist_aligned_request(result);
+      if (!bist_result_good(result)) begin
+        wrong = 1;
+        progress($sformatf("reset_sweep: MBIST register before the run for rst_n at %0.1f ns: %s",
+                           offset, bist_result_text(result)));
+      end
+
+      // Pulse rst_n after a tck edge and capture at a later edge
+      fork
+        begin
+          repeat (reset_edge) @(posedge tck);
+          #(delay);
+          pulse_core_reset(4 * clk_period);
+        end
+        begin
+          u_tap.idle(reset_edge + capture - SCAN_CAPTURE_EDGE);
+          bist_scan(1'b0, result);
+        end
+      join
+      if (!bist_result_good(result)) begin
+        wrong = 1;
+        progress($sformatf("reset_sweep: rst_n at %0.1f ns from the done edge, Capture-DR at tck edge %0d after it: %s",
+                           offset, capture, bist_result_text(result)));
+      end
+
+      // Read the result again once the TAP has settled
+      bist_scan(1'b0, settled);
+      if (settled[17:1] !== 17'h0) begin
+        wrong = 1;
+        progress($sformatf("reset_sweep: rst_n at %0.1f ns from the done edge: MBIST register reads %s afterwards",
+                           offset, bist_result_text(settled)));
+      end
+      if (wrong) begin
+        found++;
+        failed = {failed, $sformatf(" %0.1f/%0d", offset, capture)};
+      end
+    end
+    sweep_result("rst_n across the BIST result", BIST_PERIODS * BIST_STEPS, found, failed);
+  endtask
+
   task automatic run_reset_sweep();
     power_up(0);
     u_tap.load_ir(IR_RING);
@@ -287,6 +453,7 @@
     sweep_core_reset_counters();
     sweep_ring_reset_config();
     sweep_all_resets();
+    sweep_core_reset_bist();
     wait_ring(20);
     expect_ring_state("reset_sweep end");
     expect_register(REG_STATUS, 16'h0000, "reset_sweep end");

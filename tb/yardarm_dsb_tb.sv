@@ -135,9 +135,17 @@ module yardarm_dsb_tb;
     end
   end
 
+  // TAP clock. The BIST reset sweep stops it low for a while to set its
+  // phase against clk, which the TAP allows.
+  bit tck_held = 0;
+
   initial begin
     #11.3;
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD / 2.0);
+      tck = ~tck;
+      if (!tck) wait (!tck_held);
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -1659,6 +1667,7 @@ module yardarm_dsb_tb;
     case (test_name)
       "workload": limit_cycles = 140000;
       "decode": limit_cycles = 260000;
+      "reset_sweep": limit_cycles = 300000;
       default: limit_cycles = 110000;
     endcase
     fork
