@@ -66,3 +66,40 @@ ID and the second loads a byte that is loaded again before any use.
 
 The layout was not rebuilt from these fixes, so timing, gate-level
 simulation, equivalence, coverage and mutants were not run on them.
+
+BIST result
+-----------
+
+A sixth sweep covers the BIST result that the TAP reads in the MBIST
+register. Each of its cases is one BIST run requested through the TAP,
+with ``tck`` held low and started again at a fixed phase against ``clk``
+so that every run reaches done at the same ``tck`` edge. The first five
+runs find, from Capture-DR alone, the first edge whose capture shows done
+(the done edge, 895 edges after the request). The next 24 runs pulse
+``rst_n`` for 4 ``clk`` cycles at steps of 8.3 ns across the ``tck``
+period in which done rises and the three after it, each with Capture-DR
+at one of the first four edges after the reset and one more read once the
+TAP has settled. On the current RTL the four-state simulator and the
+sign-off bench give the same misses:
+
+.. code-block:: text
+
+   MISS reset_sweep: BIST result without a reset failed in 1 of 50 cases ( 895 edges after the request)
+   MISS reset_sweep: rst_n across the BIST result failed in 7 of 24 cases ( -74.0/2 -49.0/1 -40.7/2 -15.7/1 -7.3/2 1.0/3 34.3/3)
+
+A case is named by the offset of the reset from the done edge in ns and
+its capture edge. Three of them (-74.0/2, -49.0/1 and -15.7/1) capture at
+the done edge, which reads done = 1 with pass bits 0 even with no reset,
+because the TAP shows done one edge before it takes the pass bits. In two
+(-40.7/2 and -7.3/2) the reset came in the period before the done edge,
+and the TAP took the pass bits that ``rst_n`` had just cleared and showed
+them with done = 1 at the next edge. The last two read done = 0 with pass
+bits 0xFFFF, because after a reset that comes once the TAP has taken the
+result, its done falls one edge before its pass bits clear. The RTL is not
+changed, and the run is listed in the open testbench misses. With a trial
+fix outside the repository, in which the core keeps its pass bits through
+``rst_n`` and the TAP shows done only with the pass bits it has taken, the
+sweep passed in the four-state simulator. The sweep adds 1.39 ms of
+simulated time. In the sign-off bench that is about 4 s at its usual 300
+to 350 us a second (the run took 6.2 s, against 2.7 s before), and in the
+four-state simulator the run took 92 s, against 30 s.
