@@ -241,3 +241,18 @@ scripts/check_floorplan.
        whose header ends in that cycle or later finds its row free.
      - ``headers`` (abandoned pair, offsets 0 to 20); the ingest unit
        bench; fault ``release_in_turn``.
+   * - DR-22
+     - The TAP shows the BIST done bit one ``tck`` edge before it takes the
+       pass bits, so a Capture-DR at that edge reads done with pass bits
+       of 0 after a good run. ``rst_n`` in the periods before that edge
+       clears done and the pass bits together while the TAP can still see
+       done, and the TAP then takes pass bits of 0. After a later
+       ``rst_n`` the TAP's done falls one edge before its pass bits clear.
+     - medium
+     - The collars' pass bits have no reset and change only when a run
+       starts or a compare fails. The MBIST register's done bit comes from
+       the TAP register that rises and falls in the edges where the pass
+       bits are taken and cleared.
+     - ``reset_sweep`` (the BIST result without a reset and ``rst_n``
+       across it, 1 of 50 and 7 of 24 cases failed before the fix);
+       faults ``bist_pass_reset`` and ``bist_done_early``.

@@ -89,8 +89,9 @@ are ignored and ``axis_tvalid`` is low while the core is in reset, ring
 bytes are ignored and ``ring_out_frame`` is low while the ring node is in
 reset, and ``tdo_en`` is low while ``trst_n`` is low.
 
-Inside the block, the TAP and the ring node exchange each TAP access, and
-the ring node and the core exchange CONTROL and IDLE_LIMIT for STATUS and
+Inside the block, the TAP and the ring node exchange each TAP access, the
+TAP takes the BIST result from the core when done rises, and the ring node
+and the core exchange CONTROL and IDLE_LIMIT for STATUS and
 the counters at least once in every 16 ``ring_clk`` cycles. A reset of one
 side drops that side's request or acknowledge at once but keeps the data
 that goes with it. The other side can still see the request or
@@ -128,6 +129,12 @@ A side takes nothing while its own reset is low.
        access as shifted in, within 4 ``ring_clk`` cycles, or not at all,
        so a written register ends with either its old value or the
        written value. No other access is performed.
+   * - ``rst_n``
+     - BIST result to the TAP
+     - A Capture-DR of the MBIST register shows done = 1 with the pass
+       bits of the last run, or done = 0 with pass = 0. From the fourth
+       rising edge of ``tck`` after ``rst_n`` falls it shows done = 0
+       and pass = 0.
 
 Ports
 -----

@@ -169,7 +169,8 @@ pattern then clears the request and reads the kept result once more.
 
 Each register scan is preceded by four Run-Test/Idle cycles. The TAP takes
 done through a two-flop synchronizer and the pass bits on the cycle after
-done is seen, and with ``clk`` stopped only ``tck`` moves them forward.
+done is seen, and shows done together with them from then on. With ``clk``
+stopped only ``tck`` moves them forward.
 
 .. list-table:: ``mbist``
    :header-rows: 1

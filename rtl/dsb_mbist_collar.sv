@@ -60,11 +60,10 @@ module dsb_mbist_collar (
 
   assign mismatch = capture_data != {64{expect_q[1]}};
 
-  // Sticky pass bit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass_q <= 1'b0;
-    end else if (run_start) begin
+  // Hold the pass bit through rst_n, because the TAP can still see done for
+  // two tck edges after the reset clears it and then takes this bit
+  always_ff @(posedge clk) begin
+    if (run_start) begin
       pass_q <= 1'b1;
     end else if (check_q[1] && mismatch) begin
       pass_q <= 1'b0;

@@ -167,7 +167,9 @@ module dsb_tap (
 
   // Take the pass bits once, when done is first seen high. They are stable
   // from done rising until the next run, but done may still read high for a
-  // few tck cycles after a new run has started to change them.
+  // few tck cycles after a new run has started to change them. Capture-DR
+  // shows done from the register that rises and falls with the pass bits,
+  // so that it never shows done with pass bits of another state.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_done_seen_q <= 1'b0;
@@ -201,7 +203,7 @@ module dsb_tap (
       dr_shift_q <= '0;
     end else if (state_q == CAPTURE_DR) begin
       if (select_mbist) begin
-        dr_shift_q <= {6'b000000, mbist_pass_q, mbist_done_sync, bist_active_sync};
+        dr_shift_q <= {6'b000000, mbist_pass_q, mbist_done_seen_q, bist_active_sync};
       end else if (select_ring) begin
         dr_shift_q <= {ring_done_q, ring_error_q, command_address_q, ring_rdata_q};
       end

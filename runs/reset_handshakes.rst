@@ -95,11 +95,25 @@ because the TAP shows done one edge before it takes the pass bits. In two
 and the TAP took the pass bits that ``rst_n`` had just cleared and showed
 them with done = 1 at the next edge. The last two read done = 0 with pass
 bits 0xFFFF, because after a reset that comes once the TAP has taken the
-result, its done falls one edge before its pass bits clear. The RTL is not
-changed, and the run is listed in the open testbench misses. With a trial
-fix outside the repository, in which the core keeps its pass bits through
-``rst_n`` and the TAP shows done only with the pass bits it has taken, the
-sweep passed in the four-state simulator. The sweep adds 1.39 ms of
-simulated time. In the sign-off bench that is about 4 s at its usual 300
+result, its done falls one edge before its pass bits clear.
+
+The fix has two parts. The collars' pass bits have no reset and change
+only when a run starts or a compare fails, so ``rst_n`` leaves the result
+that the TAP may still take. The MBIST register's done bit now comes from
+the TAP register that is set in the edge where the pass bits are taken and
+cleared in the edge where they are cleared, so Capture-DR shows done only
+with the pass bits that go with it. The done edge moves to 896, one
+``tck`` edge later, and the sweep now starts one period earlier, in the
+period in which done rises, and covers five periods (30 cases). With the
+fix the run passes in the four-state simulator:
+
+.. code-block:: text
+
+   reset_sweep: done first seen at Capture-DR 896 tck edges after the BIST request (6 runs)
+   reset_sweep: BIST result without a reset passed in all 52 cases
+   reset_sweep: rst_n across the BIST result passed in all 30 cases
+
+With four periods, before the fix, the sweep added 1.39 ms of simulated
+time. In the sign-off bench that is about 4 s at its usual 300
 to 350 us a second (the run took 6.2 s, against 2.7 s before), and in the
-four-state simulator the run took 92 s, against 30 s.
+four-state simulator the run took 92 s, against 30 s. With five periods and the fix, the four-state run took 122 s.

@@ -18,3 +18,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/tap_result_reset.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_pass_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_done_early.patch"
+fails = "bench"

@@ -7,7 +7,7 @@
 
   // Resets in each tck period and periods swept in the BIST result sweep
   localparam int BIST_STEPS = 6;
-  localparam int BIST_PERIODS = 4;
+  localparam int BIST_PERIODS = 5;
 
   // Capture edges after the reset, and tck edges from one MBIST scan to the next
   localparam int BIST_CAPTURES = 4;
@@ -377,10 +377,10 @@
     sweep_result("BIST result without a reset", captures, found, failed);
   endtask
 
-  // rst_n across the TAP's take of the BIST result. The TAP sees done at the
-  // second edge after it rises, so done rises in the third tck period before
-  // the done edge. The resets step through that period and the three after
-  // it, less than a clk cycle apart and in both tck phases. Each run captures
+  // rst_n across the TAP's take of the BIST result. Capture-DR shows done
+  // from the third edge after it rises, so done rises in the fourth tck
+  // period before the done edge. The resets step through that period and
+  // the four after it, less than a clk cycle apart and in both tck phases. Each run captures
   // the register at one of the first four tck edges after rst_n falls, and
   // every pairing of period and capture edge occurs. A failed case is listed
   // as its offset in ns from the done edge and its capture edge.
@@ -400,7 +400,7 @@
     u_tap.load_ir(IR_MBIST);
     find_bist_done_edge(done_edge);
     for (int step = 0; step < BIST_PERIODS * BIST_STEPS; step++) begin
-      reset_edge = done_edge - 3 + step / BIST_STEPS;
+      reset_edge = done_edge - (BIST_PERIODS - 1) + step / BIST_STEPS;
       delay = 1.0 + (step % BIST_STEPS) * TCK_PERIOD / BIST_STEPS;
       offset = (reset_edge - done_edge) * TCK_PERIOD + delay;
       capture = 1 + step % BIST_CAPTURES;
