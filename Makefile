@@ -31,7 +31,7 @@ include tools/netlist_sim.mk
 include tools/program.mk
 include tools/sram_patterns.mk
 
-.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -309,13 +309,22 @@ signoff-run: gds views
 	@mkdir -p build/signoff
 	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
 
+# Capture paths between clk and ring_clk in the shift constraints, on the
+# final netlist as it stands. The netlist is no prerequisite, so that a
+# change of the constraints is checked without a new layout.
+check-shift-capture:
+	@test -f $(FLOW)/7_final.v || { echo "check: shift capture cannot run, $(FLOW)/7_final.v is missing"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(call run_layout,scripts/check_shift_capture.tcl,9_check_shift_capture)
+
 # The own checks on the final netlist: scan shift, reset from unknown, BIST,
 # the replay of the test program and the SRAM functional-pin patterns, each
-# with its planted faults
+# with its planted faults, and the shift capture paths
 final-netlist-checks: gds
 	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory program-replay program-faults NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory sram-replay sram-faults NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory check-shift-capture
 
 signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
