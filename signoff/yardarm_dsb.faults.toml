@@ -25,3 +25,12 @@ name = "release_in_turn"
 patch = "tests/faults/release_in_turn.patch"
 command = "make unit-dsb_ingest"
 says = "FAIL: copy of row 60 ending with the abandoning lane_start is accepted"
+
+# DR-14: scan_en held at 1 in the shift constraints. The check reads the
+# final netlist as built, so the copy needs no new layout.
+[[fault]]
+name = "shift_scan_en_held"
+patch = "tests/faults/shift_scan_en_held.patch"
+command = "make check-shift-capture THREADS=2"
+says = "check: shift capture FAIL"
+needs = ["build/flow/7_final.v"]
