@@ -77,4 +77,12 @@ module dsb_ring_core_side (
   assign cfg_enable = enable_q;
   assign cfg_idle_limit = idle_limit_q;
 
+  // Crossing rule. The node's snapshot may change only once its request has
+  // been low for two clk edges and the core sees it low.
+  snapshot_held: assert property (
+    @(posedge clk)
+    $changed({ring_enable, ring_idle_limit})
+    |-> !$past(transfer_request || request_sync) && !$past(transfer_request, 2)
+  );
+
 endmodule

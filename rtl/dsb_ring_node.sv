@@ -282,4 +282,33 @@ module dsb_ring_node (
   assign tap_error = tap_error_q;
   assign tap_rdata = tap_rdata_q;
 
+  // Crossing rules. The data behind a request or acknowledge may change
+  // only once the sender has held it low for two edges of this clock and
+  // this side sees it low, so that the data holds from the rise until this
+  // side has seen the fall, through the sender's reset too.
+  tap_command_held: assert property (
+    @(posedge ring_clk)
+    $changed({tap_write, tap_address, tap_wdata})
+    |-> !$past(tap_request || tap_request_sync) && !$past(tap_request, 2)
+  );
+
+  counter_copy_held: assert property (
+    @(posedge ring_clk)
+    $changed({held_counter_values, held_half_state})
+    |-> !$past(loop_ack || loop_ack_sync) && !$past(loop_ack, 2)
+  );
+
+  // The TAP command reaches registers only through the access select. Unless
+  // the access is the frame's own, it may load them only while the request
+  // is seen with a command that has held over the last two edges.
+  tap_command_settled: assert property (
+    @(posedge ring_clk) disable iff (!ring_rst_n)
+    !frame_access
+    && !(tap_request_sync
+         && $stable({tap_write, tap_address, tap_wdata})
+         && {tap_write, tap_address, tap_wdata} == $past({tap_write, tap_address, tap_wdata}, 2))
+    |=> $stable({control_enable_q, idle_limit_q, scratch_q, tap_error_q, tap_rdata_q})
+        && ($stable(data_q[7:0]) || data_q[7:0] == $past(ring_in_data))
+  );
+
 endmodule

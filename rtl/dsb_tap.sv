@@ -319,4 +319,12 @@ module dsb_tap (
   assign ring_address = ring_address_q;
   assign ring_wdata = ring_wdata_q;
 
+  // Crossing rule. The node's result may change only once its acknowledge
+  // has been low for two tck edges and the TAP sees it low.
+  ring_result_held: assert property (
+    @(posedge tck)
+    $changed({ring_error, ring_rdata})
+    |-> !$past(ring_ack || ring_ack_sync) && !$past(ring_ack, 2)
+  );
+
 endmodule
