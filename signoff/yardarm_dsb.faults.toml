@@ -34,3 +34,9 @@ patch = "tests/faults/shift_scan_en_held.patch"
 command = "make check-shift-capture THREADS=2"
 says = "check: shift capture FAIL"
 needs = ["build/flow/7_final.v"]
+
+# DR-20: the read byte loaded in frames for other nodes
+[[fault]]
+name = "ring_read_unqualified"
+patch = "tests/faults/ring_read_unqualified.patch"
+fails = "bench:run/test=ring"
