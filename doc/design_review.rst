@@ -145,9 +145,17 @@ scripts/check_floorplan.
      - medium
      - The ``shift`` SDC leaves ``scan_en`` free, so shift and capture
        paths, hold between ``clk`` and ``ring_clk`` included, are timed.
-     - sign-off timing in ``shift`` at both corners. No fault covers it
-       yet, because with ``scan_en`` held at 1 in the ``shift`` SDC the
-       sign-off ``constrained`` check still passed.
+     - sign-off timing in ``shift`` at both corners, and ``make
+       check-shift-capture``, which reads the final netlist with the
+       ``shift`` SDC. It requires setup and hold on every path from a
+       ``clk`` register into the D input of a ``ring_clk`` register (151
+       registers) and a timed path from ``scan_en`` to the scan enable of
+       each of them (150). The kit's scan flop times D whatever its scan
+       enable holds, so with ``scan_en`` held at 1 the D paths still show
+       slack, but ``scan_en`` reaches none of the scan enables as a timed
+       signal. The sign-off fault ``shift_scan_en_held`` puts that case
+       analysis back and fails the check, where the sign-off
+       ``constrained`` check had passed.
    * - DR-15
      - A stuck net on a macro's functional ``A_DIN``, ``A_BM`` or address
        pin passes March C- (which drives only the BIST pins) and scan
@@ -177,11 +185,16 @@ scripts/check_floorplan.
      - The command registers have no reset and change only in the
        ``tck`` edge that raises the request. A cut access is performed as
        shifted in, or not at all.
-     - ``reset_sweep`` (``trst_n`` across a TAP write), which the frozen
-       RTL passes too. No fault is planted for it, because in zero-delay
-       simulation the cleared command is a read of ID, which no port
-       shows. The mixed command that it can give in silicon is not
-       simulated.
+     - ``reset_sweep`` (``trst_n`` across a TAP write), whose port
+       checks the frozen RTL passes too, because in zero-delay simulation
+       the cleared command is a read of ID. The ring node's assertion
+       ``tap_command_held`` lets the command change only once the request
+       has been low for two ``ring_clk`` edges and the node sees it low.
+       The sign-off fault ``tap_command_reset`` restores the reset of the
+       command and fails ``reset_sweep`` and ``resets`` on that
+       assertion, in 8 of the 12 ``trst_n`` cases of the sweep in the
+       four-state simulator. The mixed command that it can give in
+       silicon is not simulated.
    * - DR-17
      - ``rst_n`` during a transfer clears the counter and STATUS copies
        and their valid bit, while the ring node still sees the
@@ -225,9 +238,16 @@ scripts/check_floorplan.
      - low
      - The byte loads only in a read frame addressed to this node, where
        the select is the frame's own address.
-     - no run and no fault, because the byte is loaded again before any
-       use, so the old behaviour differs at no port in zero-delay
-       simulation.
+     - the ring node's assertion ``tap_command_settled``, under which
+       the TAP command may load a register only in an access that is the
+       frame's own or while the node sees the request with a command that
+       has held for two edges; ``ring`` sends read frames for other
+       nodes. The sign-off fault ``ring_read_unqualified`` restores the
+       old load and fails ``ring``, once in each of its 8 such frames in
+       the four-state simulator. The sign-off ``crossings`` check passes
+       on the old RTL, because the path from the TAP address into the
+       read byte stands in the fixed netlist too. No port shows the old
+       behaviour, because the byte is loaded again before any use.
    * - DR-21
      - A lane abandons a pair and releases its row claim through the header
        arbiter like a header. With fourteen other lanes offering headers
