@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 
-set netlist [expr {[info exists ::env(SHIFT_CAPTURE_NETLIST)] ? $::env(SHIFT_CAPTURE_NETLIST) : "$build/7_final.v"}]
+set netlist $build/7_final.v
 set sdc constraints/${design}_shift.sdc
 
 # Read the netlist and the shift constraints
