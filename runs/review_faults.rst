@@ -111,12 +111,16 @@ On the clean RTL all 11 runs passed in the four-state simulator
 ``ring`` passed with seeds 2 and 3 too. The sign-off design and bench
 checks passed (14 of 14 and 16 of 16 items, 178 s).
 
+On this RTL the sign-off coverage and mutants checks gave the release's
+figures: 98.6% of lines and 98.0% of branches (378 s), and 27 of 30 and
+19 of 20 mutants caught, with survivors 3, 24, 28 and 111 as before
+(1033 s, four cores).
+
 Not run
 -------
 
 Synthesis of the RTL with the assertions gives the same 68,250 cells and
 19,061 registers, but not the same netlist. Two comment lines at the end
 of ``rtl/dsb_ring_node.sv`` alone change it, so synthesis depends on the
-source text. The layout was not rebuilt, and coverage, mutants,
-gate-level simulation and the equivalence checks were not run on this
-RTL.
+source text. The layout was not rebuilt, and gate-level simulation and
+the equivalence checks were not run on this RTL.
