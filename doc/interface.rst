@@ -503,7 +503,10 @@ the selected register one place toward its least significant bit, taking
 ``tdi`` into its most significant bit. ``tdo`` is the register's least
 significant bit and ``tdo_en`` is high in Shift-IR and Shift-DR, both
 launched on the rising edge of ``tck``: you sample ``tdo`` at the next
-rising edge.
+rising edge. The instruction and the data registers' outputs are updated
+at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a
+period after the falling edge that IEEE 1149.1 gives for the update, so
+a new instruction (test mode, for example) takes effect that much later.
 
 .. list-table:: Instructions
    :header-rows: 1
