@@ -116,11 +116,11 @@ figures: 98.6% of lines and 98.0% of branches (378 s), and 27 of 30 and
 19 of 20 mutants caught, with survivors 3, 24, 28 and 111 as before
 (1033 s, four cores).
 
-Not run
--------
+Synthesis
+---------
 
-Synthesis of the RTL with the assertions gives the same 68,250 cells and
-19,061 registers, but not the same netlist. Two comment lines at the end
-of ``rtl/dsb_ring_node.sv`` alone change it, so synthesis depends on the
-source text. The layout was not rebuilt, and gate-level simulation and
-the equivalence checks were not run on this RTL.
+The assertions change no logic. Synthesis of the RTL with the BIST result
+fix, with and without them, gave the same netlist file (68,261 cells, the
+same checksum). The whole sign-off run ``record2`` (``runs/record2.rst``)
+rebuilt the layout from this RTL, and ran gate-level simulation and the
+equivalence checks on it.
