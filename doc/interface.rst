@@ -546,7 +546,10 @@ RING data register: Update-DR starts an access with bit 23 = 1 for a
 write, bits 21 to 16 the address and bits 15 to 0 the write data (bit 22
 is 0). Capture-DR loads bit 23 done, bit 22 error, bits 21 to 16 the
 address and bits 15 to 0 the read data (0 after a write) of the access
-that the last Update-DR started.
+that the last Update-DR started. Note that Update-DR always starts an
+access with the bits in the register, so a scan that goes from Capture-DR
+to Update-DR without shifting writes the captured read data back to the
+same address, because done stands in the write bit.
 
 Capture-DR shows the access done, with its result, when the rising edge of
 ``tck`` that leaves Capture-DR comes more than 3 ``tck`` cycles plus 3
