@@ -91,6 +91,24 @@ module mbist_tb;
   // Hold one data output bit of one macro at 0
   task automatic stick(int macro);
     case (macro)
+`ifdef MBIST_TB_RTL
+      0: force dut.u_buffer.g_macro[0].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      1: force dut.u_buffer.g_macro[1].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      2: force dut.u_buffer.g_macro[2].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      3: force dut.u_buffer.g_macro[3].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      4: force dut.u_buffer.g_macro[4].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      5: force dut.u_buffer.g_macro[5].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      6: force dut.u_buffer.g_macro[6].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      7: force dut.u_buffer.g_macro[7].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      8: force dut.u_buffer.g_macro[8].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      9: force dut.u_buffer.g_macro[9].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      10: force dut.u_buffer.g_macro[10].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      11: force dut.u_buffer.g_macro[11].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      12: force dut.u_buffer.g_macro[12].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      13: force dut.u_buffer.g_macro[13].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      14: force dut.u_buffer.g_macro[14].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+      15: force dut.u_buffer.g_macro[15].u_sram.u_macro.A_DOUT[STUCK_BIT] = 1'b0;
+`else
       0: force dut.\u_buffer.g_macro[0].u_sram.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
       1: force dut.\u_buffer.g_macro[1].u_sram.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
       2: force dut.\u_buffer.g_macro[2].u_sram.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
@@ -107,6 +125,7 @@ module mbist_tb;
       13: force dut.\u_buffer.g_macro[13].u_sram.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
       14: force dut.\u_buffer.g_macro[14].u_sram.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
       15: force dut.\u_buffer.g_macro[15].u_sram.u_macro .A_DOUT[STUCK_BIT] = 1'b0;
+`endif
       default: $fatal(1, "no macro %0d", macro);
     endcase
     $display("[%t] mbist: bit %0d of macro %0d held at 0", $realtime, STUCK_BIT, macro);
