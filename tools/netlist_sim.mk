@@ -31,7 +31,7 @@ define netlist_sim
 	@test "$$(cat $(NETLIST_SIM_DIR)/$(1).status)" = 0 && grep -qE '^[a-z ]+: PASS$$' $(NETLIST_SIM_DIR)/$(1).log
 endef
 
-.PHONY: netlist-checks netlist-scan reset-x reset-x-rtl reset-x-netlist netlist-mbist netlist-mbist-fault
+.PHONY: netlist-checks netlist-scan reset-x reset-x-rtl reset-x-netlist netlist-mbist netlist-mbist-fault rtl-mbist-fault
 
 netlist-checks: netlist-scan reset-x netlist-mbist netlist-mbist-fault
 
@@ -60,6 +60,13 @@ netlist-mbist: $(NETLIST)
 	@echo "netlist-mbist: $(NETLIST)"
 	$(call netlist_sim,netlist-mbist,mbist_tb,$(NETLIST) \
 	  tests/netlist/netlist_tap_driver.sv tests/netlist/mbist_tb.sv $(MBIST_ARGS))
+
+# The same fault on the RTL, where a mutant of a collar can be tried
+rtl-mbist-fault:
+	@echo "rtl-mbist-fault: RTL, macro $(MBIST_FAULT_MACRO) faulty"
+	$(call netlist_sim,rtl-mbist-fault,mbist_tb,-DMBIST_TB_RTL $(RTL_FILES) \
+	  tests/netlist/netlist_tap_driver.sv tests/netlist/mbist_tb.sv \
+	  +stuck_macro=$(MBIST_FAULT_MACRO) +expect_stuck)
 
 netlist-mbist-fault: $(NETLIST)
 	@echo "netlist-mbist-fault: $(NETLIST), macro $(MBIST_FAULT_MACRO) faulty"
