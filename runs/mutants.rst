@@ -325,3 +325,46 @@ and left 3 and 28, which are equivalent as described above.
 Coverage, the gate-level runs and every later check were not run on the
 new testbench. No run measures a TAP access that meets a ring frame
 served by the node, which the bound leaves out.
+
+After the BIST result fix
+-------------------------
+
+The BIST result fix (design review DR-22) changed ``dsb_mbist_collar``
+and ``dsb_tap``, so the whole sign-off run ``record2`` (``runs/record2.rst``)
+drew mutants from changed RTL. It caught 27 of 30 over all modules and 20
+of 20 in control logic. Mutants 24 and 111 of the earlier draw are gone
+from this one. Survivors 3 and 28 are the ones described above, at the
+same places.
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   control  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+   survivor 11 (all): rtl/dsb_mbist_collar.sv:31: u_mbist.g_collar[0].u_collar.data_q stuck at 0
+
+Mutant 11 holds the data bit of the BIST collar of macro 0 at 0. The
+collar writes that bit to every bit of the word and also compares the read
+data against it, so with the mutant March C- writes and expects only
+zeros on macro 0. With a fault-free macro every read matches, the pass
+bit stays set, and no port of the block differs: the data path restarts
+empty after BIST, so no stream or counter reads what BIST left in the
+macro. The testbench uses the kit's fault-free SRAM model and may not
+reach inside the design, so no run of the sign-off bench can kill it.
+
+What the mutant breaks is the detection of a bit held at 0. The own run
+``make rtl-mbist-fault MBIST_FAULT_MACRO=0`` runs the netlist BIST bench
+on the RTL with bit 37 of macro 0 forced to 0 at the macro's output. The
+clean RTL reports macro 0 failed (register 0x3fffa after the request
+clears). With the mutation planted by hand in a scratch copy of the RTL,
+outside the repository, in every collar (a superset of the mutant, which
+touches collar 0 only), the run fails:
+
+.. code-block:: text
+
+   MISS pass bits 0xffff, expected 0xfffe
+   MISS MBIST register reads 0x3fffe after the request cleared
+
+So the mutant is killed by that run, not by the sign-off's mutant check,
+which counts it as a survivor. The same faulty-macro run on the final
+netlist (``make netlist-mbist-fault``, macro 5) is one of the own checks
+of ``make signoff``.
