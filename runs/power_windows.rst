@@ -67,3 +67,35 @@ one even with the other window's share of margin.
 Activity comes from the simulation without cell delays, so glitch power
 is left out. The drop is static, with ideal supplies at the five
 TopMetal2 taps of each rail.
+
+Final layout
+------------
+
+After the BIST result fix both windows were measured again on the layout
+of the whole sign-off run ``record2`` (``runs/record2.rst``). The C2
+window is that run's own ``power`` and ``ir`` checks. The stream window
+ran on the same layout (the same DEF checksum, built in the main
+checkout) with ``signoff run signoff/yardarm_dsb_stream_window.toml
+--only power,ir --out build/signoff/stream_window``, a configuration that
+names the stream window's FIGURE lines and is otherwise the main one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Power (mW)
+     - Clock (mW)
+     - VDD drop
+     - VSS drop
+   * - C2 sweep (run ``record2``)
+     - 123.9
+     - 28.9
+     - 0.505% (6.06 mV)
+     - 0.479% (5.75 mV)
+   * - Stream (run ``stream_window``)
+     - 68.7
+     - 18.2
+     - 0.375% (4.50 mV)
+     - 0.345% (4.14 mV)
+
+The C2 window stays the higher of the two, as ``[power]`` assumes.

@@ -1,5 +1,5 @@
 name,figure,value
-yardarm_dsb,bench_bist_cycles,5204
+yardarm_dsb,bench_bist_cycles,5203
 yardarm_dsb,bench_c2_window_end_ns,484867
 yardarm_dsb,bench_c2_window_ingest_bytes_per_lane_min,986
 yardarm_dsb,bench_c2_window_lane_cycles_per_byte,8.007
@@ -9,16 +9,16 @@ yardarm_dsb,bench_stream_window_end_ns,518251
 yardarm_dsb,bench_stream_window_ingest_bytes_per_lane_min,480
 yardarm_dsb,bench_stream_window_lane_cycles_per_byte,8
 yardarm_dsb,bench_stream_window_start_ns,484867
-yardarm_dsb,cell_area_um2,1.91474e+06
+yardarm_dsb,cell_area_um2,1.89008e+06
 yardarm_dsb,core_area_um2,7.92301e+06
 yardarm_dsb,die_area_um2,8.08015e+06
-yardarm_dsb,excepted_endpoints,38834
+yardarm_dsb,excepted_endpoints,38804
 yardarm_dsb,exceptions,23
-yardarm_dsb,hold_slack_ns,0.042435
+yardarm_dsb,hold_slack_ns,0.069071
 yardarm_dsb,max_delays_ns,48.695
 yardarm_dsb,period_ns,8.695
-yardarm_dsb,power_mw,122.999
-yardarm_dsb,setup_slack_ns,0.583968
-yardarm_dsb,synth_cells,68234
-yardarm_dsb,timed_endpoints,198533
-yardarm_dsb,wire_length_um,6.9322e+06
+yardarm_dsb,power_mw,123.889
+yardarm_dsb,setup_slack_ns,0.913775
+yardarm_dsb,synth_cells,68245
+yardarm_dsb,timed_endpoints,198485
+yardarm_dsb,wire_length_um,6.79951e+06
