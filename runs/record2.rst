@@ -177,6 +177,15 @@ Power and IR drop over the C2 window, which ``[power]`` names, came to
 VDD and 0.479% (5.75 mV) on VSS against the limit of 1.6%. The stream
 window on the same layout gave 68.7 mW and 0.375% (``runs/power_windows.rst``).
 
+Hand-off
+--------
+
+``make handoff`` then ran in the same clone. Every timing view matched the
+flat block (``check-views: PASS, 9 views``, 588 to 596 arcs each within 2%
+or 10 ps), the abstract passed its check, and 23 files were written with
+their manifest. The manifest names the commit as ``43d7f26-dirty``,
+because ``--record`` had rewritten ``runs/signoff.csv`` in the clone.
+
 Not run or not judged
 ---------------------
 
@@ -184,4 +193,4 @@ The kit's extra DRC rules are not part of this run (a design of over
 10,000 cells leaves them out). They ran on the same layout in a
 configuration of their own, and their result is in the README. The
 release bars (``--release``) were not run on this layout, and neither was
-density. ``make handoff`` ran in the same clone after the run.
+density.
