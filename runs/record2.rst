@@ -190,7 +190,17 @@ Not run or not judged
 ---------------------
 
 The kit's extra DRC rules are not part of this run (a design of over
-10,000 cells leaves them out). They ran on the same layout in a
-configuration of their own, and their result is in the README. The
+10,000 cells leaves them out). They ran in a configuration of their own
+on the same layout, built in the main checkout with the same DEF checksum
+(``signoff run signoff/yardarm_dsb_extra_rules.toml --only drc --out
+build/signoff/drc_extra5``), and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6099 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+ The
 release bars (``--release``) were not run on this layout, and neither was
 density.

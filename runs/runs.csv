@@ -11,3 +11,4 @@ main1,sign-off (electrical failed: slew at 5 pins),0.584,0.000,0.042,,0,1914740,
 release1.0,sign-off with the release bars,0.583,0.000,0.042,,0,1914811,whole sign-off (SIGNOFF PASS)
 record2a,sign-off (electrical failed: load at 1 pin),0.729,0.000,0.069,,0,1890055,whole sign-off of the BIST result fix
 record2,sign-off,0.914,0.000,0.069,,0,1890079,whole sign-off after the ECO load margin (SIGNOFF PASS)
+drc_extra5,extra DRC rules on the record2 layout,,,,,0,,kit DRC with extra rules (PASS)
