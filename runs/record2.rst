@@ -201,6 +201,5 @@ build/signoff/drc_extra5``), and passed:
            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
            note: density was not checked
 
- The
-release bars (``--release``) were not run on this layout, and neither was
-density.
+The release bars (``--release``) were not run on this layout, and neither
+was density.
