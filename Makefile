@@ -31,7 +31,7 @@ include tools/netlist_sim.mk
 include tools/program.mk
 include tools/sram_patterns.mk
 
-.PHONY: final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: compare-release final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -287,6 +287,15 @@ handoff: gds views check-views check-abstract $(HANDOFF_PROGRAM)
 	@python3 scripts/write_manifest.py --handoff $(HANDOFF) --flow $(FLOW) --design $(DESIGN) \
 	  --program-targets "$(HANDOFF_PROGRAM)"
 	@echo "handoff: $$(find $(HANDOFF) -type f | wc -l) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+# Hand-off against an earlier release's hand-off, built from that
+# release's own checkout
+RELEASE_BASE ?=
+
+compare-release:
+	@test -n "$(RELEASE_BASE)" || { echo "compare-release: set RELEASE_BASE to the earlier hand-off folder"; exit 1; }
+	@mkdir -p $(REPORTS)
+	@python3 scripts/compare_release.py $(RELEASE_BASE) $(HANDOFF) --report $(REPORTS)/compare_release.txt
 
 # Clock skew and hold buffer targets of the final layout
 check-skew: $(FLOW)/7_final.odb
