@@ -5,7 +5,8 @@
 # Reads RUN_DIR/timing/MODE/CORNER/setup.rpt and hold.rpt and prints, for
 # each mode, the COUNT worst setup paths at the slow corner and the COUNT
 # worst hold paths at the fast corner, with the largest single stage of
-# each data path. Fails when a report is missing or holds no path.
+# each data path, and in the functional mode the worst path of each slow
+# clock domain too. Fails when a report is missing or holds no path.
 import pathlib
 import re
 import sys
@@ -47,14 +48,19 @@ def read_paths(report):
     return paths
 
 
-def show(kind, report, count):
+DOMAINS = {"func": ["ring_clk", "tck"]}
+
+
+def show(kind, report, count, group=None):
     if not report.is_file():
         sys.exit(f"path-excerpts: FAIL, {report} is missing")
     paths = read_paths(report)
+    if group:
+        paths = [path for path in paths if path.get("group") == group]
     if not paths:
-        sys.exit(f"path-excerpts: FAIL, no timed path in {report}")
+        sys.exit(f"path-excerpts: FAIL, no timed path{' of ' + group if group else ''} in {report}")
     paths.sort(key=lambda path: path["slack"])
-    print(f"{kind} {report.parent.parent.name} {report.parent.name}")
+    print(f"{kind} {report.parent.parent.name} {report.parent.name}{' ' + group if group else ''}")
     for path in paths[:count]:
         stage = max(path["stages"], default=(0.0, "-", "-"))
         data = sum(delay for delay, _, _ in path["stages"])
@@ -74,6 +80,9 @@ def main():
             sys.exit(f"path-excerpts: FAIL, mode {mode} lacks the slow or fast corner")
         show("setup", corners["slow"] / "setup.rpt", count)
         show("hold", corners["fast"] / "hold.rpt", count)
+        for group in DOMAINS.get(mode, []):
+            show("setup", corners["slow"] / "setup.rpt", 1, group)
+            show("hold", corners["fast"] / "hold.rpt", 1, group)
 
 
 if __name__ == "__main__":
