@@ -56,7 +56,7 @@ synth: $(FLOW)/synth/$(DESIGN).v
 
 # Floorplan, macros, pins and scan flops
 $(FLOW)/stamps/floorplan: $(FLOW)/synth/$(DESIGN).v FORCE
-	$(call stamp,$< $(FLOW)/synth/sync_instances.txt $(CONSTRAINTS) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl,)
+	$(call stamp,$< $(FLOW)/synth/sync_instances.txt $(CONSTRAINTS) flow/setup.tcl flow/scan.tcl flow/floorplan.tcl flow/pins.tcl,)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/stamps/floorplan
 	@echo "stage: floorplan"

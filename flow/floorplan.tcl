@@ -152,22 +152,25 @@ if {$placed != 16} {
 # Cut rows around the macros, which also clears the gaps between them
 cut_rows -halo_width_x 5.0 -halo_width_y 5.0
 
-# Pins on their edges. West and east pins sit at the channel mouths.
-set channel_a [list [expr {[lindex $row_bottom 1] + $macro_height}] [lindex $row_bottom 0]]
-set channel_b [list [expr {$core_bottom + $macro_height}] [lindex $row_bottom 2]]
-set third [expr {$die_width / 3.0}]
-set north [format "top:%.2f-%.2f" $third [expr {2.0 * $third}]]
-set south [format "bottom:%.2f-%.2f" $third [expr {2.0 * $third}]]
-set west_a [format "left:%.2f-%.2f" {*}$channel_a]
-set west_b [format "left:%.2f-%.2f" {*}$channel_b]
-set east_a [format "right:%.2f-%.2f" {*}$channel_a]
-
-set_io_pin_constraint -region $north -pin_names [get_ports {lane_data[*] lane_valid[*] lane_start[*]}]
-set_io_pin_constraint -region $south -pin_names [get_ports axis_*]
-set_io_pin_constraint -region $west_a -pin_names [get_ports {clk rst_n ring_clk ring_rst_n ring_in_* tck trst_n tms tdi tdo tdo_en}]
-set_io_pin_constraint -region $west_b -pin_names [get_ports scan_*]
-set_io_pin_constraint -region $east_a -pin_names [get_ports ring_out_*]
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# Pins where release 1.0 placed them, because the chip is routed to them.
+# The pin placer gave them their edges and stretches from the floorplan
+# (lanes in the north third, stream in the south third, clocks, resets,
+# TAP and ring inputs at the west mouth of channel A, scan at that of
+# channel B, ring outputs at the east mouth of channel A), but it moves
+# pins whenever the netlist changes.
+source [file join [file dirname [info script]] pins.tcl]
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: no position for [llength $unplaced] pins: [lrange $unplaced 0 9]"
+}
 
 # Scan flops go in before the grid, since the swap fails once it is built
 swap_scan_flops
