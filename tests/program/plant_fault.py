@@ -90,6 +90,26 @@ def flip_strobe(args):
     print(f"plant fault: last H strobe of {args.signal} (line {line}) expects L in {args.output}")
 
 
+def slow_link(args):
+    name = chain_element(args.chains, args.chain, args.stage)
+    escaped = re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+    delay = f"({args.delay:.4f}::{args.delay:.4f})"
+    inside = False
+    changed = 0
+    with open(args.sdf) as source, open(args.output, "w") as output:
+        for line in source:
+            if line.strip().startswith("(INSTANCE"):
+                inside = line.strip() == f"(INSTANCE {escaped})"
+            if inside and "(IOPATH CLK Q " in line:
+                line = re.sub(r"\(IOPATH CLK Q \([^()]*\) \([^()]*\)\)", f"(IOPATH CLK Q {delay} {delay})", line)
+                changed += 1
+            output.write(line)
+    if changed == 0:
+        raise SystemExit(f"plant fault: no clock-to-output delay of {name} in {args.sdf}")
+    print(f"plant fault: clock to Q of chain {args.chain} stage {args.stage} ({name}) set to {args.delay:g} ns "
+          f"in {changed} rows of {args.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="fault", required=True)
@@ -114,6 +134,15 @@ def main():
     strobe.add_argument("output")
     strobe.add_argument("--signal", default="tdo")
     strobe.set_defaults(run=flip_strobe)
+
+    link = commands.add_parser("link", help="delay one chain element's clock to output in a copy of an SDF")
+    link.add_argument("sdf")
+    link.add_argument("chains")
+    link.add_argument("output")
+    link.add_argument("--chain", type=int, default=3)
+    link.add_argument("--stage", type=int, default=600)
+    link.add_argument("--delay", type=float, default=45.0)
+    link.set_defaults(run=slow_link)
 
     args = parser.parse_args()
     args.run(args)

@@ -88,6 +88,35 @@ def write_include(path, doc, signals, ports, top, patterns, event_count):
         output.write("\n".join(lines) + "\n")
 
 
+def strobe_timing(doc, clocks):
+    """Time from each clock's rising edge to the output strobe, for each table.
+
+    A timed netlist needs the strobe well after the edge that launches the
+    data and before the next edge of the same clock moves it. The time is
+    taken from the last rising edge before the strobe, in this vector or
+    the one before.
+    """
+    lines = []
+    for table, (period, shapes) in stil.waveform_map(doc).items():
+        strobes = {time for shape in shapes.values() for events in shape.values()
+                   for time, event in events if event in ("L", "H")}
+        if not strobes:
+            continue
+        for clock in clocks:
+            rises = sorted(time for time, event in shapes.get(clock, {}).get("P", []) if event == "U")
+            if not rises:
+                continue
+            for strobe in sorted(strobes):
+                if strobe in rises:
+                    raise SystemExit(f"stil vectors: table {table} strobes at the rising edge of {clock}, "
+                                     f"{strobe} ns, where a timed netlist has no settled output")
+                before = [rise for rise in rises if rise < strobe]
+                launch = before[-1] if before else rises[-1] - period
+                lines.append(f"stil vectors: table {table}, strobe at {strobe:g} ns, "
+                             f"{strobe - launch:g} ns after the rising edge of {clock}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("stil_file")
@@ -160,6 +189,8 @@ def main():
 
     for pattern in patterns:
         print(f"stil vectors: pattern {pattern}, {cycles.get(pattern, 0)} vectors")
+    for line in strobe_timing(doc, ("clk", "ring_clk", "tck")):
+        print(line)
     print(f"stil vectors: {len(signals)} signals, {len(records)} events, {strobes} strobes, "
           f"{last_ps / 1000.0:.1f} ns, written to {args.out_dir}")
 
