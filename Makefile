@@ -30,8 +30,9 @@ include tools/unit.mk
 include tools/netlist_sim.mk
 include tools/program.mk
 include tools/sram_patterns.mk
+include tools/timed_replay.mk
 
-.PHONY: compare-release final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: compare-release sdf final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -297,6 +298,26 @@ compare-release:
 	@mkdir -p $(REPORTS)
 	@python3 scripts/compare_release.py $(RELEASE_BASE) $(HANDOFF) --report $(REPORTS)/compare_release.txt
 
+# Routed delays for the timed replays, one corner a run. Sign-off extracts
+# the slow corner at 1.12 times the nominal capacitance and the fast
+# corner at 0.88 times, so the final parasitics are scaled the same way.
+SDF_SCALE_slow = 1.12
+SDF_SCALE_fast = 0.88
+
+$(FLOW)/7_final_%.sdf: export SDF_CORNER = $*
+$(FLOW)/7_final_%.sdf: export SDF_SPEF = $(FLOW)/sdf/7_final_$*.spef
+$(FLOW)/7_final_%.sdf: export SDF_FILE = $@
+$(FLOW)/7_final_%.sdf: $(FLOW)/7_final.odb $(FLOW)/7_final.spef $(CONSTRAINTS) scripts/write_sdf.tcl
+	@echo "stage: SDF at the $* corner"
+	@test -n "$(SDF_SCALE_$*)" || { echo "sdf: no corner $*"; exit 1; }
+	@mkdir -p $(FLOW)/sdf
+	@sed '/^\*C_UNIT /s/.*/*C_UNIT $(SDF_SCALE_$*) PF/' $(FLOW)/7_final.spef > $(SDF_SPEF)
+	$(call run_layout,scripts/write_sdf.tcl,8_sdf_$*)
+	@grep '^sdf:' $(LOGS)/8_sdf_$*.log
+	@rm -f $(SDF_SPEF)
+
+sdf: $(FLOW)/7_final_slow.sdf $(FLOW)/7_final_fast.sdf
+
 # Clock skew and hold buffer targets of the final layout
 check-skew: $(FLOW)/7_final.odb
 	@echo "check: clock skew of the final layout"
@@ -328,11 +349,13 @@ check-shift-capture:
 
 # The own checks on the final netlist: scan shift, reset from unknown, BIST,
 # the replay of the test program and the SRAM functional-pin patterns, each
-# with its planted faults, and the shift capture paths
+# with its planted faults, the same files replayed with the routed delays
+# at both corners, and the shift capture paths
 final-netlist-checks: gds
 	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory program-replay program-faults NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory sram-replay sram-faults NETLIST=$(FLOW)/7_final.v
+	@$(MAKE) --no-print-directory timed-replays timed-replay-fault NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory check-shift-capture
 
 signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
