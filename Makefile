@@ -301,13 +301,16 @@ compare-release:
 # Routed delays for the timed replays, one corner a run. Sign-off extracts
 # the slow corner at 1.12 times the nominal capacitance and the fast
 # corner at 0.88 times, so the final parasitics are scaled the same way.
+# The SRAM's Liberty has no read arc from A_BIST_CLK, whose model path
+# would otherwise keep its 1 ns default and win over the A_CLK arc.
 SDF_SCALE_slow = 1.12
 SDF_SCALE_fast = 0.88
 
 $(FLOW)/7_final_%.sdf: export SDF_CORNER = $*
 $(FLOW)/7_final_%.sdf: export SDF_SPEF = $(FLOW)/sdf/7_final_$*.spef
 $(FLOW)/7_final_%.sdf: export SDF_FILE = $@
-$(FLOW)/7_final_%.sdf: $(FLOW)/7_final.odb $(FLOW)/7_final.spef $(CONSTRAINTS) scripts/write_sdf.tcl
+$(FLOW)/7_final_%.sdf: $(FLOW)/7_final.odb $(FLOW)/7_final.v $(FLOW)/7_final.spef $(CONSTRAINTS) scripts/write_sdf.tcl \
+    scripts/sdf_bist_clock.py
 	@echo "stage: SDF at the $* corner"
 	@test -n "$(SDF_SCALE_$*)" || { echo "sdf: no corner $*"; exit 1; }
 	@mkdir -p $(FLOW)/sdf
@@ -315,6 +318,7 @@ $(FLOW)/7_final_%.sdf: $(FLOW)/7_final.odb $(FLOW)/7_final.spef $(CONSTRAINTS) s
 	$(call run_layout,scripts/write_sdf.tcl,8_sdf_$*)
 	@grep '^sdf:' $(LOGS)/8_sdf_$*.log
 	@rm -f $(SDF_SPEF)
+	@python3 scripts/sdf_bist_clock.py $@ $(FLOW)/7_final.v || { rm -f $@; exit 1; }
 
 sdf: $(FLOW)/7_final_slow.sdf $(FLOW)/7_final_fast.sdf
 
