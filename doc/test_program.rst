@@ -342,6 +342,42 @@ its chain. A copy of the frozen layout's scan file with one bit removed from cha
 refused with "1185 bits of scan data for scan_in[5], chain chain_5 has
 1186".
 
+Timed replay
+------------
+
+``make timed-replays`` replays the same four files on the routed netlist
+with the layout's delays, at the slow and at the fast corner. ``make sdf``
+writes the delays as ``build/flow/7_final_slow.sdf`` and
+``7_final_fast.sdf`` from the final database and parasitics, one corner a
+session, with the capacitance scaled as sign-off extracts it (1.12 at
+slow, 0.88 at fast). The netlist runs with the kit's cell and SRAM models
+and their specify blocks, so every setup, hold, recovery, removal and
+width check of the cells and macros is made, and a violation drives the
+register to X.
+
+The testbench strobes at the times of the waveform tables. The converter
+prints the time from each clock's rising edge to the strobe, and refuses a
+table that strobes at an edge, because a timed netlist has no settled
+output there. In the four files the strobe comes 30 ns after the shift
+clock, 15 ns after ``clk`` in ``tap`` vectors and 7.345 ns after ``clk``
+in ``core`` vectors.
+
+A run passes when every strobe matches, the SDF has annotated every cell
+with no parse error, and no timing check is violated. The one exception
+is a violation at a clock edge that comes while ``rst_n``, ``ring_rst_n``
+and ``trst_n`` have all been low since the start of the file. Every
+register with a reset is then held in it until the release, and those
+without one hold no defined value yet, so such a violation changes
+nothing. These are counted apart on the result line::
+
+  ring-slow: PASS, 212 strobes, 0 misses, 343097 timing checks, 0 violations (none), 728 under reset before 200000 ps
+
+``make timed-replay-fault`` replays the scan file with a copy of the slow
+SDF in which the flop at stage 600 of chain 3 takes 45 ns from clock to
+output, longer than the 40 ns shift period, and passes only when that
+replay fails. The results and run times are in the run record "Timed
+replays of the test program".
+
 Writing other pattern files
 ---------------------------
 
@@ -363,9 +399,10 @@ that padded scan-out data before the data instead of after it.
 Not covered
 -----------
 
-* The replays use cells without timing, so they check the order of the
-  events in each table but not the margins against the layout's delays.
-  Those are the shift and functional timing of sign-off.
+* ``make program-replay`` uses cells without timing, so it checks the
+  order of the events in each table but not the margins. The timed
+  replays add the layout's delays at two corners, but only for the data
+  that these files shift and capture.
 * A poll in the BIST file is a fixed wait and one read. The file has no
   ``MatchLoop``, and the reader does not take one.
 * ``make signoff`` replays the files on the final netlist of each build.
