@@ -241,6 +241,12 @@ It took 83 s. The first misses were on ``scan_out[3]`` from vector 1206 of
 No timing check fired, because a bit that arrives 5 ns after the next
 edge is simply a cycle late. The misses alone judge this fault.
 
+The verdict itself was tried on two altered copies of the ``ring-slow``
+log. With the reset window set to 0 ps it reported
+``FAIL, ... 728 violations (setup=728)``, and with the simulator's
+annotation line removed it reported that the annotation was missing and
+failed.
+
 A stale test program
 --------------------
 
