@@ -101,6 +101,13 @@ class Block:
         inputs = "".join(levels.get(name, "0") for name in self.inputs)
         body.C({"all_in": inputs, "all_out": "X" * len(self.outputs)})
 
+    def power_up(self, body, levels):
+        """Set every pin with rst_n, ring_rst_n and trst_n low, and hold every
+        clock still for one vector, so that the resets have settled before
+        the first clock edge."""
+        self.start(body, {**levels, "rst_n": "0", "ring_rst_n": "0", "trst_n": "0"})
+        body.V({clock: "0" for clock in CLOCKS})
+
 
 class Tap:
     """TAP sequences, one tck cycle a vector, with tdo and tdo_en expected."""
@@ -251,12 +258,14 @@ def scan_program(block, netlist, chains_path):
     doc.group("_so", [scan_out for _, _, scan_out, _ in chains])
     count = len(chains)
 
-    # Select SCAN through the TAP, with both resets inactive
+    # Reset every domain with the clocks still, then select SCAN with both
+    # core resets inactive
     setup = doc.macro("test_setup")
     setup.W("tap")
-    block.start(setup, {"rst_n": "1", "ring_rst_n": "1", "tms": "1", "axis_tready": "1"})
+    block.power_up(setup, {"tms": "1", "axis_tready": "1"})
     tap = Tap(setup)
     tap.reset()
+    setup.C({"rst_n": "1", "ring_rst_n": "1"})
     tap.to_idle()
     tap.load_ir(IR_SCAN)
     tap.idle(2)
@@ -342,7 +351,7 @@ def mbist_program(block, first_poll):
     # Reset every domain, then let the core leave reset
     pattern.W("tap")
     pattern.comment("Reset every domain")
-    block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
+    block.power_up(pattern, {"tms": "1", "axis_tready": "1"})
     tap.reset(4, {"ring_clk": "P", **stopped})
     pattern.C({"ring_rst_n": "1"})
     for _ in range(8):
@@ -389,10 +398,10 @@ def ring_program(block, value):
     tap = Tap(pattern)
     running = {"clk": "P", "ring_clk": "P"}
 
-    # Reset every domain with all clocks running
+    # Reset every domain, first with the clocks still and then running
     pattern.W("tap")
     pattern.comment("Reset every domain")
-    block.start(pattern, {"tms": "1", "axis_tready": "1", "trst_n": "0"})
+    block.power_up(pattern, {"tms": "1", "axis_tready": "1"})
     pattern.C(running)
     tap.reset(4)
     pattern.C({"rst_n": "1", "ring_rst_n": "1"})

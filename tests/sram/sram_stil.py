@@ -39,12 +39,14 @@ def main():
     doc.group("_so", [f"scan_out[{chain['scan_out']}]" for chain in chains])
     count = len(chains)
 
-    # Select SCAN with both resets inactive
+    # Reset every domain with the clocks still, then select SCAN with both
+    # core resets inactive
     setup = doc.macro("test_setup")
     setup.W("tap")
-    block.start(setup, {"rst_n": "1", "ring_rst_n": "1", "tms": "1", "axis_tready": "1"})
+    block.power_up(setup, {"tms": "1", "axis_tready": "1"})
     tap = Tap(setup)
     tap.reset()
+    setup.C({"rst_n": "1", "ring_rst_n": "1"})
     tap.to_idle()
     tap.load_ir(IR_SCAN)
     tap.idle(2)
