@@ -42,29 +42,27 @@ define timed_replay
 endef
 
 # Judge one run and write its summary line to RUN.result. The SDF must
-# have matched every cell with no parse error. A violation at a register
-# fails the run, unless its clock edge came while the file held rst_n,
-# ring_rst_n and trst_n low from the start: every register is then in
-# reset, and those are counted apart.
+# have matched every cell with no parse error, and every timing-check
+# violation fails the run.
 define timed_verdict
 	run=$(TIMED_RUN_DIR)/$(1); \
 	annotation=$$(grep -m1 '^\[sdf\]' $$run.log); \
 	strobes=$$(sed -n 's/.*stil-replay: [0-9]* drives, \([0-9]*\) strobes, \([0-9]*\) misses$$/\1 \2/p' $$run.log); \
-	held=$$(sed -n 's/^stil-replay: resets held from 0 to \([0-9]*\) ps$$/\1/p' $$run.log); \
 	checks=$$(echo "$$annotation" | sed -n 's/.*TIMINGCHECK [0-9]* (\([0-9]*\) applied).*/\1/p'); \
 	verdict=PASS; \
 	if [ "$$(cat $$run.status)" != 0 ] || ! grep -q '^stil-replay: PASS$$' $$run.log; then verdict=FAIL; fi; \
-	if [ -z "$$annotation" ] || [ -z "$$checks" ] || [ -z "$$held" ] || [ ! -f $$run.checks ]; then \
-	  echo "$(1): the annotation, the reset window or the check report is missing"; verdict=FAIL; held=0; fi; \
+	if [ -z "$$annotation" ] || [ -z "$$checks" ] || [ -z "$$strobes" ] \
+	    || ! head -1 $$run.checks 2>/dev/null | grep -q '^t.instance.cell.check.'; then \
+	  echo "$(1): the annotation, the replay's count or the check report is missing"; verdict=FAIL; fi; \
 	if ! echo "$$annotation" | grep -q '(0 not found, 0 CELLTYPE mismatch).*0 unresolved.*parse errors 0'; then \
 	  echo "$(1): the SDF did not annotate every cell"; verdict=FAIL; fi; \
-	counts=$$(awk -F '\t' -v held=$$held 'NR > 1 { if ($$5 < held) reset++; else { all++; kind[$$4]++ } } \
+	counts=$$(awk -F '\t' 'NR > 1 { all++; kind[$$4]++ } \
 	  END { list = ""; for (name in kind) list = list (list == "" ? "" : ",") substr(name, 2) "=" kind[name]; \
-	  printf "%d %d %s", all, reset, list == "" ? "none" : list }' $$run.checks 2>/dev/null); \
+	  printf "%d %s", all, list == "" ? "none" : list }' $$run.checks 2>/dev/null); \
 	set -- $$counts; \
 	if [ "$${1:-1}" != 0 ]; then verdict=FAIL; fi; \
 	echo "$(1): $$verdict, $${strobes%% *} strobes, $${strobes##* } misses, $$checks timing checks," \
-	  "$${1:-?} violations ($${3:-?}), $${2:-?} under reset before $$held ps" | tee $$run.result
+	  "$${1:-?} violations ($${2:-?})" | tee $$run.result
 endef
 
 timed_passed = grep -q ': PASS,' $(TIMED_RUN_DIR)/$(1).result
