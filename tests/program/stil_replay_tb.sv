@@ -12,13 +12,6 @@ module stil_replay_tb;
   int strobes = 0;
   int drives = 0;
 
-  // Time until which rst_n, ring_rst_n and trst_n have all been low since
-  // the start. Every register is held in reset up to it.
-  localparam string RESET_NAME [3] = '{"rst_n", "ring_rst_n", "trst_n"};
-  int reset_signal [3] = '{-1, -1, -1};
-  bit resets_held = 1;
-  realtime resets_released = 0.0;
-
   function automatic string level(logic value);
     return value === 1'b0 ? "L" : value === 1'b1 ? "H" : value === 1'bz ? "Z" : "X";
   endfunction
@@ -41,26 +34,10 @@ module stil_replay_tb;
     if ($isunknown(events[EVENTS - 1])) $fatal(1, "stil-replay: %s holds fewer than %0d events", file, EVENTS);
     $display("[%t] stil-replay: %0d events on %0d signals from %s", $realtime, EVENTS, SIGNALS, file);
 
-    // Find the reset pins
-    for (int reset = 0; reset < 3; reset++) begin
-      for (int signal = 0; signal < SIGNALS; signal++) begin
-        if (SIGNAL_NAME[signal] == RESET_NAME[reset]) reset_signal[reset] = signal;
-      end
-      if (reset_signal[reset] < 0) resets_held = 0;
-    end
-
     // Apply each drive and strobe at its time
     for (int index = 0; index < EVENTS && !ended; index++) begin
       {delay, kind, value, signal, cycle, pattern} = events[index];
-      if (delay != 0) begin
-        if (resets_held) begin
-          foreach (reset_signal[reset]) begin
-            if (pin_drive[reset_signal[reset]] !== 1'b0) resets_held = 0;
-          end
-          if (!resets_held) resets_released = $realtime;
-        end
-        #(delay / 1000.0);
-      end
+      if (delay != 0) #(delay / 1000.0);
       case (kind)
         4'd0: $display("[%t] stil-replay: pattern %s, vector %0d, %0d strobes, %0d misses", $realtime,
                        PATTERN_NAME[pattern], cycle, strobes, misses);
@@ -87,10 +64,8 @@ module stil_replay_tb;
       endcase
     end
     if (!ended) $fatal(1, "stil-replay: the events end without an end mark");
-    if (resets_held) resets_released = $realtime;
 
     $display("[%t] stil-replay: %0d drives, %0d strobes, %0d misses", $realtime, drives, strobes, misses);
-    $display("stil-replay: resets held from 0 to %0d ps", longint'(resets_released * 1000.0));
     if (strobes == 0) begin
       $display("stil-replay: FAIL, no strobe");
       $fatal(1, "stil-replay failed");
