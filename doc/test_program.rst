@@ -38,6 +38,16 @@ the groups ``all_in``, ``all_out``, one group for each bus, and ``_si`` and
 leaves every output unchecked until a strobe is wanted, so a pattern does
 not depend on the one before it.
 
+Every file opens as a tester would after power-up, with one ``tap`` vector
+in which ``clk``, ``ring_clk`` and ``tck`` are stopped and ``rst_n``,
+``ring_rst_n`` and ``trst_n`` are low, and each pattern of the scan file
+opens the same way. No clock edge comes until 50 ns after the resets are
+asserted. Keep this vector when you write new patterns. The resets are
+asynchronous and the block starts from an unknown state, so the reset
+values take several nanoseconds to spread through the logic, and a clock
+edge in that time breaks the registers' setup checks (see Timed replay
+below).
+
 Waveform tables
 ---------------
 
@@ -89,11 +99,17 @@ from the chain definition (chains 0 to 6 have 1,183 flops, chains 7 to 15
 have 1,182). The lockup latches in chains 0 and 2 pass their bit on in the
 same cycle and add no shift.
 
-The macro ``test_setup`` holds ``trst_n`` low for two ``tck`` cycles with
-``tms`` high, moves the TAP to Run-Test/Idle and loads SCAN (0b1000),
-expecting the instruction capture 0b0101 on ``tdo``. ``rst_n`` and
-``ring_rst_n`` stay high, since in test mode they act on the registers
-directly. The procedure ``load_unload`` raises ``scan_en`` in one vector
+The macro ``test_setup`` starts with the power-up vector, holds
+``trst_n`` low for two ``tck`` cycles with ``tms`` high and then releases
+all three resets. It moves the TAP to Run-Test/Idle and loads SCAN
+(0b1000), expecting the instruction capture 0b0101 on ``tdo``. ``rst_n``
+and ``ring_rst_n`` stay high from then on, since in test mode they act on
+the registers directly. With the clocks stopped, this first reset is
+shorter than the minimum lengths in "Yardarm-DSB interface", section
+Clocks and resets, which is enough here because every chain flop is
+loaded through the chains before it is read.
+
+The procedure ``load_unload`` raises ``scan_en`` in one vector
 with the clocks stopped and then shifts once for every bit of the longest
 chain. ``capture`` gives one pulse on both clocks with ``scan_en`` low.
 
@@ -117,8 +133,8 @@ that load registers through the chains.
      - Time (us)
    * - Select SCAN through the TAP
      - ``tap``
-     - 20
-     - 1.00
+     - 21
+     - 1.05
    * - Load 0011 into every chain (each chain starts at another phase)
      - ``shift``
      - 1,184
@@ -133,8 +149,8 @@ that load registers through the chains.
      - 0.04
    * - Select SCAN through the TAP
      - ``tap``
-     - 20
-     - 1.00
+     - 21
+     - 1.05
    * - Load the opposite of every reset value
      - ``shift``
      - 1,184
@@ -152,20 +168,21 @@ that load registers through the chains.
      - 1
      - 0.04
 
-The file takes 191.6 us on the tester. Outside a reset the result of a
+The file takes 191.7 us on the tester. Outside a reset the result of a
 capture needs simulation to predict, so the file's only capture is taken
 under reset, which also shows that both resets act directly in test mode.
 
 Memory BIST file
 ----------------
 
-The pattern resets every domain, selects MBIST (0b1001), reads the 18-bit
-MBIST register with no run (all zeros), and requests the run by shifting 1
-into bit 0. The two polls that follow bracket the run. The first comes
-5,120 ``clk`` cycles after the request, where March C- cannot have ended,
-and expects BIST-active set and done clear. The second comes 5,200 cycles
-after the request and expects done and all sixteen pass bits set. The
-pattern then clears the request and reads the kept result once more.
+The pattern resets every domain from the power-up vector, selects MBIST
+(0b1001), reads the 18-bit MBIST register with no run (all zeros), and
+requests the run by shifting 1 into bit 0. The two polls that follow
+bracket the run. The first comes 5,120 ``clk`` cycles after the request,
+where March C- cannot have ended, and expects BIST-active set and done
+clear. The second comes 5,200 cycles after the request and expects done
+and all sixteen pass bits set. The pattern then clears the request and
+reads the kept result once more.
 
 Each register scan is preceded by four Run-Test/Idle cycles. The TAP takes
 done through a two-flop synchronizer and the pass bits on the cycle after
@@ -180,9 +197,9 @@ stopped only ``tck`` moves them forward.
      - ``core`` vectors
      - Time (us)
    * - Reset every domain
-     - 12
+     - 13
      - 20
-     - 0.77
+     - 0.82
    * - Select MBIST and read the idle result
      - 43
      -
@@ -216,20 +233,21 @@ stopped only ``tck`` moves them forward.
      -
      - 1.45
 
-The file takes 55.16 us on the tester, 192 ``tck`` cycles and 5,240 ``clk``
-cycles. On the frozen layout's netlist, done was seen at the first poll
-when that poll came 5,132 ``clk`` cycles after the request, and not at
-5,131, so the run ended in the 5,132nd cycle, within the specification's 8,000. The generator's
-``--first-poll N`` option moves the first poll (``make program-replay
-PROGRAM_ARGS='--first-poll N'``), and this is how the figure was found. The
-file keeps 5,120 and 5,200 so that a change of a cycle or two in the
-request's path does not fail it.
+The file takes 55.21 us on the tester, 193 ``tap`` vectors (192 ``tck``
+cycles) and 5,240 ``clk`` cycles. On the frozen layout's netlist, done was
+seen at the first poll when that poll came 5,132 ``clk`` cycles after the
+request, and not at 5,131, so the run ended in the 5,132nd cycle, within
+the specification's 8,000. The generator's ``--first-poll N`` option moves
+the first poll (``make program-replay PROGRAM_ARGS='--first-poll N'``),
+and this is how the figure was found. The file keeps 5,120 and 5,200 so
+that a change of a cycle or two in the request's path does not fail it.
 
 Ring access file
 ----------------
 
-The pattern runs all three clocks from the ``tap`` table, releases the
-resets, selects RING (0b1010) and scans the 24-bit RING register three
+After the power-up vector the pattern runs all three clocks from the
+``tap`` table for four vectors with the resets still low, releases them,
+selects RING (0b1010) and scans the 24-bit RING register three
 times. The first scan writes 0xA5C3 to SCRATCH (0x04) and captures the
 reset state (all zeros). The second starts a read of SCRATCH and captures
 the write's result (done, address 0x04, data 0). The third captures the
@@ -246,8 +264,8 @@ in section TAP of the interface asks for 7 with ``ring_clk`` at 20 MHz.
      - ``tap`` vectors
      - Time (us)
    * - Reset every domain
-     - 12
-     - 0.60
+     - 13
+     - 0.65
    * - Select RING
      - 16
      - 0.80
@@ -261,7 +279,7 @@ in section TAP of the interface asks for 7 with ``ring_clk`` at 20 MHz.
      - 39
      - 1.95
 
-The file takes 6.85 us on the tester.
+The file takes 6.90 us on the tester.
 
 Replay
 ------
@@ -275,7 +293,8 @@ recorded times and compares every strobe with ``!==``, so an unknown value
 is a miss. A miss prints the pattern, vector, signal, expected and seen
 value, and the run ends with ``stil-replay: PASS`` or a failure. The
 netlist runs with the kit's cell and SRAM models and no timing, from an
-unknown state, as the other netlist checks do. ``make program-faults``
+unknown state, as the other netlist checks do. Timed replay, below, runs
+the same files with the routed delays. ``make program-faults``
 replays three planted faults and passes only when each replay runs to its
 end and reports misses.
 
@@ -284,10 +303,9 @@ definition. Their defaults are the placed netlist and the chain definition
 of build/flow. ``make handoff`` writes the files from the final netlist,
 and ``make signoff`` replays them with the faults on it.
 
-The figures on this page come from ``make test-program program-replay
-program-faults`` with ``NETLIST`` and ``SCAN_CHAINS`` set to the routed
-netlist (``7_final.v``) and the chain definition of the layout of commit
-``2353aaa`` (the release layout), seed 1.
+The figures below come from ``make program-replay program-faults
+NETLIST=build/flow/7_final.v``, seed 1, on the routed netlist and chain
+definition of the ``record2`` layout, with the files written by that call.
 
 .. list-table:: Replays on the final netlist
    :header-rows: 1
@@ -298,17 +316,17 @@ netlist (``7_final.v``) and the chain definition of the layout of commit
      - Misses
      - Run time (s)
    * - ``yardarm_dsb_scan.stil``
-     - 4,779
-     - 42,439
+     - 4,781
+     - 42,423
      - 0
-     - 4
+     - 3
    * - ``yardarm_dsb_mbist.stil``
-     - 5,432
+     - 5,433
      - 5,543
      - 0
      - 2
    * - ``yardarm_dsb_ring.stil``
-     - 137
+     - 138
      - 212
      - 0
      - under 1
@@ -324,7 +342,7 @@ netlist (``7_final.v``) and the chain definition of the layout of commit
        netlist
      - scan
      - 591
-     - 4
+     - 3
    * - ``A_DOUT[37]`` of macro 5 held low in a copy of the netlist
      - BIST
      - 3 (the pass bit of macro 5 in three reads)
@@ -334,8 +352,7 @@ netlist (``7_final.v``) and the chain definition of the layout of commit
      - 1
      - 1
 
-Repeated runs of the same replays took 1 to 6 s each, and each of the
-targets ``program-replay`` and ``program-faults`` took 10 to 14 s in all.
+The two targets took 36 s together, including the writing of the files.
 
 The converter also refuses a file whose scan data differs in length from
 its chain. A copy of the frozen layout's scan file with one bit removed from chain 5 was
@@ -363,14 +380,16 @@ clock, 15 ns after ``clk`` in ``tap`` vectors and 7.345 ns after ``clk``
 in ``core`` vectors.
 
 A run passes when every strobe matches, the SDF has annotated every cell
-with no parse error, and no timing check is violated. The one exception
-is a violation at a clock edge that comes while ``rst_n``, ``ring_rst_n``
-and ``trst_n`` have all been low since the start of the file. Every
-register with a reset is then held in it until the release, and those
-without one hold no defined value yet, so such a violation changes
-nothing. These are counted apart on the result line::
+with no parse error, and no timing check is violated anywhere in the
+file, including the first vectors under reset. The result line gives the
+counts, with the violations by check in parentheses (``setup=3``)::
 
-  ring-slow: PASS, 212 strobes, 0 misses, 343097 timing checks, 0 violations (none), 728 under reset before 200000 ps
+  ring-slow: PASS, 212 strobes, 0 misses, 343097 timing checks, 0 violations (none)
+
+The power-up vector keeps the reset clear of the first clock edge. When
+the ring file still pulsed ``clk`` and ``ring_clk`` at 5 ns of its first
+vector, with the resets asserted at 0 ns, the slow corner gave 728 setup
+violations at that edge.
 
 ``make timed-replay-fault`` replays the scan file with a copy of the slow
 SDF in which the flop at stage 600 of chain 3 takes 45 ns from clock to
@@ -399,10 +418,10 @@ that padded scan-out data before the data instead of after it.
 Not covered
 -----------
 
-* ``make program-replay`` uses cells without timing, so it checks the
-  order of the events in each table but not the margins. The timed
-  replays add the layout's delays at two corners, but only for the data
-  that these files shift and capture.
+* ``make program-replay`` runs without timing and checks the order of
+  the events in each table. The margins are checked only by the timed
+  replays, at two corners without on-chip variation, and only for the
+  data that these files shift and capture.
 * A poll in the BIST file is a fixed wait and one read. The file has no
   ``MatchLoop``, and the reader does not take one.
 * ``make signoff`` replays the files on the final netlist of each build.
