@@ -38,12 +38,21 @@ at fast. Sign-off extracts afresh with the same rules file, so its
 parasitics and ``7_final.spef`` come from one extraction method but were
 not compared net by net. Each SDF took 15 to 20 s.
 
-Then ``make timed-replays timed-replay-fault THREADS=4`` ran on 4 threads
-with seed 1. The STIL files were written again from ``7_final.v`` by the
-targets ``test-program`` and ``sram-patterns``, as ``make signoff`` does.
+Then ``make timed-replays timed-replay-fault`` ran twice with
+``NETLIST=build/flow/7_final.v``, seed 1 and 4 simulator threads. The
+first run replayed the files as they were, under a pass rule that counted
+violations under reset apart. The second ran after the fix described
+below, with every violation failing the run. Both times the STIL files
+were written again from ``7_final.v`` by the targets ``test-program`` and
+``sram-patterns``, as ``make signoff`` does. The second call named the two
+SDF, ``7_final.v`` and the chain definition with make's ``-o``, because
+a dry run without them planned every layout stage again from the stamps,
+and this copy of the layout was not to be rebuilt.
 
 Results
 -------
+
+Every replay of the second run passed with no miss and no violation:
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +63,6 @@ Results
      - Misses
      - Timing checks
      - Violations
-     - Under reset
      - Time (s)
    * - slow
      - ``yardarm_dsb_scan.stil``
@@ -62,23 +70,20 @@ Results
      - 0
      - 343,097
      - 0
-     - 0
-     - 81
+     - 105
    * - slow
      - ``yardarm_dsb_mbist.stil``
      - 5,543
      - 0
      - 343,097
      - 0
-     - 0
-     - 23
+     - 20
    * - slow
      - ``yardarm_dsb_ring.stil``
      - 212
      - 0
      - 343,097
      - 0
-     - 728
      - 5
    * - slow
      - ``yardarm_dsb_sram.stil``
@@ -86,30 +91,26 @@ Results
      - 0
      - 343,097
      - 0
-     - 0
-     - 162
+     - 213
    * - fast
      - ``yardarm_dsb_scan.stil``
      - 42,423
      - 0
      - 343,094
      - 0
-     - 0
-     - 76
+     - 108
    * - fast
      - ``yardarm_dsb_mbist.stil``
      - 5,543
      - 0
      - 343,094
      - 0
-     - 0
-     - 13
+     - 21
    * - fast
      - ``yardarm_dsb_ring.stil``
      - 212
      - 0
      - 343,094
-     - 0
      - 0
      - 2
    * - fast
@@ -118,39 +119,40 @@ Results
      - 0
      - 343,094
      - 0
-     - 0
-     - 147
+     - 246
 
 "Timing checks" is the number of SDF timing-check rows applied to the
 netlist (setup, hold, recovery, removal and width). The fast SDF has three
 fewer, which were not traced. Every one of the 89,383 cells was matched
 and every instance fully annotated. The times are the simulator's wall
-time for each replay, so the eight take 8.5 minutes. With the fault
-(83 s), the STIL writing (about 40 s) and both SDF (about 40 s), these
-targets add about 11.5 minutes to ``make signoff``, a sum of the parts
-that was not timed as a whole. No replay came near 15 minutes.
+time for each replay, so the eight take 12 minutes. They ran 30 to 70%
+longer than in the first run (scan-slow 81 s, sram-fast 147 s), and the
+cause was not traced. The whole call, with the STIL writing and the fault
+(117 s) but without the SDF, took 893 s. With both SDF (about 40 s) these
+targets add about 15.5 minutes to ``make signoff``, a sum that was not
+timed as a whole. No replay came near 15 minutes.
 
-The result lines::
+The result lines of the second run::
 
-  scan-fast: PASS, 42423 strobes, 0 misses, 343094 timing checks, 0 violations (none), 0 under reset before 0 ps
-  sram-slow: PASS, 30905 strobes, 0 misses, 343097 timing checks, 0 violations (none), 0 under reset before 0 ps
-  ring-slow: PASS, 212 strobes, 0 misses, 343097 timing checks, 0 violations (none), 728 under reset before 200000 ps
+  ring-slow: PASS, 212 strobes, 0 misses, 343097 timing checks, 0 violations (none)
+  scan-fast: PASS, 42423 strobes, 0 misses, 343094 timing checks, 0 violations (none)
+  sram-slow: PASS, 30905 strobes, 0 misses, 343097 timing checks, 0 violations (none)
 
 No hold violation was seen in shift at the fast corner, in either the scan
-file (four loads of 1,183 shifts through all 16 chains) or the SRAM file. This agrees with
-sign-off, whose worst hold slack at fast is +0.069 ns, on a BIST collar
-path into a macro and not on a chain.
+file (four loads of 1,183 shifts through all 16 chains) or the SRAM file.
+This agrees with sign-off, whose worst hold slack at fast is +0.069 ns, on
+a BIST collar path into a macro and not on a chain.
 
-Violations under reset
-----------------------
+Violations at the first clock edge
+----------------------------------
 
-The ring file pulses ``clk`` and ``ring_clk`` at 5 ns in its first vector,
-while it drives ``rst_n``, ``ring_rst_n`` and ``trst_n`` low from 0 ns
-until 200 ns. The netlist starts from an unknown state, so the reset turns
-register outputs from X to their reset values, and these changes reach
-other registers within the last nanosecond before the first clock edge
-does. At the slow corner that data
-change came too close to the edge at 728 registers and clock gates:
+In the first run the ring file pulsed ``clk`` and ``ring_clk`` at 5 ns of
+its first vector, while it drove ``rst_n``, ``ring_rst_n`` and ``trst_n``
+low from 0 ns of the same vector. The netlist starts from an unknown
+state, so the reset turns register outputs from X to their reset values,
+and these changes reached other registers within the last nanosecond
+before the first clock edge did. At the slow corner that data change came
+too close to the edge at 728 registers and clock gates:
 
 .. list-table::
    :header-rows: 1
@@ -173,23 +175,83 @@ change came too close to the edge at 728 registers and clock gates:
 
 The largest shortfall was 113 ps, at
 ``u_ingest.g_lane[14].u_lane_rx.row_field_q[1]$_DFFE_PN0P_`` (edge at
-7.434 ns, data at 7.199 ns, limit 0.348 ns). Eight of the registers are
-among those with no reset (``pass_q`` of BIST collar 8, ``counters_q`` and
-``half_state_q`` of the ring's core side). At the fast corner the reset
-arrives early enough and none was seen.
+7.434 ns, data at 7.199 ns, limit 0.348 ns). Eight of the registers have
+no reset (``pass_q`` of BIST collar 8, ``counters_q`` and ``half_state_q``
+of the ring's core side). At the fast corner the reset arrived early
+enough and none was seen. The first lines of the violation table of
+``ring-slow``::
 
-These are not real. Every register with a reset is held in it until the
-release at 200 ns, whatever the first edge took, and a register without
-one holds no defined value until it is first written. A clock gate that
-opens wrongly only clocks registers that are held in reset. The data
-change runs through the registers' reset-to-output arcs, which static
-timing does not propagate as data, so no timing path exists to read for
-it. The rule that counts them apart is stated in the document "Test
-program", section "Timed replay": a violation counts apart only when its
-clock edge comes before the first release of any of the three resets, in
-a file that has held all three low since its start. In the other three
-files that window holds no clock edge, so every violation there would fail
-the run.
+  t  instance  cell  check  t_ref  t_event  limit  short_by
+  6653  stil_replay_tb.dut.u_buffer.g_write[1].u_write_gate.u_cell  sg13g2_slgcp_1  $setup  6801  6653  170  22
+  6653  stil_replay_tb.dut.u_c1.u_patch.u_data_gate.u_cell  sg13g2_slgcp_1  $setup  6812  6653  176  17
+
+The data change runs through the registers' reset-to-output arcs, which
+static timing does not propagate as data, so sign-off has no path to show
+for it. The first run passed the file only because its pass rule counted
+a violation apart when its clock edge came before the first release of a
+reset in a file that had held all three low from its start.
+
+The cause is in the file and not in the block. A tester applies the
+resets after power-up with the clocks still, and the other three files had
+the same opening in a milder form: each pulsed ``tck`` in its first
+vector, 25 ns after ``trst_n`` fell, and the BIST file also pulsed
+``ring_clk`` at 5 ns with all three resets just asserted. Every file now
+opens with one ``tap`` vector in which ``clk``, ``ring_clk`` and ``tck``
+are stopped and the three resets are low, so the first clock edge comes
+55 ns after the resets are asserted (``clk`` and ``ring_clk`` in the ring
+file, ``ring_clk`` in the BIST file) or 75 ns after (``tck`` in the scan
+and SRAM files). The scan and SRAM files release ``rst_n`` and
+``ring_rst_n`` together with ``trst_n``, where they had held them high
+from the start. The rule that counted violations apart was removed from
+the verdict and the testbench, so every violation now fails a replay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replay
+     - Violations before
+     - Violations after
+   * - ``ring-slow``
+     - 728 (setup), counted apart
+     - 0
+   * - The other seven
+     - 0
+     - 0
+
+The power-up vector adds one ``tap`` vector to each file (two to the scan
+file, whose patterns each start from it) and no strobe. The untimed
+replays on the same netlist passed with the new files
+(``make program-replay program-faults NETLIST=build/flow/7_final.v``, 36 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Vectors before
+     - Vectors after
+     - Strobes
+     - Misses
+   * - ``yardarm_dsb_scan.stil``
+     - 4,779
+     - 4,781
+     - 42,423
+     - 0
+   * - ``yardarm_dsb_mbist.stil``
+     - 5,432
+     - 5,433
+     - 5,543
+     - 0
+   * - ``yardarm_dsb_ring.stil``
+     - 137
+     - 138
+     - 212
+     - 0
+
+The three planted faults of ``program-faults`` were caught with the same
+misses as before (591, 3 and 1). ``make sram-replay sram-faults
+NETLIST=build/flow/7_final.v`` passed the new SRAM file with 0 misses in
+30,905 strobes and caught all four stuck pins of macro 11 (9, 29, 32 and
+1,856 misses), in 113 s. ``make program-self-test`` passed its five tests.
 
 SRAM read delay
 ---------------
@@ -233,19 +295,25 @@ Seen to fail
 period, and replayed the scan file with it. The target passed because the
 replay failed::
 
-  fault-link: FAIL, 42423 strobes, 592 misses, 343097 timing checks, 0 violations (none), 0 under reset before 0 ps
+  fault-link: FAIL, 42423 strobes, 591 misses, 343097 timing checks, 0 violations (none)
   timed-replay-fault: caught
 
-It took 83 s. The first misses were on ``scan_out[3]`` from vector 1206 of
-``chain_flush``, where the unload of the first load begins.
-No timing check fired, because a bit that arrives 5 ns after the next
-edge is simply a cycle late. The misses alone judge this fault.
+It took 117 s. The first misses were on ``scan_out[3]`` from vector 1207
+of ``chain_flush``, where the unload of the first load begins (vector 1206
+and 592 misses in the first run, before the power-up vector). No timing
+check fired, because a bit that arrives 5 ns after the next edge is simply
+a cycle late. The misses alone judge this fault.
 
-The verdict itself was tried on two altered copies of the ``ring-slow``
-log. With the reset window set to 0 ps it reported
-``FAIL, ... 728 violations (setup=728)``, and with the simulator's
-annotation line removed it reported that the annotation was missing and
-failed.
+The strict verdict was tried on copies of the first run's logs, outside
+the flow. The ``ring-slow`` log and violation table of the first run, with
+their 728 violations, gave::
+
+  before-ring-slow: FAIL, 212 strobes, 0 misses, 343097 timing checks, 728 violations (setup=728)
+
+The ``ring-fast`` log of the first run passed, and failed with "the
+annotation, the replay's count or the check report is missing" once its
+violation table was emptied or removed. In the first run the old verdict
+had also failed on a log without the simulator's annotation line.
 
 A stale test program
 --------------------
@@ -276,5 +344,10 @@ Not checked
 * The fault target checks only a late chain link. No run was made with a
   shift clock faster than the constraints allow, or with a planted hold
   fault.
+* No replay puts a clock edge in the first vector any more, so the strict
+  rule was only seen to fail on the first run's logs and not on a fresh
+  replay.
+* Nothing checks that a file opens with the power-up vector. A file
+  written without it fails only if its timed replay shows a violation.
 * The whole of ``make signoff`` was not run with these targets. The
   targets ran on their own on the record2 build folder.
