@@ -128,6 +128,7 @@ module yardarm_dsb_tb;
 
   // A run moves ring_clk against tck by setting ring_stretch, which lengthens
   // the next half period once
+  real     ring_period = RING_PERIOD;
   real     ring_stretch = 0.0;
   realtime ring_rise_time = 0.0;
 
@@ -137,7 +138,7 @@ module yardarm_dsb_tb;
     forever begin
       stretch = ring_stretch;
       ring_stretch = 0.0;
-      #(RING_PERIOD / 2.0 + stretch);
+      #(ring_period / 2.0 + stretch);
       ring_clk = ~ring_clk;
       if (ring_clk) ring_rise_time = $realtime;
       if (shift_clocks) clk = ring_clk;
@@ -147,11 +148,12 @@ module yardarm_dsb_tb;
   // TAP clock. The BIST reset sweep stops it low for a while to set its
   // phase against clk, which the TAP allows.
   bit tck_held = 0;
+  real tck_period = TCK_PERIOD;
 
   initial begin
     #11.3;
     forever begin
-      #(TCK_PERIOD / 2.0);
+      #(tck_period / 2.0);
       tck = ~tck;
       if (!tck) wait (!tck_held);
     end
@@ -1118,6 +1120,7 @@ module yardarm_dsb_tb;
 
     // Capture each RING result at the latency bound, in every phase of ring_clk
     tap_access_latency();
+    tap_access_ratios();
 
     // Run BIST and time it
     u_tap.load_ir(IR_MBIST);
@@ -1658,6 +1661,7 @@ module yardarm_dsb_tb;
 
   `include "dsb_tb_cutoffs.svh"
   `include "dsb_tb_order.svh"
+  `include "dsb_tap_ratios.svh"
   `include "dsb_abandoned_pair.svh"
   `include "dsb_reset_sweep.svh"
 
