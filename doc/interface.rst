@@ -27,15 +27,29 @@ Clocks and resets
      - ``rst_n``
      - 4 ``clk`` cycles
    * - ``ring_clk``
-     - 25 MHz (40 ns)
+     - 25 MHz (40 ns) at most, with a period of at most 7 ``clk`` periods
+       (16.4 MHz at 115 MHz ``clk``)
      - register ring node
      - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
    * - ``tck``
-     - 20 MHz (50 ns)
+     - 20 MHz (50 ns) at most, with a period of at most 8/3 ``ring_clk``
+       periods (9.4 MHz at 25 MHz ``ring_clk``, 6.2 MHz at 16.4 MHz)
      - TAP
      - ``trst_n``
      - 2 ``tck`` cycles, or five ``tck`` edges with ``tms`` high
+
+The rated frequencies are the highest, since timing is closed at them.
+The lowest come from the resets at the handshakes between clocks. The
+receiving side of a handshake can still see a request or acknowledge for
+two edges of its own clock after the sender's reset has dropped it, and
+for a third where its synchronizer resolves late. After a ``rst_n`` pulse
+of minimum length the core makes its next exchange with the ring node 21
+``clk`` cycles after the pin falls at the earliest, which must be later
+than the node's third ``ring_clk`` edge. After a ``ring_rst_n`` pulse of
+minimum length the node answers a pending TAP access again more than 8
+``ring_clk`` cycles after the pin falls, which must be later than the
+TAP's third ``tck`` edge.
 
 The three clocks are asynchronous to each other. ``rst_n`` and
 ``ring_rst_n`` assert asynchronously and release through a two-flop
@@ -555,12 +569,13 @@ Capture-DR shows the access done, with its result, when the rising edge of
 ``tck`` that leaves Capture-DR comes more than 3 ``tck`` cycles plus 3
 ``ring_clk`` cycles after the rising edge that leaves Update-DR. At 20 MHz
 ``tck`` and 25 MHz ``ring_clk`` that is 6 ``tck`` cycles, for example
-Update-DR, four cycles in Run-Test/Idle, Select-DR-Scan and Capture-DR. An
-earlier Capture-DR may show done = 0. The bound holds while the node is
-out of reset, for an access loaded by a full 24-bit scan that begins after
-``trst_n`` or with a Capture-DR that shows the previous access done. It
-does not cover a ring frame that the node serves in that time, which goes
-first (see Where requests meet).
+Update-DR, four cycles in Run-Test/Idle, Select-DR-Scan and Capture-DR.
+An earlier Capture-DR may show done = 0. The bound holds at every ratio
+of the clocks within their ranges under Clocks and resets, while the node
+is out of reset, for an access loaded by a full 24-bit scan that begins
+after ``trst_n`` or with a Capture-DR that shows the previous access done.
+It does not cover a ring frame that the node serves in that time, which
+goes first (see Where requests meet).
 
 Memory BIST
 -----------
