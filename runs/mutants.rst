@@ -326,6 +326,14 @@ Coverage, the gate-level runs and every later check were not run on the
 new testbench. No run measures a TAP access that meets a ring frame
 served by the node, which the bound leaves out.
 
+The bound was later simulated at five ratios of the clocks, at the ends of
+the clock ranges that the interface now gives, and held at each of them
+(run record "TAP access latency across clock ratios"). The reading above,
+that it holds at any ratio, is true only within those ranges. With a
+``ring_clk`` period above about 8.3 ``tck`` periods, outside those ranges,
+an Update-DR can come before the previous access's handshake is back at
+rest, and the access then issues late.
+
 After the BIST result fix
 -------------------------
 
