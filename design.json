@@ -100,7 +100,8 @@
       "+test=resets",
       "+test=scan",
       "+test=cutoffs",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=mbist_faults +sram_stuck_at_0=0:37 +sram_stuck_at_1=11:5 +sram_address_stuck=6:4 +sram_transition=13:300:60"
     ]
   },
   "spec": "doc/specification.rst",

@@ -18,8 +18,11 @@ sdc = ["constraints/yardarm_dsb_shift.sdc"]
 name = "bist"
 sdc = ["constraints/yardarm_dsb_bist.sdc"]
 
+# The testbench's model of the macro behaves as the kit's and can plant
+# faults, so that a bench run sees memory BIST fail a macro
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/dsb_sram_model.sv"]
 
 # Scan flops, chains and their port buffers are added after synthesis
 [[inserted]]

@@ -1664,6 +1664,7 @@ module yardarm_dsb_tb;
   `include "dsb_tap_ratios.svh"
   `include "dsb_abandoned_pair.svh"
   `include "dsb_reset_sweep.svh"
+  `include "dsb_mbist_faults.svh"
 
   // Select the run and keep a watchdog on it
   initial begin
@@ -1709,6 +1710,7 @@ module yardarm_dsb_tb;
       "scan": run_scan();
       "cutoffs": run_cutoffs();
       "reset_sweep": run_reset_sweep();
+      "mbist_faults": run_mbist_faults();
       default: abandon($sformatf("no run named '%s'", test_name));
     endcase
     if (!u_stream.idle()) miss($sformatf("%0d packets never arrived", u_stream.expected.size()));
