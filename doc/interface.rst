@@ -590,8 +590,10 @@ parallel through their BIST ports:
 
 with words of all zeros and all ones, one operation a cycle, 5,120 cycles
 for 512 words. Each macro's pass bit is cleared by any read that differs
-from the expected word. Done rises when the run ends, within 5,200 cycles
-of BIST-active rising. When the request clears, the core leaves BIST in
+from the expected word. Section Faults found by March C- of
+:doc:`test_program` gives the element that finds each kind of fault.
+Done rises when the run ends, within 5,200 cycles of BIST-active rising.
+When the request clears, the core leaves BIST in
 the reverse order, and the data path restarts empty: both halves free,
 lanes waiting for a ``lane_start``. Done and the pass bits keep their
 values until the next run starts or ``rst_n``. No macro is accessed in the

@@ -242,6 +242,108 @@ the first poll (``make program-replay PROGRAM_ARGS='--first-poll N'``),
 and this is how the figure was found. The file keeps 5,120 and 5,200 so
 that a change of a cycle or two in the request's path does not fail it.
 
+Faults found by March C-
+------------------------
+
+Each collar compares every read with the word that March C- last wrote,
+so a macro fails at the first read that differs from a fault-free macro.
+The run issues one operation a cycle on the BIST port, and the operations
+of each element take these BIST accesses, counted from 0 after
+``A_BIST_EN`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Operations
+     - BIST accesses
+   * - M0
+     - up(w0)
+     - 0 to 511
+   * - M1
+     - up(r0, w1)
+     - 512 to 1,535
+   * - M2
+     - up(r1, w0)
+     - 1,536 to 2,559
+   * - M3
+     - down(r0, w1)
+     - 2,560 to 3,583
+   * - M4
+     - down(r1, w0)
+     - 3,584 to 4,607
+   * - M5
+     - up(r0)
+     - 4,608 to 5,119
+
+The ``mbist_faults`` run of the top-level testbench plants four faults,
+each in its own macro, and every other macro is fault-free. The faults
+come from the SRAM model of the testbench (``tb/dsb_sram_model.sv``),
+which sign-off also takes in place of the kit's model. It behaves as the
+kit's model until a plusarg names a macro by the N of its instance
+``g_macro[N]``, in the RTL and in both netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+   * - ``+sram_stuck_at_0=MACRO:BIT``
+     - data bit read as 0 at every word
+   * - ``+sram_stuck_at_1=MACRO:BIT``
+     - data bit read as 1 at every word
+   * - ``+sram_address_stuck=MACRO:BIT``
+     - address bit held at 0 in the decoder, so that a word with the bit
+       set reaches the word with it clear
+   * - ``+sram_transition=MACRO:WORD:BIT``
+     - one cell that a write cannot raise from 0 to 1
+
+The model prints the first BIST read of a faulty macro that differs from
+a fault-free one. The testbench reads the same plusargs, so it expects
+exactly the named macros to fail. You can run it with ``make
+sim-mbist_faults``, which takes the plusargs from ``design.json``.
+
+.. list-table:: Faults of the ``mbist_faults`` run and the element that finds each
+   :header-rows: 1
+
+   * - Fault
+     - Macro (half)
+     - First wrong read
+     - Element
+   * - data bit 5 stuck at 1
+     - 11 (1)
+     - access 512, word 0
+     - M1, r0
+   * - address bit 4 held at 0
+     - 6 (0)
+     - access 544, word 16, which reads the 1s written to word 0
+     - M1, r0
+   * - data bit 37 stuck at 0
+     - 0 (0)
+     - access 1,536, word 0
+     - M2, r1
+   * - word 300, bit 60 cannot rise
+     - 13 (1)
+     - access 2,136, word 300
+     - M2, r1
+
+The accesses are those that the model printed in the run, which were the
+same in the four-state simulator (``make sim-mbist_faults``, seed 1) and in
+the sign-off bench. They follow from the sequence: r0 in M1 is the first
+read of a 0, and r1 in M2 the first read of a 1. An address bit held at 1
+would also fail in M1, because the w1 of a lower word lands in the upper
+one before M1 reads it. A cell that cannot fall from 1 was not planted.
+It fails in M1 if it holds 1 before the run, since the w0 of M0 is then
+lost, and otherwise in M3.
+
+The run requests BIST twice. In the first run a poll whose Capture-DR
+comes at most 5,120 ``clk`` cycles after the request must show BIST-active
+without done, because March C- alone takes 5,120 cycles, and the next
+poll must show done with the expected pass bits. In the second run a poll
+at most 5,200 cycles after the request must show done with the same pass
+bits. After each run the request is cleared and the result read once
+more. The pass bits of the run's faults are 0xD7BE.
+
 Ring access file
 ----------------
 
