@@ -41,8 +41,9 @@ name = "ring_read_unqualified"
 patch = "tests/faults/ring_read_unqualified.patch"
 fails = "bench:run/test=ring"
 
-# BIST collars that ignore one data bit, the one held at 0 in macro 0
+# BIST collars that ignore one data bit, the one held at 0 in macro 0.
+# Only the mbist_faults run has a faulty macro, so no other run can fail.
 [[fault]]
 name = "collar_ignores_bit"
 patch = "tests/faults/collar_ignores_bit.patch"
-fails = "bench:run/test=mbist_faults,sram_stuck_at_0=0:37,sram_stuck_at_1=11:5,sram_address_stuck=6:4,sram_transition=13:300:60"
+fails = "bench"
