@@ -376,3 +376,73 @@ So the mutant is killed by that run, not by the sign-off's mutant check,
 which counts it as a survivor. The same faulty-macro run on the final
 netlist (``make netlist-mbist-fault``, macro 5) is one of the own checks
 of ``make signoff``.
+
+Faulty macros in the sign-off bench
+-----------------------------------
+
+Mutant 11 survived because every BIST run of the sign-off bench met
+fault-free macros, and a collar that writes and expects only zeros passes
+a fault-free macro. The bench may not reach inside the design, so the
+fault now comes from the macro's model. Sign-off takes the testbench's
+own model of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (``tb/dsb_sram_model.sv``,
+listed under ``[[macro]]``), which behaves as the kit's model until a
+plusarg plants a fault in one macro. The new run ``mbist_faults`` plants a
+data bit stuck at 0 in macro 0, a data bit stuck at 1 in macro 11, an
+address bit held at 0 in macro 6 and a cell that cannot rise in macro 13,
+and expects pass bits 0xD7BE (section Faults found by March C- of the test
+program). Macro 0 is collar 0's, so the mutant makes the collar miss the
+stuck bit.
+
+The run was checked to fail on two bad inputs in scratch copies of the
+RTL outside the repository, in the four-state simulator (seed 1, random
+start state). With every collar ignoring bit 37, which is the planted
+fault ``collar_ignores_bit`` of the sign-off configuration, and with
+mutant 11 planted by hand (``data_q`` of collar 0 held at 0), the run gave
+the same misses:
+
+.. code-block:: text
+
+   MISS mbist_faults: first run, pass bits 0xd7bf, expected 0xd7be
+   MISS mbist_faults: MBIST register reads 0x35efe after the request cleared
+   MISS mbist_faults: second run, pass bits 0xd7bf, expected 0xd7be
+   MISS mbist_faults: MBIST register reads 0x35efe after the second run
+
+The sign-off run of the function checks, ``signoff run
+signoff/yardarm_dsb.toml --only lock,design,bench,coverage,mutants -j 4``,
+drew the same mutants as ``record2``. The new run caught mutant 11, and
+only mutants 3 and 28, equivalent as described above, survive:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 761 s
+   PASS  coverage     3 of 3 items passed, 772 s
+   PASS  mutants      2 of 2 items passed, 1451 s
+     all      93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent)
+     control  100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+   11,all,caught,"test=mbist_faults,sram_stuck_at_0=0_37,...",rtl/dsb_mbist_collar.sv:31: u_mbist.g_collar[0].u_collar.data_q stuck at 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``record2``
+     - This run
+   * - Mutants caught, over all modules
+     - 27 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Lines covered
+     - 98.6% (2,027 of 2,055)
+     - 98.7% (2,029 of 2,055)
+   * - Branches covered
+     - 98.0% (892 of 910)
+     - 98.1% (893 of 910)
+   * - Bench runs
+     - 11
+     - 12, the most that sign-off allows
+
+The run takes 0.44 s in the sign-off's Verilator bench. Its name in the
+bench's items is its plusargs cut at 100 characters, so the fault entry
+names the bench check rather than the run.
