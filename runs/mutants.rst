@@ -446,3 +446,16 @@ only mutants 3 and 28, equivalent as described above, survive:
 The run takes 0.44 s in the sign-off's Verilator bench. Its name in the
 bench's items is its plusargs cut at 100 characters, so the fault entry
 names the bench check rather than the run.
+
+The sign-off faults check was run on the new fault alone, through a
+scratch configuration outside the repository that includes the block's
+files and only that ``[[fault]]`` (``--only faults -j 2``, 509 s). The
+clean copy passed and the copy with the patch failed in the new run:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 509 s
+   collar_ignores_bit: caught by bench:run/test=mbist_faults,...: BENCH FAIL
+
+The 13 earlier faults were not run again, since neither the RTL nor
+their runs changed.
