@@ -457,5 +457,6 @@ clean copy passed and the copy with the patch failed in the new run:
    PASS  faults       1 of 1 items passed, 509 s
    collar_ignores_bit: caught by bench:run/test=mbist_faults,...: BENCH FAIL
 
-The 13 earlier faults were not run again, since neither the RTL nor
-their runs changed.
+The 13 earlier faults were not run again with the new SRAM model. Every
+bench run passed with it in the function checks above, but whether each
+earlier fault is still caught was not checked.
