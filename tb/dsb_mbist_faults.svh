@@ -9,7 +9,6 @@
 
   typedef struct {
     string name;
-    int    fields;
     int    macro;
     int    first;
     int    second;
@@ -19,7 +18,6 @@
     sram_fault_t fault;
     int found;
     fault.name = name;
-    fault.fields = fields;
     fault.macro = -1;
     fault.first = -1;
     fault.second = -1;
