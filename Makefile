@@ -354,13 +354,15 @@ check-shift-capture:
 # The own checks on the final netlist: scan shift, reset from unknown, BIST,
 # the replay of the test program and the SRAM functional-pin patterns, each
 # with its planted faults, the same files replayed with the routed delays
-# at both corners, and the shift capture paths
+# at both corners, the shift capture paths, and equivalence with the RTL,
+# also on a netlist with one gate changed
 final-netlist-checks: gds
 	@$(MAKE) --no-print-directory netlist-checks NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory program-replay program-faults NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory sram-replay sram-faults NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory timed-replays timed-replay-fault NETLIST=$(FLOW)/7_final.v
 	@$(MAKE) --no-print-directory check-shift-capture
+	@$(MAKE) --no-print-directory equivalence-final equivalence-final-fault
 
 signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
 	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
