@@ -127,9 +127,8 @@ EQUIVALENCE_FAULT_DIR = $(FLOW)/equivalence_final_fault
 
 equivalence-final-fault: $(FLOW)/7_final.v
 	@mkdir -p $(EQUIVALENCE_FAULT_DIR)
-	@perl -pe 'if (!$$done && s/^(\s*)sg13g2_nand2_1 (\S+)/$$1sg13g2_nor2_1 $$2/) { $$done = 1; print STDERR "equivalence-final-fault: $$2 is a NOR\n" } \
-	  END { $$? = 1 unless $$done }' $(FLOW)/7_final.v > $(EQUIVALENCE_FAULT_DIR)/7_final_nor.v \
-	  || { echo "equivalence-final-fault: no sg13g2_nand2_1 in $(FLOW)/7_final.v"; exit 1; }
+	@perl -pe 'if (!$$done && s/^(\s*)sg13g2_nand2_1 (\S+)/$$1sg13g2_nor2_1 $$2/) { $$done = 1; print STDERR "equivalence-final-fault: $$2 is a NOR\n" } END { $$? = 1 unless $$done }' \
+	  $(FLOW)/7_final.v > $(EQUIVALENCE_FAULT_DIR)/7_final_nor.v || { echo "equivalence-final-fault: no sg13g2_nand2_1 in $(FLOW)/7_final.v"; exit 1; }
 	$(call run_equivalence,$(EQUIVALENCE_FAULT_DIR)/7_final_nor.v,$(FLOW)/synth/stages,$(EQUIVALENCE_FAULT_DIR)/run,9_final_fault)
 	$(call equivalence_failed,$(EQUIVALENCE_FAULT_DIR)/run,equivalence-final-fault)
 
