@@ -410,7 +410,7 @@ the same misses:
 The sign-off run of the function checks, ``signoff run
 signoff/yardarm_dsb.toml --only lock,design,bench,coverage,mutants -j 4``,
 drew the same mutants as ``record2``. The new run caught mutant 11, and
-only mutants 3 and 28, equivalent as described above, survive:
+only mutants 3 and 28 survive (see the sections on them below):
 
 .. code-block:: text
 
@@ -460,3 +460,126 @@ clean copy passed and the copy with the patch failed in the new run:
 The 13 earlier faults were not run again with the new SRAM model. Every
 bench run passed with it in the function checks above, but whether each
 earlier fault is still caught was not checked.
+
+Mutant 28 and the equivalence check
+-----------------------------------
+
+Mutant 28 is not equivalent in the sense used above. Inverting the clock
+into the gate of C1 queue entry 14 makes the entry load at the falling
+edge of ``clk``, half a period (4.35 ns) before the clean entry. In a
+zero-delay simulation the entry's enable and data are stable through the
+cycle, so it ends each cycle with the same value, and no bench of that
+kind can see the change. In a layout the path into the entry has half a
+period for setup and a hold check against the falling edge. The mutation
+is a timing change, and the equivalence check of a netlist is where the
+flow must reject it.
+
+``make equivalence-mutant28`` plants the mutation with
+``tests/mutants/28_queue_entry_clock_inverted.patch`` on a copy of the RTL
+in ``build/flow/mutants/28/src``, synthesizes it with the project's
+synthesis script, and runs the same recipe as ``make equivalence`` with
+that netlist against the clean RTL. The netlist has an inverter
+(``u_c1.u_queue.g_entry[14].u_gate._03_``) in front of the gate's clock
+pin. The target then runs the recipe on the clean synthesized netlist.
+It passes when the clean netlist passes and the mutant's run ends with a
+difference (exit 1) or with no answer because no relation between the
+registers of the two designs was found (exit 2). A refused job or a
+crash fails it.
+
+The run ``equiv1`` (on the copy of the ``record2`` build) ran
+``make -o build/flow/synth/yardarm_dsb.v equivalence-mutant28 THREADS=4``,
+which gave the results below. The checker's own lines are in the tools folder's log
+excerpts (Equivalence runs, section Mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Wall time
+     - Peak memory
+   * - Synthesized with mutant 28
+     - no answer (exit 2), no relation between the registers found
+     - 941 s
+     - 2,741 MB
+   * - Synthesized from the clean RTL
+     - proved equal (exit 0), 5,291 of 5,291 compare points
+     - 21 s
+     - 1,814 MB
+
+.. code-block:: text
+
+   equivalence: exit 2 after 941 s
+   equivalence: exit 0 after 21 s
+   equivalence-mutant28 clean netlist: PASS
+   equivalence-mutant28: PASS, the flow's check rejects the mutant netlist and passes the clean one
+
+The whole target took 977 s with synthesis. An earlier run of the same
+target, before its synthesis step became the shared recipe, gave the same
+results in 976 s. The flow's own check rejects
+the netlist, because only exit 0 passes, but the checker gives no answer
+rather than a difference, and it does not name the entry. Its first pass
+on the synthesis stages left 81,331 compare points undecided, against
+none on the clean netlist. A zero-delay comparison cannot show a
+difference that may not exist at zero delay, so no answer is the
+expected end. Sign-off's mutant check still counts mutant 28 as a
+survivor, and only a check of a netlist built from the mutated RTL
+rejects it.
+
+Mutant 3 and the equivalence check
+----------------------------------
+
+Mutant 3 was argued equivalent above by reading and a probe.
+``make equivalence-mutant3`` tries to prove it with the equivalence
+checker. It plants ``tests/mutants/3_st_read_conflict_row_bit.patch`` on
+a copy of the RTL in ``build/flow/mutants/3/src`` and runs two jobs, both
+with ``scan_en`` at 0 and the project's resets held for two cycles:
+
+1. ``dsb_buffer`` alone, the clean RTL's reference against the planted
+   module synthesized alone, with ``clk`` and ``rst_n``. Its 5,824
+   compare points are the outputs, the register inputs and the macro
+   pins, and its inputs are free.
+2. The whole design, synthesized from the planted copy with the project's
+   synthesis script, against the clean RTL, with the same recipe as
+   ``make equivalence``.
+
+The target passes only when the second job proves the design equal
+(exit 0). Both candidates are synthesized because the checker does not
+read the planted RTL as a candidate. On the run ``equiv1``,
+``make equivalence-mutant3 THREADS=4`` failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Result
+     - Wall time
+     - Peak memory
+   * - ``dsb_buffer``
+     - not equal (exit 1), ``st_rd_ready`` differs in frame 5 of the trace
+     - 3 s
+     - 216 MB
+   * - Whole design
+     - no answer (exit 2), no relation between the registers found
+     - 954 s
+     - 2,944 MB
+
+.. code-block:: text
+
+   equivalence: exit 1 after 3 s
+   equivalence: exit 2 after 954 s
+   equivalence-mutant3: dsb_buffer exit 1, whole design exit 2
+   equivalence-mutant3: FAIL (exit 2)
+
+The whole target took 974 s. The module differs, as expected, because
+its free inputs can present a streamer read of half 0 in the cycle of a
+write to half 0, which is where the mutant acts. Whether the whole design
+can reach that cycle needs an invariant over the sequencer's half states,
+ingest, C1, C2 and the streamer, and the checker found none within its
+budget. No reachable case was found either, by the checker or by the
+probe described above, so no test could be written.
+
+Mutant 3 therefore stays a survivor. It is not proved equivalent, the
+checker gave no answer on the whole design, and the reading and the
+probe are all that support it. ``make equivalence-mutant3`` stays in as a
+listed miss and fails until a proof is found.

@@ -107,3 +107,135 @@ simulated. The routed netlist with its clock trees has not been run yet.
 As a trial, the clock of three flops of chain 2 was passed through four
 buffers in a copy of the netlist, and the scan check still passed, so the
 simulator did not lose bits behind the extra buffers.
+
+Equivalence of the final netlist
+================================
+
+The final netlist (``build/flow/7_final.v``) has the clock trees, the
+repair behind them, the routed ECO's buffers and resized cells and the
+antenna diodes that the placed netlist lacks. Sign-off's ``rtl`` check of
+the ``record2`` layout compared it with the RTL and proved 61,808 of its
+61,814 compare points. The other six rest on 20,000 random cycles, as its
+report says:
+
+.. code-block:: text
+
+   not a full proof: 6 of 61814 compare points rest on 20000 random cycles (u_c1.u_roots.g_entry[0].value_q[10], u_c1.u_roots.g_entry[0].value_q[11], u_c1.u_roots.g_entry[0].value_q[18] and 3 more)
+
+Its list of points names bits 10, 11 and 18 of
+``u_c1.u_roots.g_entry[0].value_q`` and ``u_c1.u_roots.g_entry[1].value_q``,
+the two entries of the C1 root store, each behind its own clock gate.
+
+``make equivalence-final`` proves the final netlist equal to the RTL with
+the equivalence checker, by the same recipe as ``make equivalence`` on the
+placed netlist. ``scan_en`` is held at 0, ``scan_out`` is taken off the
+reference and off a copy of the netlist, the three resets are held for
+two cycles of every clock, and registers are free, so that the claim is
+about the outputs and the macro pins in every cycle after reset. Values
+that the RTL leaves open may take any value in the netlist, as in
+sign-off's own comparison. The target is one of the own final-netlist
+checks of ``make signoff``, and only exit 0 passes. It needs the
+synthesis stages in ``build/flow/synth/stages`` as hints.
+
+Run ``equiv1``
+--------------
+
+The run ``equiv1`` took a copy of the build of ``record2`` (the signed-off
+layout, synthesized from commit ``43d7f26``) and ran the targets below on
+4 threads, one at a time, for example with ``make -o
+build/flow/7_final.v equivalence-final THREADS=4``. Make was given ``-o``
+with the netlist, so that it used the copy as it was and rebuilt nothing. Times
+and memory are those that the checker reports. Its own lines are kept in
+the tools folder's log excerpts (Equivalence runs, section Final netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target and netlist
+     - Result
+     - Compare points
+     - Wall time
+     - Peak memory
+   * - ``equivalence``, ``4_3_place.v``
+     - proved equal (exit 0)
+     - 5,291 of 5,291, 0 open
+     - 21 s
+     - 1,821 MB
+   * - ``equivalence-final``, ``7_final.v``
+     - proved equal (exit 0)
+     - 5,291 of 5,291, 0 open
+     - 298 s
+     - 1,812 MB
+   * - ``equivalence-final-fault``, ``7_final.v`` with one NAND made a NOR
+     - not equal (exit 1), so the target passes
+     - 5,291 of 5,291, 1 difference
+     - 103 s
+     - 1,815 MB
+
+The figures are from the last run of each target at the committed
+recipe. An earlier run of the same jobs took 16 s, 275 s and 83 s.
+
+.. code-block:: text
+
+   equivalence-final: final netlist against the RTL
+   equivalence: exit 0 after 298 s
+   equivalence: 5291 compare points of 5291 compared, 0 differences, 1812 MB peak
+   equivalence-final: PASS
+
+The 5,291 compare points are the 93 outputs, 654 register inputs of the
+reference and the 4,544 pins of the sixteen macros. The nine cells of the
+netlist that only load a net, and so are left out, are the antenna
+diodes. The budget of 1,200 s is four times the run's time on 4 threads,
+and the job needs under 2 GB. ``make signoff`` runs it with
+``THREADS=8``, which was not timed.
+
+Whether the root store's bits are proved
+----------------------------------------
+
+The proof covers ``u_c1.u_roots.g_entry[0].value_q`` and
+``g_entry[1].value_q`` as far as any output or macro pin can see them,
+from reset on, which is the claim that the random cycles stood in for. It
+does not compare those bits one by one. With free registers the checker
+pairs no register of the netlist with one of the RTL, and its report has
+no compare point for each bit, so it cannot be read from the report that
+the six bits were proved equal as registers.
+
+A register-by-register comparison was tried by hand on the same inputs.
+The checker refuses it while values that the RTL leaves open may take any
+value. Without that allowance it found registers of the final netlist
+with no partner (copies or cloned clock gates) and gave no answer (exit
+2) after 495 s.
+
+Before the search that found the proof, the checker's first pass on the
+synthesis stages left 17 internal points of the stages undecided. The
+stages only guide the search and are not part of the result.
+
+Seen to fail
+------------
+
+``make equivalence-final-fault`` makes a copy of the final netlist in
+which the first ``sg13g2_nand2_1`` (instance ``_3688_`` in this layout)
+is a ``sg13g2_nor2_1``, and passes only when the same recipe ends with
+exit 1 and lists a difference. On ``equiv1`` the checker found one, at a
+macro pin:
+
+.. code-block:: text
+
+   equivalence-final-fault: _3688_ is a NOR
+   equivalence: exit 1 after 104 s
+   equivalence: 5291 compare points of 5291 compared, 1 differences, 1815 MB peak
+   equivalence-final-fault: 1 differences, first at u_buffer.g_macro[0].u_sram.u_macro.A_WEN in frame 40
+   equivalence-final-fault: PASS, the check failed as expected
+
+The report marks the trace of the difference incomplete, and the cell it
+suspects is not the changed one, so take the location from the changed
+instance. The target is also part of ``make signoff``.
+
+What was not run
+----------------
+
+The targets ran on a copy of the signed-off build, not inside a whole
+``make signoff``, and not on a layout rebuilt from this commit. The
+check holds ``scan_en`` at 0, so shift and capture are not compared.
+Glitches on clocks and resets and the clock crossings are not checked,
+and the macros are compared at their pins only.
