@@ -296,7 +296,8 @@ RELEASE_BASE ?=
 compare-release:
 	@test -n "$(RELEASE_BASE)" || { echo "compare-release: set RELEASE_BASE to the earlier hand-off folder"; exit 1; }
 	@mkdir -p $(REPORTS)
-	@python3 scripts/compare_release.py $(RELEASE_BASE) $(HANDOFF) --report $(REPORTS)/compare_release.txt
+	@python3 scripts/compare_release.py $(RELEASE_BASE) $(HANDOFF) --report $(REPORTS)/compare_release.txt > /dev/null
+	@python3 scripts/compare_release.py $(RELEASE_BASE) $(HANDOFF) --summary
 
 # Routed delays for the timed replays, one corner a run. Sign-off extracts
 # the slow corner at 1.12 times the nominal capacitance and the fast

@@ -4,9 +4,10 @@
 # Usage: compare_release.py OLD_HANDOFF NEW_HANDOFF [--report FILE]
 # Compares the abstract, the timing models, the scan chain definition and
 # the test program files of two hand-off folders, and lists every
-# difference. A timing arc counts as moved when some point of its tables
-# moved by more than 10 ps and by more than 2%. Stops with an error when a
-# file is missing or a line can't be read.
+# difference. A timing table counts as moved when some point of it moved
+# by more than 10 ps and by more than 2%. Each mode and corner also gets
+# the moves at the chip's operating point, by port and kind of arc. Stops
+# with an error when a file is missing or a line can't be read.
 import argparse
 import bisect
 import hashlib
@@ -19,6 +20,10 @@ MODES = ["func", "shift", "bist"]
 CORNERS = ["slow", "typ", "fast"]
 MOVE_NS = 0.010
 MOVE_FRACTION = 0.02
+
+# The chip's operating point: slews of 0.1 ns and 20 fF on each output
+OPERATING_POINT = {"input_net_transition": 0.1, "related_pin_transition": 0.1,
+                   "constrained_pin_transition": 0.1, "total_output_net_capacitance": 0.02}
 
 
 def fail(message):
@@ -123,6 +128,10 @@ def read_liberty(path):
     for match in re.finditer(r"lu_table_template\((\w+)\)\s*\{(.*?)\}", text, re.S):
         body = match.group(2)
         indexes = {}
+        for axis in ("variable_1", "variable_2"):
+            found = re.search(axis + r"\s*:\s*(\w+)", body)
+            if found:
+                indexes[axis] = found.group(1)
         for axis in ("index_1", "index_2"):
             found = re.search(axis + r'\("([^"]*)"\)', body)
             if found:
@@ -219,6 +228,38 @@ def lookup(table, first, second):
     return top * (1 - weight_1) + bottom * weight_1
 
 
+def at_operating_point(table):
+    point = []
+    for axis in ("variable_1", "variable_2"):
+        variable = table["indexes"].get(axis)
+        if variable is not None and variable not in OPERATING_POINT:
+            fail(f"table {table['kind']} has an unknown variable {variable}")
+        point.append(OPERATING_POINT.get(variable, 0.0))
+    return lookup(table, *point)
+
+
+def family_of(pin):
+    return re.sub(r"\[\d+\]", "[*]", pin)
+
+
+def arc_class(key):
+    pin, related, kind, sense, table = key
+    family = family_of(pin)
+    if "transition" in table:
+        what = "output transition"
+    elif kind.startswith("setup") or kind.startswith("recovery"):
+        what = "setup"
+    elif kind.startswith("hold") or kind.startswith("removal"):
+        what = "hold"
+    elif "clock_tree_path" in kind:
+        what = "clock tree latency"
+    elif kind in ("min_pulse_width", "minimum_period"):
+        what = kind.replace("_", " ")
+    else:
+        what = "clock to output" if related else "delay"
+    return family, what
+
+
 def table_points(table):
     index_1 = table["indexes"].get("index_1", [0.0])
     index_2 = table["indexes"].get("index_2", [0.0])
@@ -238,11 +279,12 @@ def arc_name(key):
     return f"{source}{pin} {kind}{' ' + sense if sense else ''} {table}"
 
 
-def compare_view(old_path, new_path, out):
+def compare_view(old_path, new_path, out, summary):
     old_arcs, old_pins = read_liberty(old_path)
     new_arcs, new_pins = read_liberty(new_path)
     moved = []
     largest = (0.0, None)
+    classes = {}
     for key in sorted(set(old_arcs) | set(new_arcs)):
         if key not in new_arcs:
             moved.append((key, "removed", 0.0, 0.0))
@@ -257,6 +299,15 @@ def compare_view(old_path, new_path, out):
             if abs(change) > abs(worst[0]):
                 worst = (change, before, value)
         change, before, after = worst
+        operating_before = at_operating_point(old_arcs[key])
+        operating_after = at_operating_point(new_arcs[key])
+        operating = operating_after - operating_before
+        entry = classes.setdefault(arc_class(key), [0, 0, 0.0, 0.0])
+        entry[0] += 1
+        if abs(operating) > MOVE_NS and abs(operating) > MOVE_FRACTION * abs(operating_before):
+            entry[1] += 1
+        entry[2] = min(entry[2], operating)
+        entry[3] = max(entry[3], operating)
         if abs(change) > abs(largest[0]):
             largest = (change, key)
         if abs(change) > MOVE_NS and abs(change) > MOVE_FRACTION * abs(before):
@@ -270,29 +321,54 @@ def compare_view(old_path, new_path, out):
             continue
         for field in sorted(set(before) | set(after)):
             a, b = before.get(field), after.get(field)
-            if a is None or b is None or abs(a - b) > 0.02 * max(abs(a), 1e-9):
-                pin_changes.append(f"pin {pin} {field} {a} -> {b}")
+            floor = 0.01 if field == "max_transition" else 0.001
+            if a is None or b is None or (abs(a - b) > MOVE_FRACTION * abs(a) and abs(a - b) > floor):
+                pin_changes.append((pin, field, a, b))
     name = new_path.stem.replace(DESIGN + "_", "")
     out.append(f"  {name}: {len(new_arcs)} tables ({len(old_arcs)} before), {len(moved)} moved past 2% and 10 ps, "
                f"largest change {largest[0] * 1000:+.1f} ps"
                + (f" ({arc_name(largest[1])})" if largest[1] else ""))
+    moved_classes = {name: entry for name, entry in classes.items() if entry[1]}
+    out.append(f"    at 0.1 ns slews and 20 fF: {sum(entry[1] for entry in classes.values())} tables moved, "
+               f"in {len(moved_classes)} of {len(classes)} classes")
+    for (family, what), (count, moved_count, low, high) in sorted(moved_classes.items()):
+        out.append(f"      {family} {what}: {moved_count} of {count} moved, {low * 1000:+.1f} to {high * 1000:+.1f} ps")
+    if summary:
+        changed = {}
+        for key, how, _, _ in moved:
+            if how != "moved":
+                name = f"{key[1]} -> {family_of(key[0])} {key[2]}"
+                changed[(name, how)] = changed.get((name, how), 0) + 1
+        for (name, how), count in sorted(changed.items()):
+            out.append(f"    {name}: {count} tables {how}")
+        moved = []
+    else:
+        out.append("    every table with a point moved past 2% and 10 ps:")
     for key, how, before, after in moved:
         if how == "moved":
             out.append(f"    {arc_name(key)}: {before:.4f} -> {after:.4f} ns ({(after - before) * 1000:+.1f} ps)")
         else:
             out.append(f"    {arc_name(key)}: {how}")
-    for change in pin_changes:
-        out.append(f"    {change}")
+    if summary:
+        families = {}
+        for pin, field, a, b in pin_changes:
+            entry = families.setdefault((family_of(pin), field), [])
+            entry.append((b or 0.0) - (a or 0.0))
+        for (family, field), changes in sorted(families.items()):
+            out.append(f"    pin {family} {field}: {len(changes)} changed, {min(changes):+.4f} to {max(changes):+.4f}")
+    else:
+        for pin, field, a, b in pin_changes:
+            out.append(f"    pin {pin} {field} {a} -> {b}")
     return len(moved) + len(pin_changes)
 
 
-def compare_views(old_dir, new_dir, out):
+def compare_views(old_dir, new_dir, out, summary):
     out.append("Timing models (worst point of each table, the old table read at the new table's points)")
     total = 0
     for mode in MODES:
         for corner in CORNERS:
             name = f"{DESIGN}_{mode}_{corner}.lib"
-            total += compare_view(old_dir / name, new_dir / name, out)
+            total += compare_view(old_dir / name, new_dir / name, out, summary)
     out.append(f"  {total} differences")
     return total
 
@@ -394,11 +470,12 @@ def main():
     parser.add_argument("old", type=pathlib.Path)
     parser.add_argument("new", type=pathlib.Path)
     parser.add_argument("--report", type=pathlib.Path)
+    parser.add_argument("--summary", action="store_true", help="leave out the list of moved tables")
     arguments = parser.parse_args()
     out = [f"compare-release: {arguments.old} against {arguments.new}"]
     totals = {
         "abstract": compare_abstract(arguments.old, arguments.new, out),
-        "timing models": compare_views(arguments.old, arguments.new, out),
+        "timing models": compare_views(arguments.old, arguments.new, out, arguments.summary),
         "scan chains": compare_chains(arguments.old, arguments.new, out),
         "test program": compare_program(arguments.old, arguments.new, out),
     }
