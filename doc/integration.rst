@@ -18,9 +18,11 @@ What the chip provides
      - 115 MHz in functional and BIST use; the scan tester's 25 MHz clock
        in shift, in phase with ``ring_clk``
    * - Ring clock ``ring_clk``
-     - 25 MHz, asynchronous to ``clk`` outside scan
+     - 25 MHz, asynchronous to ``clk`` outside scan; never slower than
+       16.4 MHz (a period of 7 ``clk`` periods)
    * - ``tck``
-     - up to 20 MHz; the chip's TAP path retimes ``tdo`` and ``tdo_en`` on
+     - up to 20 MHz, and never slower than 3/8 of ``ring_clk`` (9.4 MHz
+       at 25 MHz); the chip's TAP path retimes ``tdo`` and ``tdo_en`` on
        the falling edge of ``tck``, as IEEE 1149.1 requires at the pin
    * - Input drive and output load
      - every input driven like ``sg13g2_buf_4``, every output loaded with
@@ -269,3 +271,233 @@ The test program for the chip's tester is described in
 the Makefile. The TAP instructions, the MBIST register and test mode are
 specified in :doc:`interface` (sections TAP, Memory BIST and Scan and test
 mode).
+
+Releases
+--------
+
+A release is one commit. You build its hand-off from a clean checkout of
+that commit with ``make signoff SIGNOFF_FLAGS=--release`` followed by
+``make handoff``. The flow gives the same layout from the same files, so
+the hand-off matches the one recorded for the release, file for file,
+apart from the GDS time stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run record
+   * - 1.1
+     - the commit named in the README
+     - ``runs/release11.rst``
+   * - 1.0
+     - ``1474d6c``
+     - ``runs/release.rst``
+
+``make compare-release RELEASE_BASE=FOLDER`` compares the hand-off in
+``build/handoff`` with an earlier one: the abstract's size, pins, shapes
+and obstructions, every table of the nine timing models, the scan chains
+and the test program files. It prints a summary and writes every timing
+table that moved into ``build/flow/reports/compare_release.txt``. The
+figures below come from that comparison of release 1.1 with a hand-off
+of release 1.0 built from its own checkout, whose files matched the
+release 1.0 manifest apart from the GDS time stamp.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Where
+     - Why
+   * - The BIST pass bits are no longer cleared by ``rst_n``, and
+       Capture-DR of MBIST shows done from the TAP's own record of done,
+       which rises and falls with the pass bits it took
+     - ``rtl/dsb_mbist_collar.sv``, ``rtl/dsb_tap.sv``
+     - Design review DR-22. A Capture-DR at the ``tck`` edge where done
+       arrived read done with pass bits of 0 after a good run, and
+       ``rst_n`` cleared the pass bits while the TAP could still take
+       them. The ``reset_sweep`` run's BIST result sweep failed in 1 of
+       50 cases without a reset and in 7 of 24 across ``rst_n`` before
+       the fix, and passes in all 30 cases after it.
+   * - Assertions on the bundled data of the four clock-crossing
+       handshakes and on the ring node's use of the TAP command
+     - ``rtl/dsb_ring_node.sv``, ``rtl/dsb_tap.sv``,
+       ``rtl/dsb_ring_core_side.sv``
+     - Design review DR-16 and DR-20, whose old behaviour the sign-off
+       faults ``tap_command_reset`` and ``ring_read_unqualified`` plant.
+       Synthesis leaves assertions out, so no gate changed.
+   * - The routed ECO's last repair keeps a margin of 25% on loads
+     - ``flow/eco.tcl``
+     - One flop output came to 302.6 fF against its limit of 300 fF at
+       sign-off's slow corner (run ``record2a``, check ``electrical``).
+   * - Every signal pin is placed where release 1.0 had it
+     - ``flow/pins.tcl``, ``flow/floorplan.tcl``
+     - The pin placer moves pins whenever the netlist changes. After the
+       BIST fix it had moved 284 of the 304 signal pins.
+   * - The four test program files open with one vector that holds every
+       clock low under all three resets
+     - ``tests/program/make_program.py``, ``tests/sram/sram_stil.py``
+     - The ring file clocked ``clk`` and ``ring_clk`` 5 ns after applying
+       the resets. In the replay with the slow corner's delays, 728
+       registers and clock gates saw their data change from unknown to
+       the reset values within their setup time of that first edge
+       (``runs/timed_replays.rst``).
+   * - The lowest ``ring_clk`` and ``tck`` are stated, as in What the
+       chip provides
+     - ``doc/interface.rst``
+     - The interface gave only the rated clocks. The limits keep the
+       handshakes between clocks safe after minimum-length resets, and
+       the ``tap`` run now checks the TAP access bound at five ratios
+       within them (``runs/tap_ratios.rst``).
+
+No constraint file changed. The hand-off SDC files differ from release
+1.0's only in the register that each port budget's ``-reference_pin``
+names, which the flow takes from the new clock tree, so every budget is
+the same.
+
+The RTL change touches 16 flops and one capture source, but the layout
+was built again from synthesis: placement, the clock trees, timing
+repair, hold buffers and the scan chains are new. What follows comes from
+that.
+
+Abstract
+~~~~~~~~
+
+The LEF is identical to release 1.0's in size (5685.12 by 1421.28 um),
+in its 304 signal pins and two supply pins with their layers, positions
+and sizes, and in its obstructions on Metal1 to Metal5. The chip's
+routing to the block and its power taps stay as they are.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model still has the same ports and arcs, except that the setup and
+hold arcs of ``scan_in[0]`` and ``scan_in[2]`` moved from ``ring_clk`` to
+``clk`` and those of ``scan_in[4]`` to ``scan_in[7]`` from ``clk`` to
+``ring_clk``, because those chains now begin with a register of the
+other clock. In shift both clocks
+come from the tester's one clock, so the chip sees no change there.
+
+In every mode and corner about a thousand of the 1,652 tables (1,660 in
+``shift``) have a point that moved by more than 2% and 10 ps, mostly at
+the tables' far ends (2.5 pF loads and 2.5 ns slews). The table below
+reads each table of the ``func`` models at 0.1 ns slews and 20 fF and
+gives the range of the moves of each group of arcs that moved past 2% and
+10 ps, with the output load taken as 20 fF on top of the block's own net
+at the port. A negative change of any of these arcs is in the chip's
+favour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 30
+
+   * - Ports
+     - Arc
+     - Slow (ps)
+     - Fast (ps)
+     - Cause
+   * - ``lane_data``
+     - setup, hold
+     - -1,229 to +109, -70 to +1,124
+     - -452 to +51, -38 to +403
+     - new placement of the lane receivers' first registers and new hold
+       buffers; a bit whose setup fell and whose hold rose has a shorter
+       path into the block than before
+   * - ``lane_valid``, ``lane_start``
+     - setup, hold
+     - -487 to +328, -31 to +168
+     - -180 to +166, -42 to +37
+     - as ``lane_data``
+   * - ``axis_tready``
+     - setup, hold
+     - -803, +263
+     - -292, +72
+     - new placement of the streamer
+   * - ``axis_tdata``, ``axis_tid``, ``axis_tuser``, ``axis_tlast``,
+       ``axis_tvalid``
+     - clock to output, transition
+     - -388 to +170, -121 to +11
+     - -183 to +33, -50 to +5
+     - new placement of the streamer's output registers and their buffers
+   * - ``ring_in_data``, ``ring_in_frame``
+     - setup, hold
+     - -308 to +1,932, -970 to 0
+     - -123 to +771, -360 to 0
+     - new placement and repair of the ring node's input paths; the ring
+       budget is 20 ns
+   * - ``ring_out_data``, ``ring_out_frame``
+     - clock to output, transition
+     - -737 to +173, -1,267 to 0
+     - -527 to +60, -1,014 to 0
+     - new placement and buffering of the ring node's outputs
+   * - ``tdi``, ``tms``, ``trst_n``
+     - setup, hold
+     - 0 to +845, -399 to +48
+     - 0 to +326, -132 to +60
+     - new placement of the TAP; the TAP budget is 25 ns
+   * - ``tdo``, ``tdo_en``
+     - clock to output, transition
+     - 0 to +715, -92 to 0
+     - 0 to +309, -36 to +19
+     - as ``tdi``
+   * - ``rst_n``, ``ring_rst_n``
+     - recovery (setup)
+     - -2,734, -780
+     - -1,086, -355
+     - new reset buffer trees to the release synchronizers
+   * - ``scan_in``, ``scan_out``
+     - setup, hold, clock to output, transition
+     - -581 to +693, -1,625 to +2,006, -593 to +536
+     - -225 to +266, -600 to +774, -208 to +330
+     - the chains were stitched again by location, so each port meets
+       another register
+   * - ``clk``, ``ring_clk``, ``tck``
+     - clock tree latency
+     - 0 to +185
+     - 0 to +62
+     - new clock trees
+   * - ``clk``, ``ring_clk``, ``tck``
+     - minimum period, pulse width
+     - -537 to +1,405
+     - -281 to +600
+     - each clock's worst internal path in the new layout; each is met
+       with the slack of the run record
+
+The ``shift`` and ``bist`` models move as the ``func`` models do, except
+for their minimum period arcs, which follow their own worst paths.
+
+Scan chain definition and test program
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sixteen chains keep their ports and lengths (1,183 for chains 0 to 6
+and 1,182 for 7 to 15), but every chain's order changed, because the
+chains are stitched by location. They hold four lockup latches instead
+of two (in chains 4 to 7 instead of 0 and 2). The sixteen BIST pass
+flops, which lost their reset, have new names
+(``pass_q$_DFFE_PP_`` for ``pass_q$_DFFE_PN0P_``).
+
+All four STIL files changed. Each opens with the new power-up vector, and
+the scan and SRAM files now also apply ``rst_n`` and ``ring_rst_n`` in it.
+The scan and SRAM files carry the new chain order. The MBIST and ring
+files differ only in the power-up vector and the vector count.
+
+What you must redo
+~~~~~~~~~~~~~~~~~~
+
+* Replace the GDS, DEF, netlist, SPEF, SDC files and the nine timing
+  models. The LEF may be replaced too, but it is identical.
+* Time the chip again with the new models, or with the new netlist and
+  SPEF, in every mode and at every corner. The port arcs above moved by
+  up to 2.0 ns at the slow corner.
+* Run the chip's DRC and LVS again with the new GDS.
+* Take the new chain definition and the four new STIL files into the test
+  flow. Patterns made from release 1.0's chains will not work.
+* Keep ``ring_clk`` at 16.4 MHz or faster and ``tck`` at 3/8 of
+  ``ring_clk`` or faster.
+* Read the MBIST register as the interface now states it: after
+  ``rst_n`` alone the pass bits keep the last run's result while done
+  reads 0.

@@ -10,6 +10,7 @@
 # with an error when a file is missing or a line can't be read.
 import argparse
 import bisect
+import difflib
 import hashlib
 import pathlib
 import re
@@ -21,7 +22,8 @@ CORNERS = ["slow", "typ", "fast"]
 MOVE_NS = 0.010
 MOVE_FRACTION = 0.02
 
-# The chip's operating point: slews of 0.1 ns and 20 fF on each output
+# The chip's operating point: slews of 0.1 ns and 20 fF on each output,
+# added to the block's own net
 OPERATING_POINT = {"input_net_transition": 0.1, "related_pin_transition": 0.1,
                    "constrained_pin_transition": 0.1, "total_output_net_capacitance": 0.02}
 
@@ -230,11 +232,15 @@ def lookup(table, first, second):
 
 def at_operating_point(table):
     point = []
-    for axis in ("variable_1", "variable_2"):
+    for axis, index in (("variable_1", "index_1"), ("variable_2", "index_2")):
         variable = table["indexes"].get(axis)
         if variable is not None and variable not in OPERATING_POINT:
             fail(f"table {table['kind']} has an unknown variable {variable}")
-        point.append(OPERATING_POINT.get(variable, 0.0))
+        value = OPERATING_POINT.get(variable, 0.0)
+        # A load axis starts at the block's own net on the port
+        if variable == "total_output_net_capacitance":
+            value += table["indexes"][index][0]
+        point.append(value)
     return lookup(table, *point)
 
 
@@ -451,16 +457,22 @@ def compare_program(old_dir, new_dir, out):
             out.append(f"  {file_name}: identical ({new['vectors']} vector statements)")
             continue
         differences += 1
-        changed = sum(1 for a, b in zip(old["lines"], new["lines"]) if a != b) + abs(len(old["lines"]) - len(new["lines"]))
-        out.append(f"  {file_name}: differs, {changed} of {len(new['lines'])} lines; signals "
-                   f"{'same' if old['signals'] == new['signals'] else 'differ'}; vector statements "
+        removed = added = 0
+        shown = []
+        for line in difflib.unified_diff(old["lines"], new["lines"], lineterm="", n=0):
+            if line.startswith(("---", "+++", "@@")):
+                continue
+            if line.startswith("-"):
+                removed += 1
+            elif line.startswith("+"):
+                added += 1
+            if len(shown) < 6:
+                shown.append(line[:100])
+        out.append(f"  {file_name}: differs, {removed} lines removed and {added} added of {len(new['lines'])}; "
+                   f"signals {'same' if old['signals'] == new['signals'] else 'differ'}; vector statements "
                    f"{old['vectors']} -> {new['vectors']}")
-        shown = 0
-        for number, (a, b) in enumerate(zip(old["lines"], new["lines"]), 1):
-            if a != b and shown < 4:
-                out.append(f"    line {number}: {a.strip()[:100]}")
-                out.append(f"           now: {b.strip()[:100]}")
-                shown += 1
+        for line in shown:
+            out.append(f"    {line}")
     out.append(f"  {differences} files differ")
     return differences
 
