@@ -9,16 +9,16 @@ yardarm_dsb,bench_stream_window_end_ns,518251
 yardarm_dsb,bench_stream_window_ingest_bytes_per_lane_min,480
 yardarm_dsb,bench_stream_window_lane_cycles_per_byte,8
 yardarm_dsb,bench_stream_window_start_ns,484867
-yardarm_dsb,cell_area_um2,1.89008e+06
+yardarm_dsb,cell_area_um2,1.87471e+06
 yardarm_dsb,core_area_um2,7.92301e+06
 yardarm_dsb,die_area_um2,8.08015e+06
-yardarm_dsb,excepted_endpoints,38804
+yardarm_dsb,excepted_endpoints,38812
 yardarm_dsb,exceptions,23
-yardarm_dsb,hold_slack_ns,0.069071
+yardarm_dsb,hold_slack_ns,0.044142
 yardarm_dsb,max_delays_ns,48.695
 yardarm_dsb,period_ns,8.695
-yardarm_dsb,power_mw,123.889
-yardarm_dsb,setup_slack_ns,0.913775
+yardarm_dsb,power_mw,120.863
+yardarm_dsb,setup_slack_ns,1.21836
 yardarm_dsb,synth_cells,68245
-yardarm_dsb,timed_endpoints,198485
-yardarm_dsb,wire_length_um,6.79951e+06
+yardarm_dsb,timed_endpoints,198488
+yardarm_dsb,wire_length_um,6.98082e+06
