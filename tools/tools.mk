@@ -122,14 +122,15 @@ equivalence-final: $(FLOW)/7_final.v
 	$(call equivalence_passed,$(EQUIVALENCE_FINAL_DIR),equivalence-final)
 
 # The final-netlist check must fail on a copy of the netlist in which the
-# first two-input NAND is a NOR
+# output buffer of axis_tvalid is an inverter. A gate deep in the logic
+# can leave the checker without an answer, which is no proof of a fault.
 EQUIVALENCE_FAULT_DIR = $(FLOW)/equivalence_final_fault
 
 equivalence-final-fault: $(FLOW)/7_final.v
 	@mkdir -p $(EQUIVALENCE_FAULT_DIR)
-	@perl -pe 'if (!$$done && s/^(\s*)sg13g2_nand2_1 (\S+)/$$1sg13g2_nor2_1 $$2/) { $$done = 1; print STDERR "equivalence-final-fault: $$2 is a NOR\n" } END { $$? = 1 unless $$done }' \
-	  $(FLOW)/7_final.v > $(EQUIVALENCE_FAULT_DIR)/7_final_nor.v || { echo "equivalence-final-fault: no sg13g2_nand2_1 in $(FLOW)/7_final.v"; exit 1; }
-	$(call run_equivalence,$(EQUIVALENCE_FAULT_DIR)/7_final_nor.v,$(FLOW)/synth/stages,$(EQUIVALENCE_FAULT_DIR)/run,9_final_fault)
+	@perl -0pe '$$done = s/sg13g2_buf_\d+ (\S+) \(\.A\((\S+)\),(\s*)\.X\(axis_tvalid\)\)/sg13g2_inv_1 $$1 (.A($$2),$$3.Y(axis_tvalid))/; print STDERR "equivalence-final-fault: the output buffer of axis_tvalid is an inverter\n" if $$done; END { $$? = 1 unless $$done }' \
+	  $(FLOW)/7_final.v > $(EQUIVALENCE_FAULT_DIR)/7_final_fault.v || { echo "equivalence-final-fault: no output buffer on axis_tvalid in $(FLOW)/7_final.v"; exit 1; }
+	$(call run_equivalence,$(EQUIVALENCE_FAULT_DIR)/7_final_fault.v,$(FLOW)/synth/stages,$(EQUIVALENCE_FAULT_DIR)/run,9_final_fault)
 	$(call equivalence_failed,$(EQUIVALENCE_FAULT_DIR)/run,equivalence-final-fault)
 
 # Mutants that the testbench cannot kill, each planted by its patch in
