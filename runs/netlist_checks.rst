@@ -167,6 +167,7 @@ the tools folder's log excerpts (Equivalence runs, section Final netlist).
      - 298 s
      - 1,812 MB
    * - ``equivalence-final-fault``, ``7_final.v`` with one NAND made a NOR
+       (the first form of the fault)
      - not equal (exit 1), so the target passes
      - 5,291 of 5,291, 1 difference
      - 103 s
@@ -213,10 +214,10 @@ stages only guide the search and are not part of the result.
 Seen to fail
 ------------
 
-``make equivalence-final-fault`` makes a copy of the final netlist in
-which the first ``sg13g2_nand2_1`` (instance ``_3688_`` in this layout)
-is a ``sg13g2_nor2_1``, and passes only when the same recipe ends with
-exit 1 and lists a difference. On ``equiv1`` the checker found one, at a
+``make equivalence-final-fault`` first made a copy of the final netlist
+in which the first ``sg13g2_nand2_1`` (instance ``_3688_`` in this layout)
+was a ``sg13g2_nor2_1``, and passed only when the same recipe ended with
+exit 1 and listed a difference. On ``equiv1`` the checker found one, at a
 macro pin:
 
 .. code-block:: text
@@ -227,9 +228,26 @@ macro pin:
    equivalence-final-fault: 1 differences, first at u_buffer.g_macro[0].u_sram.u_macro.A_WEN in frame 40
    equivalence-final-fault: PASS, the check failed as expected
 
-The report marks the trace of the difference incomplete, and the cell it
-suspects is not the changed one, so take the location from the changed
-instance. The target is also part of ``make signoff``.
+The report marked the trace of the difference incomplete, and the cell it
+suspected was not the changed one.
+
+On the layout of ``record3`` (pins of release 1.0), the first such NAND
+is ``_3581_``, and the checker gave no answer: it found no relation
+between the registers within its budget (exit 2 after 907 s). The final
+netlist itself was proved equal in 10 s in the same run. The target
+failed, so the fault moved to a place where any change shows at a compare
+point: the output buffer of ``axis_tvalid`` becomes an inverter. On the
+same netlist:
+
+.. code-block:: text
+
+   equivalence-final-fault: the output buffer of axis_tvalid is an inverter
+   equivalence: exit 1 after 107 s
+   equivalence: 5291 compare points of 5291 compared, 1 differences, 2245 MB peak
+   equivalence-final-fault: 1 differences, first at axis_tvalid in frame 5
+   equivalence-final-fault: PASS, the check failed as expected
+
+The target is part of ``make signoff``.
 
 What was not run
 ----------------
