@@ -222,7 +222,7 @@ check on seven faulty copies of the LEF (a moved pin, a pin on another
 layer, a missing pin, VSS as a signal, a tap rail removed, Metal3 left
 open, TopMetal2 obstructed).
 
-The results on the routed layout that the hand-off was built from:
+The results on the layout of release 1.1 (run ``release1.1``):
 
 .. list-table::
    :header-rows: 1
@@ -230,9 +230,9 @@ The results on the routed layout that the hand-off was built from:
    * - Check
      - Result
    * - ``check-views``, nine models
-     - 592 arcs compared in ``func`` and ``bist``, 596 in ``shift``; all
-       pass, the largest difference 5.5 ps (slow), 2.7 ps (typ) and
-       1.4 ps (fast), each at a ``scan_out`` clock-to-output delay
+     - 586 arcs compared in ``func`` and ``bist``, 596 in ``shift``; all
+       pass, the largest difference 5.1 ps (slow), 3.2 ps (typ) and
+       2.1 ps (fast), each at a ``scan_out`` clock-to-output delay
    * - ``check-views-faults``
      - all three faults found
    * - ``check-abstract``
@@ -288,7 +288,7 @@ apart from the GDS time stamp.
      - Commit
      - Run record
    * - 1.1
-     - the commit named in the README
+     - ``7d2a15b``
      - ``runs/release11.rst``
    * - 1.0
      - ``1474d6c``

@@ -99,3 +99,34 @@ names the stream window's FIGURE lines and is otherwise the main one.
      - 0.345% (4.14 mV)
 
 The C2 window stays the higher of the two, as ``[power]`` assumes.
+
+Release 1.1
+-----------
+
+Both windows were measured again on the layout of release 1.1, whose pins
+stand where release 1.0 had them. The C2 window is the ``power`` and
+``ir`` checks of the release run ``release1.1``. The stream window ran on
+the same layout (the same DEF checksum, in the clone of ``record3``) with
+``signoff run signoff/yardarm_dsb_stream_window.toml --only power,ir -j 2
+--out build/signoff/stream3`` (1,011 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Power (mW)
+     - Clock (mW)
+     - VDD drop
+     - VSS drop
+   * - C2 sweep (run ``release1.1``)
+     - 120.9
+     - 26.0
+     - 0.515% (6.18 mV)
+     - 0.493% (5.92 mV)
+   * - Stream (run ``stream3``)
+     - 67.5
+     - 17.1
+     - 0.375% (4.50 mV)
+     - 0.347% (4.16 mV)
+
+The C2 window is still the higher of the two.

@@ -12,3 +12,6 @@ release1.0,sign-off with the release bars,0.583,0.000,0.042,,0,1914811,whole sig
 record2a,sign-off (electrical failed: load at 1 pin),0.729,0.000,0.069,,0,1890055,whole sign-off of the BIST result fix
 record2,sign-off,0.914,0.000,0.069,,0,1890079,whole sign-off after the ECO load margin (SIGNOFF PASS)
 drc_extra5,extra DRC rules on the record2 layout,,,,,0,,kit DRC with extra rules (PASS)
+record3,sign-off,1.218,0.000,0.044,,0,1874714,whole sign-off with release 1.0's pins (SIGNOFF PASS)
+release1.1,sign-off with the release bars,1.218,0.000,0.044,,0,1874714,whole sign-off (SIGNOFF PASS)
+stream3,power and IR of the stream window on the release 1.1 layout,,,,,,,sign-off power and ir
