@@ -321,9 +321,19 @@ Not run or not judged
 ---------------------
 
 The kit's extra DRC rules are not part of either run (a design of over
-10,000 cells leaves them out). They were started on the same layout in
-the ``record3`` clone as ``drc_extra6``; see the README for whether they
-finished. Density was not checked. The CI script ``.ci/run`` passed on
+10,000 cells leaves them out). They ran on the same layout (final DEF
+MD5 ``fd244be5df4fb553``) in the ``record3`` clone, with the process's
+memory priority lowered so that it would end first if memory ran out
+(``signoff run signoff/yardarm_dsb_extra_rules.toml --only drc --out
+build/signoff/drc_extra6``), and passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6665 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Density was not checked. The CI script ``.ci/run`` passed on
 ``7d2a15b`` in a clean clone with an empty home (1,138 s). The
 ``record3`` sign-off ran beside the ``release1.1`` flow and the extra
 rules, so its times are not those of a quiet machine.

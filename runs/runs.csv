@@ -15,3 +15,4 @@ drc_extra5,extra DRC rules on the record2 layout,,,,,0,,kit DRC with extra rules
 record3,sign-off,1.218,0.000,0.044,,0,1874714,whole sign-off with release 1.0's pins (SIGNOFF PASS)
 release1.1,sign-off with the release bars,1.218,0.000,0.044,,0,1874714,whole sign-off (SIGNOFF PASS)
 stream3,power and IR of the stream window on the release 1.1 layout,,,,,,,sign-off power and ir
+drc_extra6,extra DRC rules on the release 1.1 layout,,,,,0,,kit DRC with extra rules (PASS)
