@@ -83,7 +83,7 @@ testbench misses. The sign-off run below passed its ``tap`` run with them.
 .. code-block:: text
 
    signoff run signoff/yardarm_dsb.toml --only lock,design,bench,coverage -j 3 --out build/signoff/bench
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits to compare in that checkout)
    PASS  design       14 of 14 items passed, 2 s
    PASS  bench        16 of 16 items passed, 502 s
    PASS  coverage     3 of 3 items passed, 513 s
