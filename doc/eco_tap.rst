@@ -1,0 +1,206 @@
+TAP ECO
+=======
+
+Release 1.2 changes the TAP of release 1.1 by a functional ECO on its
+routed database. The outline, the pins, the clocks' rated frequencies and
+the targets stay as they are. Two faults of release 1.1 are fixed:
+
+* The instruction register and the data registers' update stages load at
+  the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a
+  period after the falling edge that IEEE 1149.1 (the state diagram of the
+  TAP controller and the update stages of the instruction and test data
+  registers) gives.
+* The interface bounds ``tck`` from below (3/8 of ``ring_clk``) and
+  ``ring_clk`` (at most 7 ``clk`` periods), because each reset's minimum
+  pulse is stated in its own clock's cycles only. A tester runs ``tck`` at
+  a few MHz and may stop it in a stable state, and the chip asserts
+  ``ring_rst_n`` whether ``tck`` runs or not.
+
+The frozen design stays in ``rtl/``, ``tb/``, ``design.json`` and the flow.
+The change is a set of patches in ``eco/`` that make applies to a copy in
+``build/eco/src``, and a sequence of layout steps in ``eco/`` that start
+from release 1.1's routed database.
+
+Update stages
+-------------
+
+Every update stage is a register clocked on the falling edge of ``tck``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads on the falling edge in
+     - Cleared on the falling edge in
+   * - ``ir_q``, ``test_mode_q``
+     - Update-IR
+     - Test-Logic-Reset
+   * - ``mbist_request_q``
+     - Update-DR with MBIST selected (bit 0); Update-IR with an
+       instruction other than MBIST (cleared)
+     - Test-Logic-Reset
+   * - ``command_*_q`` (RING command)
+     - Update-DR with RING selected
+     - none (``trst_n`` only)
+   * - ``ring_write_q``, ``ring_address_q``, ``ring_wdata_q``,
+       ``ring_request_q`` (command and request to the node)
+     - Update-DR with RING selected, when the previous access has
+       finished; otherwise the first falling edge at which the TAP sees it
+       finished
+     - none; the request falls when the acknowledge is seen
+
+``trst_n`` clears all of them asynchronously, as before. The controller,
+the instruction and data shift registers, ``tdo`` and ``tdo_en`` stay on the
+rising edge. Each update stage is read on the rising edge (select lines,
+Capture-DR) or by another clock (``test_mode``, the BIST request, the ring
+command), so the change adds half-period paths inside ``tck`` in both
+directions. They are timed as they are, with no exception, in every mode at
+both corners.
+
+Handshakes and resets
+---------------------
+
+The TAP exchanges two things with the rest of the block: each RING access
+with the ring node (request from the TAP, acknowledge from the node, the
+command and the result held by their senders), and the BIST result from
+the core (done, with the pass bits held by the core). In release 1.1 a
+reset of the node or the core dropped its acknowledge or done, while the
+TAP's two-flop synchronizer could still hold the old value for as long as
+``tck`` stood still. The node or the core could then perform or start again
+and change the held data while the TAP took it. Release 1.2 fixes this at
+the synchronizers:
+
+* The node's reset (``ring_core_rst_n``, the synchronized ``ring_rst_n``)
+  clears the TAP's acknowledge synchronizer asynchronously, and the core's
+  reset (``core_rst_n``) clears the TAP's BIST status synchronizer. A
+  dropped acknowledge or done can then never be seen after the reset, and
+  nothing is counted in ``tck`` edges. Both synchronizers release from
+  reset with their input low.
+* The TAP no longer copies the node's result. The access is done when the
+  request has fallen after the access was issued (one register,
+  ``ring_request_q``, decides). Capture-DR loads done, the node's error bit
+  and read data while done is 1, and 0 for both while it is 0. The node
+  holds its result from its acknowledge until the next request, and the
+  TAP raises the next request only after Update-DR has cleared done, so
+  the result is stable whenever Capture-DR can show it.
+* Test-Logic-Reset no longer withdraws a pending request. It forgets the
+  access (done reads 0 and a waiting command is dropped), and the
+  handshake finishes with the node. A request is thus only withdrawn by
+  ``trst_n``, whose minimum pulse covers the node's synchronizer.
+
+The core and the ring node keep their handshake as in release 1.1. Both
+clocks run in every use of the block, so the minimum pulses of ``rst_n`` and
+``ring_rst_n`` are stated in both clocks' cycles: long enough for the other
+side's synchronizer to see the dropped request or acknowledge before the
+reset ends.
+
+.. list-table:: Minimum reset pulses, release 1.2
+   :header-rows: 1
+
+   * - Reset
+     - Minimum pulse
+     - Handshakes that it clears
+   * - ``rst_n``
+     - 4 ``clk`` cycles and 4 ``ring_clk`` cycles
+     - exchange with the ring node (``ring_clk``); BIST result to the TAP
+       (by the TAP's synchronizer reset, no ``tck`` edge needed)
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
+     - exchange with the core (``clk``); TAP access (by the TAP's
+       synchronizer reset, no ``tck`` edge needed)
+   * - ``trst_n``
+     - 4 ``ring_clk`` cycles
+     - TAP access to the node (``ring_clk``); the TAP itself needs no
+       ``tck`` edge
+
+No clock has a lower bound: ``tck`` runs at any rate up to 20 MHz and may
+stop for any time, ``ring_clk`` at any rate up to 25 MHz and ``clk`` at any
+rate up to 115 MHz.
+
+Outcomes of a reset during a transfer, release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Transfer
+     - Outcome
+   * - ``rst_n``
+     - counters and STATUS to the node
+     - as release 1.1
+   * - ``ring_rst_n``
+     - CONTROL and IDLE_LIMIT to the core
+     - as release 1.1
+   * - ``ring_rst_n``
+     - TAP access
+     - If the TAP took the acknowledge before the reset, the access is
+       done with the result of the access performed before the reset (a
+       written register then holds its reset value). Otherwise the node
+       performs the access after it leaves reset and the TAP reports done
+       with that result. Until then Capture-DR shows done = 0.
+   * - ``trst_n``, or Test-Logic-Reset by ``tms``
+     - TAP access
+     - The RING data register reads done = 0. By ``tms``, the node
+       performs the access as shifted in. By ``trst_n``, it performs it
+       or not, within 4 ``ring_clk`` cycles. No other access is
+       performed.
+   * - ``rst_n``
+     - BIST result to the TAP
+     - Capture-DR of the MBIST register shows done = 1 with the pass bits
+       of the last run until the reset asserts, and done = 0 with
+       pass = 0 at the second rising edge of ``tck`` after it asserts and
+       later.
+
+Access bound
+------------
+
+A RING access is issued at the falling edge in Update-DR when the previous
+access has finished, and otherwise waits. Capture-DR shows it done when
+the rising edge that leaves Capture-DR comes more than 3 ``tck`` cycles plus
+3 ``ring_clk`` cycles after the falling edge that issued it. The previous
+access has finished, and the next one is issued at its Update-DR, once 3
+``tck`` cycles plus 3 ``ring_clk`` cycles have passed since the Capture-DR
+that showed the previous one done. Both hold at every ratio of the clocks,
+for an access that no ring frame delays (a frame access goes first and adds
+one ``ring_clk`` cycle). Release 1.1 stated only the first and, with a
+24-bit scan between the two, missed it when ``ring_clk`` was slower than
+about 8 ``tck`` periods.
+
+Test plan
+---------
+
+The patched testbench (``eco/tb.patch`` and new files under ``tests/eco``)
+adds, and runs first on release 1.1's RTL, where it must fail:
+
+* a check that ``test_mode``, the BIST request and the ring command change
+  only at the falling edge of ``tck`` in Update-IR or Update-DR (or in
+  Test-Logic-Reset, to clear);
+* a sweep of ``ring_rst_n`` at its minimum pulse across every ``ring_clk``
+  cycle of a TAP ring access, with ``tck`` at 1 MHz and with ``tck`` stopped
+  across the reset, and a sweep of ``rst_n`` across every cycle of a
+  core-to-node exchange with ``ring_clk`` at 1 MHz, each outcome checked
+  against the table above;
+* the access bound at ``tck`` of 1 and 20 MHz against ``ring_clk`` of 1 and
+  25 MHz, with ``clk`` at 115 MHz and random phases.
+
+The old update edge and the old handshake are planted as sign-off faults
+of the ECO's configuration and must be caught.
+
+Layout
+------
+
+The ECO starts from release 1.1's routed database, built by the unchanged
+flow. It synthesizes the patched copy and copies into the database the
+fan-in cones of the TAP registers that changed, keeping the register
+instances and their output nets, so that every load of ``test_mode``, the
+BIST request and the ring command keeps its wiring. Release 1.1's TAP has
+478 cells. By estimate the ECO re-clocks about 55 TAP registers onto a new
+inverted ``tck`` net with its own small tree, removes the 18 registers of
+the copied result, adds one register and two reset gates, and replaces the
+Capture-DR and issue logic, about 150 to 250 cells in all. New cells are
+placed in the TAP's region with every other cell locked. The ``clk`` and
+``ring_clk`` trees are not touched. Only nets whose pins changed are
+rerouted, then timing, antennas and loads are repaired, the fill is
+restored and the GDS and views are written. The pins, the outline, the
+power grid and the scan chains (the TAP is not on them) stay as release
+1.1 has them.
