@@ -32,7 +32,7 @@ include tools/program.mk
 include tools/sram_patterns.mk
 include tools/timed_replay.mk
 
-.PHONY: compare-release sdf final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: eco-src compare-release sdf final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -407,6 +407,26 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
+
+# ECO sources: a copy of the frozen RTL, testbench and design.json with
+# the patches in eco/ applied, its paths moved into the copy
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(ECO)/stamps/src: FORCE
+	$(call stamp,design.json $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO_PATCHES),)
+
+$(ECO_SRC)/design.json: $(ECO)/stamps/src
+	@echo "eco: sources with $(words $(ECO_PATCHES)) patches in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC)/design.json
+
+eco-src: $(ECO_SRC)/design.json
 
 # Reference model self-tests and the test cases it writes
 model-check:
