@@ -1,0 +1,1 @@
+# Faults of release 1.2
