@@ -30,9 +30,10 @@ include tools/unit.mk
 include tools/netlist_sim.mk
 include tools/program.mk
 include tools/sram_patterns.mk
+include tools/sram_lockstep.mk
 include tools/timed_replay.mk
 
-.PHONY: eco-src compare-release sdf final-netlist-checks all synth floorplan pdn place cts route eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: eco-src eco-bench-signoff compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -145,7 +146,7 @@ $(FLOW)/6_3_eco.odb: $(FLOW)/stamps/eco
 	@echo "stage: routed ECO"
 	$(call run_layout,flow/eco.tcl,6_3_eco)
 
-eco: $(FLOW)/6_3_eco.odb
+routed-eco: $(FLOW)/6_3_eco.odb
 
 # Fill, final checks, DEF, netlist and parasitics
 $(FLOW)/stamps/finish: $(FLOW)/6_3_eco.odb FORCE
@@ -443,5 +444,12 @@ $(PROGRAM_FILES): program-self-test
 bench-signoff: $(FLOW)/3_pdn.odb
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
-# Everything CI runs on a landing
-ci: tools-check model-check program-self-test bench-signoff flow-ci
+# Sign-off of the ECO's patched sources and testbench
+eco-bench-signoff: eco-src $(FLOW)/3_pdn.odb
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-bench
+
+# Everything CI runs on a landing. The SRAM lockstep checks that the
+# testbench's model of the macro, which sign-off takes in place of the
+# kit's, behaves as the kit's, and that the comparison finds a planted
+# difference.
+ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault bench-signoff eco-bench-signoff flow-ci
