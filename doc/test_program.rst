@@ -344,6 +344,61 @@ at most 5,200 cycles after the request must show done with the same pass
 bits. After each run the request is cleared and the result read once
 more. The pass bits of the run's faults are 0xD7BE.
 
+The SRAM model against the kit's
+--------------------------------
+
+Sign-off and the top-level bench take ``tb/dsb_sram_model.sv`` in place of
+the kit's model, so ``make sram-lockstep`` checks that it behaves as the
+kit's. The bench ``tests/sram/dsb_sram_lockstep_tb.sv`` drives the kit's
+functional model of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (its two Verilog
+files, read from ``$PDK_ROOT/ihp-sg13g2`` with ``FUNCTIONAL`` defined) and
+the own model with the same pins, and compares ``A_DOUT`` of both with
+``!==`` three times a cycle: 1 ns after ``A_CLK`` rises, 2 ns after
+``A_BIST_CLK`` rises and just before the next edge. Both models have the
+same module name, so the own model runs as a copy in
+``build/sram_lockstep`` with only its module line renamed
+(``tests/sram/lockstep_model.py``). The bench stops if ``u_kit`` is not
+the kit's model, or if the own model has a fault planted or a fault
+plusarg is given. It ends with ``sram-lockstep: PASS`` or ``FAIL`` and the
+counts of cycles, comparisons and mismatches. ``SRAM_LOCKSTEP_SEED`` (1)
+and ``SRAM_LOCKSTEP_CYCLES`` (4,000) set the seed and the random cycles.
+
+The run reads four unwritten words, writes every word through (half on
+each port), and then makes random cycles. In each the selected port makes
+a write, a read, a write-through, an enabled cycle with neither write nor
+read, or an idle cycle with ``A_MEN`` low, at random masks (all bits,
+none, whole bytes, random bits, one bit), mostly at eight words so that
+reads find recent writes. The unselected port's pins are all random, so
+it presents accesses that both models must ignore. ``A_BIST_EN`` changes
+every 10 to 150 cycles. The bench keeps the macro's rules: ``A_DLY`` is
+tied to 1, the last edge before and the first edge after a change of
+``A_BIST_EN`` have ``A_MEN`` and ``A_BIST_MEN`` low, and the inputs change
+while both clocks are low, 2 ns or more from any edge. In the first half of
+the run ``A_BIST_CLK`` is ``A_CLK``, as ``rtl/dsb_sram.sv`` wires them, and
+in the second it rises 2 ns later, so that a port clocked by the other
+port's clock differs.
+
+``make sram-lockstep-fault`` runs the same bench with four copies of the
+own model, each with one change: a write-through returns the old word,
+the BIST port writes with ``A_BM``, a read with ``A_MEN`` low still
+reads, and the BIST port takes ``A_CLK``. It passes only when each run
+ends with mismatches. The counts are in the run record "SRAM model
+lockstep".
+
+The comparison does not cover:
+
+* Timing. Both models run without delays or timing checks. The kit's
+  timed model puts ``A_DOUT`` 1 ns after the edge, with setup, hold and
+  width checks, where the own model has neither; the timed replays use
+  the kit's model.
+* Power pins (``VDD``, ``VDDARRAY``, ``VSS``) and ``A_DLY``, which the
+  functional models do not have or do not read.
+* The macro's rules themselves: accesses next to a change of
+  ``A_BIST_EN``, inputs moving at an edge, unknown or floating inputs.
+  What either model does then was not compared.
+* The other macros of the kit and the own model's planted faults, which
+  are meant to differ.
+
 Ring access file
 ----------------
 
@@ -527,3 +582,6 @@ Not covered
 * A poll in the BIST file is a fixed wait and one read. The file has no
   ``MatchLoop``, and the reader does not take one.
 * ``make signoff`` replays the files on the final netlist of each build.
+* ``make sram-lockstep`` compares the own SRAM model with the kit's
+  functional model only, without timing (see "The SRAM model against the
+  kit's").
