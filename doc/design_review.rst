@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements, the SRAM's and the cells'
-views and the sign-off command's help, by reading and arithmetic. Each row
+views and the sign-off command's help, by reading and arithmetic. The
+plan of the release 1.2 ECO (:doc:`eco_tap`) was reviewed the same way,
+against the requirements and the interface of release 1.1 (DR-23 to
+DR-30). Each row
 gives the failing case, its severity, the fix now in the design and the
 test or run that covers it. Bench runs are named by their ``+test=``
 argument (tb/yardarm_dsb_tb.sv), and the floorplan check is
@@ -276,3 +279,79 @@ scripts/check_floorplan.
      - ``reset_sweep`` (the BIST result without a reset and ``rst_n``
        across it, 1 of 50 and 7 of 24 cases failed before the fix);
        faults ``bist_pass_reset`` and ``bist_done_early``.
+   * - DR-23
+     - Release 1.2 plan: a node reset clears the TAP's acknowledge
+       synchronizer just before a falling ``tck`` edge while a RING command
+       waits (``tck`` 20 MHz, ``ring_clk`` 1 MHz). The finished condition
+       then rises asynchronously into the enables of the request and 23
+       command registers, which can load part of the command, so that the
+       node writes 0x1234 to CONTROL after its reset.
+     - high
+     - Only ``ring_request_q`` reads the stage that the reset clears. The
+       issue waits on a further stage, ``ring_ack_seen_q``, that changes on
+       ``tck`` edges alone, so a reset delays an issue but cannot split it.
+     - ``eco-reset-sweeps`` (ring reset with a command waiting); fault
+       ``eco_old_handshake``; sign-off crossings of the ECO.
+   * - DR-24
+     - Release 1.2 plan: ``rst_n`` asserted just before the edge that
+       leaves Capture-DR of the MBIST register clears done and the TAP's
+       BIST synchronizer on paths of different delay, so the capture can
+       read done = 1 with some pass bits cleared, a false macro failure.
+     - medium
+     - The collars' pass bits have no reset (as in release 1.1). The TAP's
+       done register is cleared with its synchronizer and the pass bits are
+       captured only while it is 1. The capture at the first rising
+       ``tck`` edge after ``rst_n`` asserts is stated undefined.
+     - ``eco-reset-sweeps`` (``rst_n`` across the BIST result); the
+       interface's reset table.
+   * - DR-25
+     - Release 1.2 plan: with no lower bound on ``clk``, the 16
+       ``ring_clk`` bounds of the exchange (CONTROL reaching the core,
+       refresh of STATUS and the counters) fail for ``clk`` below about
+       0.6 times ``ring_clk``.
+     - medium
+     - Each bound is stated in both clocks' cycles.
+     - ``eco-reset-sweeps`` (``ring_clk`` at 1 MHz against ``clk`` at
+       115 MHz, and the reverse ratio); the patched ``ring`` run.
+   * - DR-26
+     - Release 1.2 plan: Test-Logic-Reset by ``tms`` clears the update
+       stages at a falling edge, so five rising edges with ``tms`` high
+       and ``tck`` stopped high leave test mode set.
+     - low
+     - The interface states five rising edges and the falling edge after
+       the fifth, and the access bound after Test-Logic-Reset.
+     - ``eco-update-edge`` (Test-Logic-Reset by ``tms``).
+   * - DR-27
+     - Release 1.2 plan: with a command waiting, Test-Logic-Reset performs
+       the issued access and drops the waiting one, against "the access as
+       shifted in". A third Update-DR replaces a waiting command silently.
+     - low
+     - The interface gives both outcomes and the order where an Update-DR
+       meets the end of the previous access.
+     - ``eco-reset-sweeps`` (Test-Logic-Reset with a command waiting).
+   * - DR-28
+     - Release 1.2 plan: an access pending when SCAN is loaded takes an
+       acknowledge and result from the node's scanned registers.
+     - low
+     - The TAP takes no acknowledge while test mode is 1, and the access
+       is performed after test mode ends.
+     - ``eco-update-edge`` (SCAN loaded during an access).
+   * - DR-29
+     - Release 1.2 plan: the test plan leaves out ``trst_n`` across an
+       access, Test-Logic-Reset with a waiting command, ``rst_n`` across
+       the BIST result, ``ring_rst_n`` across the node-to-core exchange,
+       resets together, ``clk`` below ``ring_clk`` and an access in the
+       first cycle after each reset.
+     - medium
+     - The ECO's reset sweeps take these cases. A register caught between
+       states by an asynchronous clear cannot be shown in zero-delay
+       simulation and rests on the structure above.
+     - ``eco-reset-sweeps``; runs/eco_failing_cases.rst lists what was
+       run.
+   * - DR-30
+     - Release 1.2 plan: after ``rst_n`` with the BIST request still set,
+       the core starts a new run and done rises again, so "done = 0 from
+       the second edge and later" is wrong.
+     - low
+     - The outcome reads "until a run ends again".
+     - ``eco-reset-sweeps`` (``rst_n`` across the BIST result).

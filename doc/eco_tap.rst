@@ -49,7 +49,9 @@ Every update stage is a register clocked on the falling edge of ``tck``:
        finished
      - none; the request falls when the acknowledge is seen
 
-``trst_n`` clears all of them asynchronously, as before. The controller,
+``trst_n`` clears all of them asynchronously, as before. Test-Logic-Reset
+by ``tms`` takes effect at the falling edge after the fifth rising edge with
+``tms`` high, so five rising edges and that falling edge are needed. The controller,
 the instruction and data shift registers, ``tdo`` and ``tdo_en`` stay on the
 rising edge. Each update stage is read on the rising edge (select lines,
 Capture-DR) or by another clock (``test_mode``, the BIST request, the ring
@@ -72,10 +74,20 @@ the synchronizers:
 
 * The node's reset (``ring_core_rst_n``, the synchronized ``ring_rst_n``)
   clears the TAP's acknowledge synchronizer asynchronously, and the core's
-  reset (``core_rst_n``) clears the TAP's BIST status synchronizer. A
-  dropped acknowledge or done can then never be seen after the reset, and
-  nothing is counted in ``tck`` edges. Both synchronizers release from
-  reset with their input low.
+  reset (``core_rst_n``) clears the TAP's BIST status synchronizer and the
+  done register behind it. A dropped acknowledge or done can then never be
+  seen after the reset, and nothing is counted in ``tck`` edges. Both
+  synchronizers release from reset with their input low.
+* A register that an asynchronous clear can catch between two states may
+  only make a one-bit decision. The acknowledge stage that the node's reset
+  clears is read by ``ring_request_q`` alone. The issue of a RING access,
+  which loads the request and 23 command registers, waits on one further
+  stage (``ring_ack_seen_q``) that changes only on ``tck`` edges, so a reset
+  can delay an issue by a cycle but never split it. On the BIST side the
+  pass bits are shown only while the done register that the core reset
+  clears is 1, so pass bits that a reset catches half taken are never
+  shown. The MBIST register captured at the first rising edge of ``tck``
+  after ``rst_n`` asserts is the one exception and is undefined.
 * The TAP no longer copies the node's result. The access is done when the
   request has fallen after the access was issued (one register,
   ``ring_request_q``, decides). Capture-DR loads done, the node's error bit
@@ -87,6 +99,10 @@ the synchronizers:
   access (done reads 0 and a waiting command is dropped), and the
   handshake finishes with the node. A request is thus only withdrawn by
   ``trst_n``, whose minimum pulse covers the node's synchronizer.
+* In test mode the node's registers hold scan data, so the TAP does not
+  take the node's acknowledge while ``test_mode`` is 1. An access that is
+  pending when SCAN is loaded is performed after test mode ends, which
+  resets the node.
 
 The core and the ring node keep their handshake as in release 1.1. Both
 clocks run in every use of the block, so the minimum pulses of ``rst_n`` and
@@ -137,19 +153,30 @@ Outcomes of a reset during a transfer, release 1.2:
        done with the result of the access performed before the reset (a
        written register then holds its reset value). Otherwise the node
        performs the access after it leaves reset and the TAP reports done
-       with that result. Until then Capture-DR shows done = 0.
+       with that result. Until then Capture-DR shows done = 0. A command
+       that waits for the previous access is issued and performed after
+       the reset.
    * - ``trst_n``, or Test-Logic-Reset by ``tms``
      - TAP access
      - The RING data register reads done = 0. By ``tms``, the node
-       performs the access as shifted in. By ``trst_n``, it performs it
-       or not, within 4 ``ring_clk`` cycles. No other access is
-       performed.
+       performs the issued access, and a command that was still waiting
+       is dropped. By ``trst_n``, the node performs the issued access or
+       not, within 4 ``ring_clk`` cycles. No other access is performed.
    * - ``rst_n``
      - BIST result to the TAP
      - Capture-DR of the MBIST register shows done = 1 with the pass bits
-       of the last run until the reset asserts, and done = 0 with
-       pass = 0 at the second rising edge of ``tck`` after it asserts and
-       later.
+       of the last run until the reset asserts, and done = 0 with pass = 0
+       at the second rising edge of ``tck`` after it asserts and later,
+       until a run ends again. A BIST request that is still set starts a
+       new run when the core leaves reset. A Capture-DR at the first
+       rising edge of ``tck`` after ``rst_n`` asserts is undefined, because
+       the reset can catch the done register between two states there.
+
+Where two Update-DR commands meet: a RING command that finds the previous
+access still in progress waits, and a later Update-DR replaces a waiting
+command, so only the last one is issued. An Update-DR in the falling edge
+at which the previous access finishes is issued at once, and a command that
+was waiting is dropped.
 
 Access bound
 ------------
@@ -162,7 +189,10 @@ access has finished, and the next one is issued at its Update-DR, once 3
 ``tck`` cycles plus 3 ``ring_clk`` cycles have passed since the Capture-DR
 that showed the previous one done. Both hold at every ratio of the clocks,
 for an access that no ring frame delays (a frame access goes first and adds
-one ``ring_clk`` cycle). Release 1.1 stated only the first and, with a
+one ``ring_clk`` cycle). After Test-Logic-Reset the access that it forgot
+may still be in progress, for at most 6 ``tck`` cycles plus 6 ``ring_clk``
+cycles after Test-Logic-Reset was entered, and a command whose Update-DR
+comes in that time waits for it. Release 1.1 stated only the first and, with a
 24-bit scan between the two, missed it when ``ring_clk`` was slower than
 about 8 ``tck`` periods.
 
@@ -180,11 +210,17 @@ adds, and runs first on release 1.1's RTL, where it must fail:
   across the reset, and a sweep of ``rst_n`` across every cycle of a
   core-to-node exchange with ``ring_clk`` at 1 MHz, each outcome checked
   against the table above;
+* ``trst_n`` at its minimum pulse and Test-Logic-Reset by ``tms`` across a
+  TAP access, with a command waiting, and an access in the first cycle
+  after each reset;
 * the access bound at ``tck`` of 1 and 20 MHz against ``ring_clk`` of 1 and
   25 MHz, with ``clk`` at 115 MHz and random phases.
 
 The old update edge and the old handshake are planted as sign-off faults
-of the ECO's configuration and must be caught.
+of the ECO's configuration and must be caught. A zero-delay simulation
+cannot show a register caught between two states by an asynchronous clear,
+so the one-bit rule above rests on the RTL's structure, which the crossing
+check of sign-off and the equivalence proof of the final netlist hold.
 
 Layout
 ------
@@ -196,10 +232,13 @@ instances and their output nets, so that every load of ``test_mode``, the
 BIST request and the ring command keeps its wiring. Release 1.1's TAP has
 478 cells. By estimate the ECO re-clocks about 55 TAP registers onto a new
 inverted ``tck`` net with its own small tree, removes the 18 registers of
-the copied result, adds one register and two reset gates, and replaces the
+the copied result, adds two registers and three gates for the resets and
+the test-mode gate, and replaces the
 Capture-DR and issue logic, about 150 to 250 cells in all. New cells are
-placed in the TAP's region with every other cell locked. The ``clk`` and
-``ring_clk`` trees are not touched. Only nets whose pins changed are
+placed in the TAP's region with every other cell locked. The falling-edge
+registers get a tree of their own behind one inverter on the ``tck`` tree,
+balanced to the ``tck`` tree's other sinks within the specification's
+0.6 ns of skew. The ``clk`` and ``ring_clk`` trees are not touched. Only nets whose pins changed are
 rerouted, then timing, antennas and loads are repaired, the fill is
 restored and the GDS and views are written. The pins, the outline, the
 power grid and the scan chains (the TAP is not on them) stay as release

@@ -26,19 +26,21 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
    logic        mbist_done_sync;
    logic        bist_active_sync;
    logic        mbist_done_seen_q;
-@@ -70,8 +72,11 @@
+@@ -70,8 +72,13 @@
    logic        ring_idle;
    logic        ring_issue_update;
    logic        ring_issue_waiting;
 +  logic        ring_sync_rst_n;
++  logic        ring_ack_test;
    logic        ring_ack_sync;
++  logic        ring_ack_seen_q;
    logic        ring_request_q;
 +  logic        ring_issued_q;
 +  logic        ring_done;
    logic        ring_write_q;
    logic [5:0]  ring_address_q;
    logic [15:0] ring_wdata_q;
-@@ -79,9 +84,6 @@
+@@ -79,9 +86,6 @@
    logic        command_write_q;
    logic [5:0]  command_address_q;
    logic [15:0] command_wdata_q;
@@ -48,7 +50,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
  
    // Controller state
    always_comb begin
-@@ -106,9 +108,6 @@
+@@ -106,9 +110,6 @@
      endcase
    end
  
@@ -58,7 +60,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
    always_ff @(posedge tck or negedge trst_n) begin
      if (!trst_n) begin
        state_q <= TEST_LOGIC_RESET;
-@@ -119,25 +118,29 @@
+@@ -119,25 +120,29 @@
      end
    end
  
@@ -102,14 +104,15 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      end
    end
  
-@@ -155,12 +158,16 @@
+@@ -155,40 +160,50 @@
      end
    end
  
 -  // Synchronize the BIST status
-+  // Synchronize the BIST status. A core reset clears the synchronizer at
-+  // once, because tck may be stopped and a done taken before the reset
-+  // would otherwise capture pass bits of a run that starts after it.
++  // Synchronize the BIST status. A core reset clears the synchronizer and
++  // the done that follows it at once, because tck may be stopped and a done
++  // from before the reset would otherwise take the pass bits of the run
++  // that a request still set starts after it.
 +  assign mbist_sync_rst_n = trst_n && core_rst_n;
 +
    dsb_sync #(
@@ -121,7 +124,38 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      .d     ({bist_active, mbist_done}),
      .q     ({bist_active_sync, mbist_done_sync})
    );
-@@ -184,11 +191,11 @@
+ 
++  always_ff @(posedge tck or negedge mbist_sync_rst_n) begin
++    if (!mbist_sync_rst_n) begin
++      mbist_done_seen_q <= 1'b0;
++    end else begin
++      mbist_done_seen_q <= mbist_done_sync;
++    end
++  end
++
+   // Take the pass bits once, when done is first seen high. They are stable
+   // from done rising until the next run, but done may still read high for a
+   // few tck cycles after a new run has started to change them. Capture-DR
+-  // shows done from the register that rises and falls with the pass bits,
+-  // so that it never shows done with pass bits of another state.
++  // shows the pass bits only with done from the register that rises and
++  // falls with them, so that it never shows pass bits of another state, nor
++  // those that a core reset may leave half taken.
+   always_ff @(posedge tck or negedge trst_n) begin
+     if (!trst_n) begin
+-      mbist_done_seen_q <= 1'b0;
+       mbist_pass_q <= '0;
+-    end else begin
+-      mbist_done_seen_q <= mbist_done_sync;
+-      if (!mbist_done_sync) begin
+-        mbist_pass_q <= '0;
+-      end else if (!mbist_done_seen_q) begin
+-        mbist_pass_q <= mbist_pass;
+-      end
++    end else if (!mbist_done_sync) begin
++      mbist_pass_q <= '0;
++    end else if (!mbist_done_seen_q) begin
++      mbist_pass_q <= mbist_pass;
      end
    end
  
@@ -136,37 +170,54 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
        mbist_request_q <= 1'b0;
      end else if (state_q == UPDATE_IR && ir_shift_q != IR_MBIST) begin
        mbist_request_q <= 1'b0;
-@@ -205,7 +212,7 @@
+@@ -203,9 +218,9 @@
+       dr_shift_q <= '0;
+     end else if (state_q == CAPTURE_DR) begin
        if (select_mbist) begin
-         dr_shift_q <= {6'b000000, mbist_pass_q, mbist_done_seen_q, bist_active_sync};
+-        dr_shift_q <= {6'b000000, mbist_pass_q, mbist_done_seen_q, bist_active_sync};
++        dr_shift_q <= {6'b000000, mbist_done_seen_q ? mbist_pass_q : 16'h0000, mbist_done_seen_q, bist_active_sync};
        end else if (select_ring) begin
 -        dr_shift_q <= {ring_done_q, ring_error_q, command_address_q, ring_rdata_q};
 +        dr_shift_q <= {ring_done, ring_done && ring_error, command_address_q, ring_done ? ring_rdata : 16'h0000};
        end
      end else if (state_q == SHIFT_DR) begin
        if (select_mbist) begin
-@@ -216,12 +223,16 @@
+@@ -216,21 +231,37 @@
      end
    end
  
 -  // Synchronize the ring acknowledge
 +  // Synchronize the ring acknowledge. A node reset clears the synchronizer
 +  // at once, so that an acknowledge that the reset dropped is never seen
-+  // later, however long tck stops.
++  // later, however long tck stops. Only the request register reads the
++  // cleared stage; the issue, which loads many registers, waits on a
++  // further stage that changes on tck edges alone. In test mode the node's
++  // registers carry scan data, so its acknowledge is not taken then.
 +  assign ring_sync_rst_n = trst_n && ring_rst_n;
++  assign ring_ack_test = ring_ack && !test_mode_q;
 +
    dsb_sync #(
      .WIDTH (1)
    ) u_ring_sync (
      .clk   (tck),
 -    .rst_n (trst_n),
+-    .d     (ring_ack),
 +    .rst_n (ring_sync_rst_n),
-     .d     (ring_ack),
++    .d     (ring_ack_test),
      .q     (ring_ack_sync)
    );
-@@ -229,8 +240,8 @@
+ 
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      ring_ack_seen_q <= 1'b0;
++    end else begin
++      ring_ack_seen_q <= ring_ack_sync;
++    end
++  end
++
    assign ring_update = state_q == UPDATE_DR && select_ring;
-   assign ring_idle = !ring_request_q && !ring_ack_sync;
+-  assign ring_idle = !ring_request_q && !ring_ack_sync;
++  assign ring_idle = !ring_request_q && !ring_ack_seen_q;
  
 -  // Command of the last Update-DR
 -  always_ff @(posedge tck or negedge trst_n) begin
@@ -175,7 +226,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      if (!trst_n) begin
        command_write_q <= 1'b0;
        command_address_q <= '0;
-@@ -245,35 +256,40 @@
+@@ -245,35 +276,40 @@
    // Issue the access when the handshake is back at rest. The request and the
    // command it carries then stay fixed until the acknowledge is seen. An
    // Update-DR during a request waits in the command registers.
@@ -233,7 +284,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      if (ring_issue_update) begin
        ring_write_q <= dr_shift_q[23];
        ring_address_q <= dr_shift_q[21:16];
-@@ -285,22 +301,9 @@
+@@ -285,22 +321,9 @@
      end
    end
  
@@ -259,7 +310,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
  
    // Shift register on tdo
    always_comb begin
-@@ -321,12 +324,12 @@
+@@ -321,12 +344,12 @@
    assign ring_address = ring_address_q;
    assign ring_wdata = ring_wdata_q;
  
