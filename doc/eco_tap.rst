@@ -131,7 +131,16 @@ reset ends.
 
 No clock has a lower bound: ``tck`` runs at any rate up to 20 MHz and may
 stop for any time, ``ring_clk`` at any rate up to 25 MHz and ``clk`` at any
-rate up to 115 MHz.
+rate up to 115 MHz. The bounds of the exchange between the ring node and
+the core are therefore stated in both clocks. One exchange takes at most 3
+cycles of each clock for the request, the same for the acknowledge and the
+same for their fall, and the node starts the next one in the ``ring_clk``
+cycle after it sees the acknowledge low. So the node refreshes STATUS and
+the counters at least once in every 16 ``ring_clk`` cycles plus 8 ``clk``
+cycles, a read returns a copy at most that old, and a write to CONTROL or
+IDLE_LIMIT reaches the core within 16 ``ring_clk`` cycles plus 8 ``clk``
+cycles. Release 1.1 gave 16 ``ring_clk`` cycles, with ``clk`` at least 7
+times faster.
 
 Outcomes of a reset during a transfer, release 1.2:
 
