@@ -25,31 +25,33 @@ Clocks and resets
      - 115 MHz (8.695 ns); 25 MHz while shifting scan chains
      - lanes, buffer, decoders, stream, BIST
      - ``rst_n``
-     - 4 ``clk`` cycles
+     - 4 ``clk`` cycles and 4 ``ring_clk`` cycles
    * - ``ring_clk``
-     - 25 MHz (40 ns) at most, with a period of at most 7 ``clk`` periods
-       (16.4 MHz at 115 MHz ``clk``)
+     - 25 MHz (40 ns) at most
      - register ring node
      - ``ring_rst_n``
-     - 4 ``ring_clk`` cycles
+     - 4 ``ring_clk`` cycles and 4 ``clk`` cycles
    * - ``tck``
-     - 20 MHz (50 ns) at most, with a period of at most 8/3 ``ring_clk``
-       periods (9.4 MHz at 25 MHz ``ring_clk``, 6.2 MHz at 16.4 MHz)
+     - 20 MHz (50 ns) at most, and may stop in any state
      - TAP
      - ``trst_n``
-     - 2 ``tck`` cycles, or five ``tck`` edges with ``tms`` high
+     - 4 ``ring_clk`` cycles, or five rising ``tck`` edges with ``tms``
+       high and the falling edge after the fifth
 
-The rated frequencies are the highest, since timing is closed at them.
-The lowest come from the resets at the handshakes between clocks. The
-receiving side of a handshake can still see a request or acknowledge for
-two edges of its own clock after the sender's reset has dropped it, and
-for a third where its synchronizer resolves late. After a ``rst_n`` pulse
-of minimum length the core makes its next exchange with the ring node 21
-``clk`` cycles after the pin falls at the earliest, which must be later
-than the node's third ``ring_clk`` edge. After a ``ring_rst_n`` pulse of
-minimum length the node answers a pending TAP access again more than 8
-``ring_clk`` cycles after the pin falls, which must be later than the
-TAP's third ``tck`` edge.
+This table is release 1.2's. The rated frequencies are the highest, since
+timing is closed at them, and no clock has a lower bound: ``clk`` and
+``ring_clk`` may run at any rate up to theirs, and ``tck`` may also stop
+for any time. The receiving side of a handshake between clocks can still
+see a request or acknowledge for two edges of its own clock after the
+sender's reset has dropped it, and for a third where its synchronizer
+resolves late. So ``rst_n`` and ``ring_rst_n``, which clear the exchange
+between the core and the ring node, are held for 4 cycles of both clocks,
+and ``trst_n``, which drops the TAP's request to the node, for 4
+``ring_clk`` cycles. No reset counts on ``tck`` edges, because the chip may
+reset the core or the ring while ``tck`` stands still. The core's and the
+node's resets clear the TAP's synchronizers of the BIST status and of the
+node's acknowledge instead. Release 1.1 stated each pulse in its own
+clock's cycles and bounded the clocks from below (see Releases).
 
 The three clocks are asynchronous to each other. ``rst_n`` and
 ``ring_rst_n`` assert asynchronously and release through a two-flop
@@ -81,13 +83,15 @@ What each reset does alone:
        transfer the core works with the reset values of CONTROL and
        IDLE_LIMIT, and counter reads on the ring return the last values
        taken before the reset. Both are current again within 16
-       ``ring_clk`` cycles after the core leaves reset.
+       ``ring_clk`` cycles plus 8 ``clk`` cycles after the core leaves
+       reset.
    * - ``ring_rst_n``
      - The ring node returns to reset: CONTROL, IDLE_LIMIT and SCRATCH take
        their reset values, a frame in progress is dropped and nothing is
        sent on ``ring_out_*`` while the reset is low. The core keeps
        running and takes the reset values of CONTROL and IDLE_LIMIT within
-       16 ``ring_clk`` cycles after the node leaves reset. A TAP access to
+       16 ``ring_clk`` cycles plus 8 ``clk`` cycles after the node leaves
+       reset. A TAP access to
        the node that is pending completes after the node leaves reset, as
        given below.
    * - ``trst_n``
@@ -106,7 +110,8 @@ reset, and ``tdo_en`` is low while ``trst_n`` is low.
 Inside the block, the TAP and the ring node exchange each TAP access, the
 TAP takes the BIST result from the core when done rises, and the ring node
 and the core exchange CONTROL and IDLE_LIMIT for STATUS and
-the counters at least once in every 16 ``ring_clk`` cycles. A reset of one
+the counters at least once in every 16 ``ring_clk`` cycles plus 8 ``clk``
+cycles. A reset of one
 side drops that side's request or acknowledge at once but keeps the data
 that goes with it. The other side can still see the request or
 acknowledge for two edges of its own clock, and then takes the data as it
@@ -132,23 +137,29 @@ A side takes nothing while its own reset is low.
        reset values from the first transfer after the node leaves reset.
    * - ``ring_rst_n``
      - TAP access
-     - The node performs the access after it leaves reset, unless the TAP
-       has already taken the result of the access performed before the
-       reset. The TAP reports done with the whole result (read data and
-       error) of one of them, and a written register ends with either
-       its reset value or the written value.
-   * - ``trst_n``
+     - If the TAP took the acknowledge before the reset, the access is
+       done with the result of the access performed before the reset (a
+       written register then holds its reset value). Otherwise the node
+       performs the access after it leaves reset and the TAP reports done
+       with that result. Until then Capture-DR shows done = 0. A command
+       that waits for the previous access is issued and performed after
+       the reset.
+   * - ``trst_n``, or Test-Logic-Reset by ``tms``
      - TAP access
-     - The RING data register reads done = 0. The node performs the
-       access as shifted in, within 4 ``ring_clk`` cycles, or not at all,
-       so a written register ends with either its old value or the
-       written value. No other access is performed.
+     - The RING data register reads done = 0. By ``tms``, the node
+       performs the issued access, and a command that was still waiting
+       is dropped. By ``trst_n``, it performs the issued access or not,
+       within 4 ``ring_clk`` cycles, so a written register ends with
+       either its old value or the written value. No other access is
+       performed.
    * - ``rst_n``
      - BIST result to the TAP
      - A Capture-DR of the MBIST register shows done = 1 with the pass
-       bits of the last run, or done = 0 with pass = 0. From the fourth
-       rising edge of ``tck`` after ``rst_n`` falls it shows done = 0
-       and pass = 0.
+       bits of the last run until the reset asserts, and done = 0 with
+       pass = 0 from the second rising edge of ``tck`` after it asserts,
+       until a run ends again. A BIST request that is still set starts a
+       new run when the core leaves reset. A Capture-DR at the first
+       rising edge of ``tck`` after ``rst_n`` asserts is undefined.
 
 Ports
 -----
@@ -501,9 +512,9 @@ and not served; bytes after the fifth are passed on unchanged.
 The counters are 16 bits wide, count in the ``clk`` domain, stop at
 0xFFFF and are cleared by ``rst_n`` alone. STATUS and the counters are
 read from copies that the node refreshes at least once in every 16
-``ring_clk`` cycles, so a read returns a value at most 16 ``ring_clk``
-cycles old. A write to CONTROL or IDLE_LIMIT reaches the core within 16
-``ring_clk`` cycles. A ring frame and a TAP access that reach the node in
+``ring_clk`` cycles plus 8 ``clk`` cycles, so a read returns a value at
+most that old. A write to CONTROL or IDLE_LIMIT reaches the core within 16
+``ring_clk`` cycles plus 8 ``clk`` cycles. A ring frame and a TAP access that reach the node in
 the same ``ring_clk`` cycle are applied frame first, so a TAP write to the
 same register stands.
 
@@ -518,9 +529,14 @@ the selected register one place toward its least significant bit, taking
 significant bit and ``tdo_en`` is high in Shift-IR and Shift-DR, both
 launched on the rising edge of ``tck``: you sample ``tdo`` at the next
 rising edge. The instruction and the data registers' outputs are updated
-at the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a
-period after the falling edge that IEEE 1149.1 gives for the update, so
-a new instruction (test mode, for example) takes effect that much later.
+at the falling edge of ``tck`` in Update-IR or Update-DR, as IEEE 1149.1
+gives (the state diagram of the TAP controller and the update stages of
+the instruction and test data registers), and cleared at the falling edge
+in Test-Logic-Reset. Reaching Test-Logic-Reset by ``tms`` thus takes five
+rising edges with ``tms`` high and the falling edge after the fifth. In
+release 1.1 they were updated at the rising edge that leaves Update-IR or
+Update-DR, half a period later, and cleared at the rising edge that
+enters Test-Logic-Reset.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -565,17 +581,28 @@ access with the bits in the register, so a scan that goes from Capture-DR
 to Update-DR without shifting writes the captured read data back to the
 same address, because done stands in the write bit.
 
+While the access is not done, Capture-DR loads 0 for error and read
+data. An access is issued at the falling edge in Update-DR when the
+previous one has finished, and otherwise waits. A later Update-DR replaces
+a waiting command, so only the last one is issued, and an Update-DR at the
+falling edge where the previous access finishes is issued at once, which
+drops a waiting command.
+
 Capture-DR shows the access done, with its result, when the rising edge of
 ``tck`` that leaves Capture-DR comes more than 3 ``tck`` cycles plus 3
-``ring_clk`` cycles after the rising edge that leaves Update-DR. At 20 MHz
-``tck`` and 25 MHz ``ring_clk`` that is 6 ``tck`` cycles, for example
-Update-DR, four cycles in Run-Test/Idle, Select-DR-Scan and Capture-DR.
-An earlier Capture-DR may show done = 0. The bound holds at every ratio
-of the clocks within their ranges under Clocks and resets, while the node
-is out of reset, for an access loaded by a full 24-bit scan that begins
-after ``trst_n`` or with a Capture-DR that shows the previous access done.
-It does not cover a ring frame that the node serves in that time, which
-goes first (see Where requests meet).
+``ring_clk`` cycles after the falling edge that issued it. The previous
+access has finished, so that the next is issued at its Update-DR, once 3
+``tck`` cycles plus 3 ``ring_clk`` cycles have passed since the Capture-DR
+that showed it done. After Test-Logic-Reset the access that it forgot may
+still be in progress for 6 ``tck`` cycles plus 6 ``ring_clk`` cycles, and a
+command issued in that time waits for it. These bounds hold at every ratio
+of the clocks, while the node is out of reset and not in test mode. They
+do not cover a ring frame that the node serves in that time, which goes
+first and adds one ``ring_clk`` cycle (see Where requests meet). An
+earlier Capture-DR may show done = 0. In release 1.1 the first bound was
+counted from the rising edge that leaves Update-DR and held only with
+``ring_clk`` faster than about 8 ``tck`` periods for back-to-back
+accesses, and the second was not stated.
 
 Memory BIST
 -----------
@@ -613,7 +640,10 @@ release synchronizers and BIST-active; their lengths, within one flop of
 each other, and their order are given in the chain definition of the
 hand-off. Leaving test mode resets the core and the ring node as ``rst_n``
 and ``ring_rst_n`` would, because their synchronizers release only after
-test mode falls.
+test mode falls. The TAP takes no acknowledge from the node while test
+mode is high, so a RING access that is pending when SCAN is loaded is
+performed after test mode ends, and the MBIST and RING registers read
+undefined results in test mode.
 
 Where requests meet
 -------------------
@@ -643,12 +673,60 @@ Where requests meet
    * - A ring frame and a TAP access in one ``ring_clk`` cycle
      - frame first, then TAP
    * - A counter event and a counter read
-     - the read returns a copy at most 16 ``ring_clk`` cycles old
+     - the read returns a copy at most 16 ``ring_clk`` cycles plus 8
+       ``clk`` cycles old
    * - A write to CONTROL while pairs arrive
-     - headers taken 16 ``ring_clk`` cycles after the write use the new
+     - headers taken 16 ``ring_clk`` cycles plus 8 ``clk`` cycles after
+       the write use the new
        value; earlier ones may use either
    * - The BIST request and a packet in progress
      - the packet is closed as described under Output stream
    * - A header and the close of its half in one cycle
      - the half closes first, so the header is dropped as belonging to the
        half that closed last
+
+Releases
+--------
+
+Release 1.2 is release 1.1 with the TAP changed by an ECO on its routed
+database. What is seen at the ports differs only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Release 1.1
+     - Release 1.2
+   * - Update of the instruction and data registers
+     - rising ``tck`` edge that leaves Update-IR or Update-DR
+     - falling ``tck`` edge in Update-IR or Update-DR
+   * - Test-Logic-Reset by ``tms``
+     - five rising edges with ``tms`` high
+     - five rising edges and the falling edge after the fifth
+   * - Lowest ``ring_clk``
+     - a period of at most 7 ``clk`` periods
+     - none
+   * - Lowest ``tck``
+     - a period of at most 8/3 ``ring_clk`` periods
+     - none; ``tck`` may stop
+   * - Minimum pulses
+     - ``rst_n`` 4 ``clk``, ``ring_rst_n`` 4 ``ring_clk``, ``trst_n`` 2
+       ``tck`` cycles
+     - ``rst_n`` and ``ring_rst_n`` 4 cycles of ``clk`` and of
+       ``ring_clk``, ``trst_n`` 4 ``ring_clk`` cycles
+   * - Exchange with the core
+     - 16 ``ring_clk`` cycles
+     - 16 ``ring_clk`` cycles plus 8 ``clk`` cycles
+   * - Test-Logic-Reset during a RING access
+     - the request is withdrawn, and the node performs the access or not
+     - the issued access is performed, a waiting one dropped
+   * - MBIST register after ``rst_n`` asserts
+     - done = 0 from the fourth rising ``tck`` edge
+     - done = 0 from the second rising ``tck`` edge, the first undefined
+   * - ``ring_rst_n`` during a RING access
+     - counted on ``tck`` edges for a safe result
+     - safe with ``tck`` at any rate or stopped
+   * - RING access pending when SCAN is loaded
+     - not stated
+     - performed after test mode ends
+
