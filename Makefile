@@ -33,7 +33,7 @@ include tools/sram_patterns.mk
 include tools/sram_lockstep.mk
 include tools/timed_replay.mk
 
-.PHONY: eco-src eco-bench-signoff compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: eco-src eco-bench-signoff compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-base signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -366,8 +366,13 @@ final-netlist-checks: gds
 	@$(MAKE) --no-print-directory check-shift-capture
 	@$(MAKE) --no-print-directory equivalence-final equivalence-final-fault
 
-signoff: signoff-run check-skew check-hold-buffers final-netlist-checks
-	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
+signoff-base: signoff-run check-skew check-hold-buffers final-netlist-checks
+	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff-base: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
+	@echo "signoff-base: PASS"
+
+# Release 1.1's layout and then the ECO of release 1.2 on it, each with
+# its own sign-off folder
+signoff: signoff-base signoff-eco
 	@echo "signoff: PASS"
 
 # Constraints, macros and supplies of the placed design, in every mode
