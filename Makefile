@@ -434,6 +434,8 @@ $(ECO_SRC)/design.json: $(ECO)/stamps/src
 
 eco-src: $(ECO_SRC)/design.json
 
+include tools/eco_sim.mk
+
 # Reference model self-tests and the test cases it writes
 model-check:
 	python3 -m unittest model.test_model
