@@ -10,15 +10,18 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
  
    output logic        test_mode,
    output logic        mbist_request,
-@@ -49,7 +51,6 @@
+@@ -49,8 +51,9 @@
  
    tap_state_t state_q;
    tap_state_t state_next;
 -  logic       tap_reset;
  
++  logic        update_rst_n_q;
++  logic        tdo_select_q;
    logic [3:0]  ir_shift_q;
    logic [3:0]  ir_q;
-@@ -61,6 +62,7 @@
+   logic        test_mode_q;
+@@ -61,6 +64,7 @@
    logic        select_ring;
  
    logic        mbist_request_q;
@@ -26,7 +29,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
    logic        mbist_done_sync;
    logic        bist_active_sync;
    logic        mbist_done_seen_q;
-@@ -70,8 +72,13 @@
+@@ -70,8 +74,13 @@
    logic        ring_idle;
    logic        ring_issue_update;
    logic        ring_issue_waiting;
@@ -40,7 +43,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
    logic        ring_write_q;
    logic [5:0]  ring_address_q;
    logic [15:0] ring_wdata_q;
-@@ -79,9 +86,6 @@
+@@ -79,9 +88,6 @@
    logic        command_write_q;
    logic [5:0]  command_address_q;
    logic [15:0] command_wdata_q;
@@ -50,7 +53,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
  
    // Controller state
    always_comb begin
-@@ -106,9 +110,6 @@
+@@ -106,9 +112,6 @@
      endcase
    end
  
@@ -60,7 +63,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
    always_ff @(posedge tck or negedge trst_n) begin
      if (!trst_n) begin
        state_q <= TEST_LOGIC_RESET;
-@@ -119,25 +120,29 @@
+@@ -119,25 +122,41 @@
      end
    end
  
@@ -76,10 +79,22 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
 +    end
 +  end
 +
++  // Release the update stages from trst_n at a rising edge. trst_n comes
++  // half a period after the rising edge, as tms does, so a release at the
++  // falling edge would have no time left. In Test-Logic-Reset the update
++  // stages load their reset values in any case.
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      update_rst_n_q <= 1'b0;
++    end else begin
++      update_rst_n_q <= 1'b1;
++    end
++  end
++
 +  // Update stages load on the falling edge in Update-IR and Update-DR, as
 +  // IEEE 1149.1 gives, and clear on the falling edge in Test-Logic-Reset
-+  always_ff @(negedge tck or negedge trst_n) begin
-+    if (!trst_n) begin
++  always_ff @(negedge tck or negedge update_rst_n_q) begin
++    if (!update_rst_n_q) begin
        ir_q <= IR_BYPASS;
        test_mode_q <= 1'b0;
 -    end else begin
@@ -104,7 +119,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      end
    end
  
-@@ -155,40 +160,50 @@
+@@ -155,40 +174,50 @@
      end
    end
  
@@ -161,16 +176,17 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
  
 -  // BIST request
 -  always_ff @(posedge tck or negedge trst_n) begin
+-    if (!trst_n) begin
 +  // BIST request, an update stage
-+  always_ff @(negedge tck or negedge trst_n) begin
-     if (!trst_n) begin
++  always_ff @(negedge tck or negedge update_rst_n_q) begin
++    if (!update_rst_n_q) begin
        mbist_request_q <= 1'b0;
 -    end else if (tap_reset) begin
 +    end else if (state_q == TEST_LOGIC_RESET) begin
        mbist_request_q <= 1'b0;
      end else if (state_q == UPDATE_IR && ir_shift_q != IR_MBIST) begin
        mbist_request_q <= 1'b0;
-@@ -203,9 +218,9 @@
+@@ -203,9 +232,9 @@
        dr_shift_q <= '0;
      end else if (state_q == CAPTURE_DR) begin
        if (select_mbist) begin
@@ -182,7 +198,7 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
        end
      end else if (state_q == SHIFT_DR) begin
        if (select_mbist) begin
-@@ -216,21 +231,37 @@
+@@ -216,22 +245,38 @@
      end
    end
  
@@ -207,26 +223,28 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      .q     (ring_ack_sync)
    );
  
-+  always_ff @(posedge tck or negedge trst_n) begin
-+    if (!trst_n) begin
+-  assign ring_update = state_q == UPDATE_DR && select_ring;
+-  assign ring_idle = !ring_request_q && !ring_ack_sync;
+-
+-  // Command of the last Update-DR
+   always_ff @(posedge tck or negedge trst_n) begin
+     if (!trst_n) begin
 +      ring_ack_seen_q <= 1'b0;
 +    end else begin
 +      ring_ack_seen_q <= ring_ack_sync;
 +    end
 +  end
 +
-   assign ring_update = state_q == UPDATE_DR && select_ring;
--  assign ring_idle = !ring_request_q && !ring_ack_sync;
++  assign ring_update = state_q == UPDATE_DR && select_ring;
 +  assign ring_idle = !ring_request_q && !ring_ack_seen_q;
- 
--  // Command of the last Update-DR
--  always_ff @(posedge tck or negedge trst_n) begin
++
 +  // Command of the last Update-DR, an update stage
-+  always_ff @(negedge tck or negedge trst_n) begin
-     if (!trst_n) begin
++  always_ff @(negedge tck or negedge update_rst_n_q) begin
++    if (!update_rst_n_q) begin
        command_write_q <= 1'b0;
        command_address_q <= '0;
-@@ -245,35 +276,40 @@
+       command_wdata_q <= '0;
+@@ -245,35 +290,40 @@
    // Issue the access when the handshake is back at rest. The request and the
    // command it carries then stay fixed until the acknowledge is seen. An
    // Update-DR during a request waits in the command registers.
@@ -236,17 +254,18 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
 +  assign ring_issue_waiting = state_q != TEST_LOGIC_RESET && !ring_update && ring_start_q && ring_idle;
  
 -  always_ff @(posedge tck or negedge trst_n) begin
+-    if (!trst_n) begin
+-      ring_request_q <= 1'b0;
+-      ring_start_q <= 1'b0;
+-    end else if (tap_reset) begin
 +  // Test-Logic-Reset forgets the access but lets its handshake finish, so
 +  // that the node never sees a request withdrawn before its acknowledge.
 +  // The access is done once the request has fallen after its issue, a
 +  // single register that the acknowledge sets.
-+  always_ff @(negedge tck or negedge trst_n) begin
-     if (!trst_n) begin
++  always_ff @(negedge tck or negedge update_rst_n_q) begin
++    if (!update_rst_n_q) begin
        ring_request_q <= 1'b0;
        ring_start_q <= 1'b0;
--    end else if (tap_reset) begin
--      ring_request_q <= 1'b0;
--      ring_start_q <= 1'b0;
 -    end else if (ring_issue_update) begin
 -      ring_request_q <= 1'b1;
 -      ring_start_q <= 1'b0;
@@ -284,13 +303,20 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
      if (ring_issue_update) begin
        ring_write_q <= dr_shift_q[23];
        ring_address_q <= dr_shift_q[21:16];
-@@ -285,22 +321,9 @@
+@@ -285,20 +335,18 @@
      end
    end
  
 -  // Result of the access of the last Update-DR
--  always_ff @(posedge tck or negedge trst_n) begin
--    if (!trst_n) begin
++  // The node holds the result of its last access until the next request,
++  // so Capture-DR reads it directly once the access is done
++  assign ring_done = ring_issued_q && !ring_request_q;
++
++  // Select the data register on tdo from a rising-edge copy of the
++  // instruction, so that tdo, which the chip samples half a period after
++  // the rising edge, is never launched by the falling edge
+   always_ff @(posedge tck or negedge trst_n) begin
+     if (!trst_n) begin
 -      ring_done_q <= 1'b0;
 -      ring_error_q <= 1'b0;
 -      ring_rdata_q <= '0;
@@ -302,15 +328,22 @@ diff -ru a/rtl/dsb_tap.sv b/rtl/dsb_tap.sv
 -      ring_done_q <= 1'b1;
 -      ring_error_q <= ring_error;
 -      ring_rdata_q <= ring_rdata;
--    end
--  end
-+  // The node holds the result of its last access until the next request,
-+  // so Capture-DR reads it directly once the access is done
-+  assign ring_done = ring_issued_q && !ring_request_q;
++      tdo_select_q <= 1'b0;
++    end else begin
++      tdo_select_q <= select_mbist || select_ring;
+     end
+   end
  
-   // Shift register on tdo
+@@ -306,7 +354,7 @@
    always_comb begin
-@@ -321,12 +344,12 @@
+     if (state_q == SHIFT_IR) begin
+       tdo = ir_shift_q[0];
+-    end else if (select_mbist || select_ring) begin
++    end else if (tdo_select_q) begin
+       tdo = dr_shift_q[0];
+     end else begin
+       tdo = bypass_q;
+@@ -321,12 +369,12 @@
    assign ring_address = ring_address_q;
    assign ring_wdata = ring_wdata_q;
  
