@@ -12,7 +12,7 @@ FAULTS = pathlib.Path("tests/faults")
 EDITS = {
     "eco_update_rising_edge.patch": (
         "the update stages load on the rising tck edge again, as in release 1.1",
-        [("+  always_ff @(negedge tck or negedge trst_n) begin", "+  always_ff @(posedge tck or negedge trst_n) begin"),
+        [("+  always_ff @(negedge tck or negedge update_rst_n_q) begin", "+  always_ff @(posedge tck or negedge update_rst_n_q) begin"),
          ("+  always_ff @(negedge tck) begin", "+  always_ff @(posedge tck) begin")],
     ),
     "eco_old_handshake.patch": (
