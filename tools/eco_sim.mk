@@ -1,14 +1,15 @@
 # TAP ECO checks in the simulator's Verilator form
 #
-#   make eco-update-edge ECO_RTL=frozen    release 1.1 RTL, judged by its own rules
-#   make eco-reset-sweeps ECO_RTL=patched  release 1.2 RTL from build/eco/src
-#   make eco-checks                        all three on the patched RTL
+#   make eco-update-edge ECO_RTL=frozen                 release 1.1 RTL, judged by its own rules
+#   make eco-bist-reset ECO_RTL=frozen ECO_RELEASE=1.2  release 1.1 RTL, judged by the 1.2 rules
+#   make eco-reset-sweeps ECO_RTL=patched               release 1.2 RTL from build/eco/src
+#   make eco-checks                                     all five on the patched RTL
 
 ECO_RTL ?= patched
 ECO_SEED ?= 1
 ECO_SIM_DIR = build/eco_sim/$(ECO_RTL)
-ECO_CHECKS = update-edge reset-sweeps tap-ratios
-ECO_TIMEOUT ?= 900
+ECO_CHECKS = update-edge reset-sweeps tap-ratios tap-resets bist-reset
+ECO_TIMEOUT ?= 300
 
 # Sources and rules of each release
 ifeq ($(ECO_RTL),frozen)
@@ -55,9 +56,11 @@ $(ECO_SIM_DIR)/dsb_eco_tb: $(ECO_SIM_DIR)/bench.f
 	  || { tail -30 $(ECO_SIM_DIR)/build.log; echo "eco: the ECO bench does not build"; exit 1; }
 	@cp $(ECO_SIM_DIR)/obj/dsb_eco_tb $@.new && mv -f $@.new $@
 
-# Parts of a check that run side by side: the reset sweeps of the TAP
-# access (1) and of the core exchange (2)
-eco_parts = $(if $(filter reset-sweeps,$(1)),1 2,3)
+# Parts of a check that run side by side, at most three: the reset sweeps
+# of the TAP access (1), the core exchange (2) and the node exchange (4);
+# trst_n (1), Test-Logic-Reset (2) and the access after ring_rst_n (4);
+# the BIST result with tck running (1) and stopped (2)
+eco_parts = $(if $(filter reset-sweeps tap-resets,$(1)),1 2 4,$(if $(filter bist-reset,$(1)),1 2,7))
 
 # One check. Verilator would stop at the first failed assertion of the RTL,
 # so the run goes on past them and the recipe counts them in the log.
