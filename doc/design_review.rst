@@ -290,8 +290,10 @@ scripts/check_floorplan.
      - Only ``ring_request_q`` reads the stage that the reset clears. The
        issue waits on a further stage, ``ring_ack_seen_q``, that changes on
        ``tck`` edges alone, so a reset delays an issue but cannot split it.
-     - ``eco-reset-sweeps`` (ring reset with a command waiting); fault
-       ``eco_old_handshake``; sign-off crossings of the ECO.
+     - fault ``eco_old_handshake`` (``eco-reset-sweeps``); sign-off
+       crossings of the ECO. The split load itself cannot be shown in
+       zero-delay simulation, and no run resets the node while a command
+       waits.
    * - DR-24
      - Release 1.2 plan: ``rst_n`` asserted just before the edge that
        leaves Capture-DR of the MBIST register clears done and the TAP's
@@ -302,8 +304,7 @@ scripts/check_floorplan.
        done register is cleared with its synchronizer and the pass bits are
        captured only while it is 1. The capture at the first rising
        ``tck`` edge after ``rst_n`` asserts is stated undefined.
-     - ``eco-reset-sweeps`` (``rst_n`` across the BIST result); the
-       interface's reset table.
+     - ``eco-bist-reset``; the interface's reset table.
    * - DR-25
      - Release 1.2 plan: with no lower bound on ``clk``, the 16
        ``ring_clk`` bounds of the exchange (CONTROL reaching the core,
@@ -328,14 +329,15 @@ scripts/check_floorplan.
      - low
      - The interface gives both outcomes and the order where an Update-DR
        meets the end of the previous access.
-     - ``eco-reset-sweeps`` (Test-Logic-Reset with a command waiting).
+     - ``eco-tap-resets`` (Test-Logic-Reset with a command waiting).
    * - DR-28
      - Release 1.2 plan: an access pending when SCAN is loaded takes an
        acknowledge and result from the node's scanned registers.
      - low
      - The TAP takes no acknowledge while test mode is 1, and the access
        is performed after test mode ends.
-     - ``eco-update-edge`` (SCAN loaded during an access).
+     - none yet: ``eco-update-edge`` loads SCAN at random, but no check
+       judges an access that is pending when it does.
    * - DR-29
      - Release 1.2 plan: the test plan leaves out ``trst_n`` across an
        access, Test-Logic-Reset with a waiting command, ``rst_n`` across
@@ -346,12 +348,12 @@ scripts/check_floorplan.
      - The ECO's reset sweeps take these cases. A register caught between
        states by an asynchronous clear cannot be shown in zero-delay
        simulation and rests on the structure above.
-     - ``eco-reset-sweeps``; runs/eco_failing_cases.rst lists what was
-       run.
+     - ``eco-reset-sweeps``, ``eco-tap-resets`` and ``eco-bist-reset``;
+       the run record of the ECO's checks lists what was run.
    * - DR-30
      - Release 1.2 plan: after ``rst_n`` with the BIST request still set,
        the core starts a new run and done rises again, so "done = 0 from
        the second edge and later" is wrong.
      - low
      - The outcome reads "until a run ends again".
-     - ``eco-reset-sweeps`` (``rst_n`` across the BIST result).
+     - ``eco-bist-reset``.

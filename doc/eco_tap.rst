@@ -209,19 +209,25 @@ Test plan
 ---------
 
 The patched testbench (``eco/tb.patch`` and new files under ``tests/eco``)
-adds, and runs first on release 1.1's RTL, where it must fail:
+adds the checks below. Each runs first on release 1.1's RTL and must fail
+there, by that release's rules or else by the table above, or on a fault
+planted in a copy of the patched RTL:
 
 * a check that ``test_mode``, the BIST request and the ring command change
   only at the falling edge of ``tck`` in Update-IR or Update-DR (or in
   Test-Logic-Reset, to clear);
 * a sweep of ``ring_rst_n`` at its minimum pulse across every ``ring_clk``
   cycle of a TAP ring access, with ``tck`` at 1 MHz and with ``tck`` stopped
-  across the reset, and a sweep of ``rst_n`` across every cycle of a
-  core-to-node exchange with ``ring_clk`` at 1 MHz, each outcome checked
-  against the table above;
+  across the reset, a sweep of ``rst_n`` across every ``ring_clk`` cycle of
+  a core-to-node exchange with ``ring_clk`` at 1 MHz and the ``clk`` phase
+  drawn at random, and a sweep of ``ring_rst_n`` across every ``ring_clk``
+  cycle of a node-to-core exchange with ``clk`` at 1 MHz, each outcome
+  checked against the table above;
 * ``trst_n`` at its minimum pulse and Test-Logic-Reset by ``tms`` across a
-  TAP access, with a command waiting, and an access in the first cycle
-  after each reset;
+  TAP access, alone and with a command waiting, and an access in the first
+  cycle after each reset;
+* ``rst_n`` across a BIST result that the TAP has not yet taken, with
+  ``tck`` at 1 MHz and with ``tck`` stopped;
 * the access bound at ``tck`` of 1 and 20 MHz against ``ring_clk`` of 1 and
   25 MHz, with ``clk`` at 115 MHz and random phases.
 

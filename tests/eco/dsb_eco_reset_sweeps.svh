@@ -116,10 +116,10 @@
       fork
         u_tap.idle(edges);
         begin
-          #(reset_time - $realtime);
+          wait_until(reset_time);
           took = dut.tap_ring_request === 1'b0 && request_fall_time > update_time;
           ring_rst_n = 1'b0;
-          #(release_time - $realtime);
+          wait_until(release_time);
           ring_rst_n = 1'b1;
           ring_values_reset();
         end
@@ -177,6 +177,7 @@
   // rst_n across the exchange between the core and the node
 
   localparam logic [15:0] EXCHANGE_LIMITS [2] = '{16'h0000, 16'h0F0F};
+  localparam int EXCHANGE_PHASES = 4;
 
   realtime take_time = -1.0;
   bit      exchange_armed = 0;
@@ -208,7 +209,33 @@
     end
   endtask
 
-  task automatic sweep_core_reset_exchange(input int window);
+  // Bound of the exchange in the release under check, from the moment a side leaves reset
+  function automatic real exchange_bound();
+    if (release_rules == 11) return 16.0 * ring_period;
+    return 16.0 * ring_period + 8.0 * clk_period;
+  endfunction
+
+  // Wait for the core to work with a value, at most for a limit
+  task automatic wait_core_config(input logic enable, input logic [15:0] limit, input real limit_ns, output bit taken);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    taken = 0;
+    while ($realtime < deadline) begin
+      if (dut.cfg_enable === enable && dut.cfg_idle_limit === limit) begin
+        taken = 1;
+        break;
+      end
+      @(dut.cfg_enable or dut.cfg_idle_limit or posedge ring_clk);
+    end
+  endtask
+
+  // Each case writes a new IDLE_LIMIT and, once the core has taken it, counts
+  // one more bad header and pulses rst_n for its minimum in ring_clk cycle
+  // offset after the take, at a random clk phase in that cycle. A counter read
+  // is served across the reset. The core must then work with IDLE_LIMIT again,
+  // and the counters and STATUS must be current, within the exchange bound of
+  // the core leaving reset.
+  task automatic sweep_core_reset_exchange(input int cycles, input int phases);
     logic [15:0] value;
     logic [15:0] status;
     logic [15:0] limit;
@@ -217,25 +244,29 @@
     int previous_count;
     int failed;
     int late_takes;
-    int served_in_reset;
-    int showed_cleared;
-    realtime written_time;
+    int cleared;
+    int cases;
+    int index;
+    realtime first_edge;
     realtime reset_time;
     realtime release_time;
-    realtime longest_take;
-    realtime served_time;
-    bit in_reset;
+    realtime read_start;
+    realtime current_time;
+    real phase;
+    bit taken;
     bit good;
     string list;
     string kind;
+    string problem;
 
     kind = "rst_n across the core exchange";
+    cases = cycles * phases;
     failed = 0;
     late_takes = 0;
-    served_in_reset = 0;
-    showed_cleared = 0;
-    longest_take = 0.0;
+    cleared = 0;
     list = "";
+    progress($sformatf("reset_sweeps: %s, ring_clk %0.1f ns, clk %0.3f ns, rst_n %0.1f ns, %0d ring_clk cycles with %0d clk phases each",
+                       kind, ring_period, clk_period, core_reset_length(), cycles, phases));
 
     // Start with one bad header counted and a half filling
     ring_write(REG_IDLE_LIMIT, 16'h0000);
@@ -244,97 +275,271 @@
     previous_count = 1;
     exchange_armed = 1;
 
-    for (int offset = 0; offset < window; offset++) begin
-      // Write a new IDLE_LIMIT and wait for the core to take it
-      limit = EXCHANGE_LIMITS[(offset + 1) % 2];
-      previous_idle_limit = idle_limit_value;
-      ring_write(REG_IDLE_LIMIT, limit);
-      written_time = $realtime;
-      count = 0;
-      while (dut.cfg_idle_limit !== limit && count < 20 * 115) begin
-        @(posedge clk);
-        count++;
-      end
-      if (dut.cfg_idle_limit !== limit) begin
-        finding(kind, $sformatf("core never took IDLE_LIMIT 0x%04h", limit));
-        continue;
-      end
-      if (take_time - written_time > longest_take) longest_take = take_time - written_time;
-      previous_idle_limit = limit;
+    for (int offset = 0; offset < cycles; offset++) begin
+      for (int step = 0; step < phases; step++) begin
+        index = offset * phases + step;
+        case_begin($sformatf("%s, ring_clk cycle %0d, phase %0d", kind, offset, step), 200.0 * ring_period);
+        problem = "";
 
-      // Count one more bad header in the core after the take
-      send_headers(1, 0, 8'h41);
-
-      // Pulse rst_n offset clk cycles after the take, with a counter read across it
-      reset_time = take_time + offset * clk_period + 0.5;
-      release_time = reset_time + core_reset_length();
-      fork
-        begin
-          #(reset_time - $realtime);
-          rst_n = 1'b0;
-          #(release_time - $realtime);
-          rst_n = 1'b1;
+        // Write a new IDLE_LIMIT and wait for the core to take it. The core
+        // may take it before the write's reply has come back.
+        limit = EXCHANGE_LIMITS[(index + 1) % 2];
+        previous_idle_limit = limit;
+        ring_write(REG_IDLE_LIMIT, limit);
+        wait_core_config(1'b1, limit, 2.0 * exchange_bound() + 4.0 * ring_period, taken);
+        if (!taken) begin
+          failed++;
+          list = add_case(list, failed, $sformatf("%0d.%0d", offset, step));
+          finding(kind, $sformatf("ring_clk cycle %0d: the core never took IDLE_LIMIT 0x%04h", offset, limit));
+          case_end();
+          continue;
         end
-        begin
-          if (reset_time - 2.0 * ring_period > $realtime) #(reset_time - 2.0 * ring_period - $realtime);
-          served_time = $realtime + 3.0 * ring_period;
-          ring_read(REG_COUNTERS + HEADER_ERRORS, across);
+        previous_idle_limit = limit;
+        current_time = $realtime;
+
+        // Count one more bad header in the core after the take
+        send_headers(1, 0, 8'h41);
+
+        // Pulse rst_n in ring_clk cycle offset after the take, with a counter read across it
+        first_edge = next_ring_edge(current_time);
+        phase = random_below(int'(ring_period * 1000.0)) / 1000.0;
+        reset_time = first_edge + offset * ring_period + phase;
+        release_time = reset_time + core_reset_length();
+        read_start = reset_time - 2.0 * ring_period;
+        if (read_start < $realtime) read_start = $realtime;
+        fork
+          begin
+            wait_until(reset_time);
+            rst_n = 1'b0;
+            wait_until(release_time);
+            rst_n = 1'b1;
+          end
+          begin
+            wait_until(read_start);
+            ring_read(REG_COUNTERS + HEADER_ERRORS, across);
+          end
+        join
+
+        // The read across the reset shows the node's copy, which is the
+        // count before or after the last header. The node serves a read
+        // about three ring_clk cycles after it starts, so the cleared
+        // counters may show only where that is two cycles or more after the
+        // core left reset, time for a whole transfer.
+        good = 1;
+        if (across === 16'h0000 && read_start + ring_period > release_time + 3.0 * clk_period) begin
+          cleared++;
+        end else if (across !== 16'(previous_count) && across !== 16'(previous_count + 1)) begin
+          good = 0;
+          problem = $sformatf("HEADER_ERRORS read 0x%04h across the reset, not %0d or %0d", across, previous_count, previous_count + 1);
         end
-      join
 
-      // The read across the reset shows the node's copy, or the cleared counters
-      // once a transfer after the reset has happened, which needs the core out of reset
-      good = 1;
-      in_reset = served_time < release_time - ring_period;
-      if (in_reset) served_in_reset++;
-      if (across !== 16'(previous_count) && across !== 16'(previous_count + 1)) begin
-        if (across !== 16'h0000 || in_reset) good = 0;
-        else showed_cleared++;
-      end
+        // Count new headers once the core is out of reset, and open half 0
+        wait_clk(4);
+        count = 1 + index % 2;
+        send_headers(count, 1, 8'h42);
 
-      // Count new headers once the core is out of reset, and open half 0
-      wait_clk(4);
-      count = 1 + offset % 2;
-      send_headers(count, 1, 8'h42);
+        // The core works with IDLE_LIMIT again within the bound of leaving reset
+        wait_until(release_time + 3.0 * clk_period + exchange_bound() + 1.0);
+        if (dut.cfg_idle_limit !== limit || dut.cfg_enable !== 1'b1) begin
+          good = 0;
+          late_takes++;
+          problem = {problem, (problem == "") ? "" : ", ",
+                     $sformatf("core has IDLE_LIMIT 0x%04h and ENABLE %b at the bound, node holds 0x%04h and 1", dut.cfg_idle_limit, dut.cfg_enable, limit)};
+        end
 
-      // The core works with IDLE_LIMIT again within 16 ring_clk cycles, plus
-      // 8 clk cycles for release 1.2, of leaving reset
-      #(16.0 * ring_period + 3.0 * clk_period + ((release_rules == 12) ? 8.0 * clk_period : 0.0) + 1.0 - ($realtime - release_time));
-      if (dut.cfg_idle_limit !== limit) begin
-        good = 0;
-        late_takes++;
+        // Read the counter and STATUS, both current by now
+        ring_read(REG_COUNTERS + HEADER_ERRORS, value);
+        if (value !== 16'(count)) begin
+          good = 0;
+          problem = {problem, (problem == "") ? "" : ", ", $sformatf("HEADER_ERRORS 0x%04h after, expected %0d", value, count)};
+        end
+        if (index % 2 == 0) begin
+          ring_read(REG_STATUS, status);
+          if (status !== 16'h0001) begin
+            good = 0;
+            problem = {problem, (problem == "") ? "" : ", ", $sformatf("STATUS 0x%04h, expected 0x0001", status)};
+          end
+        end
+        if (!good) begin
+          failed++;
+          list = add_case(list, failed, $sformatf("%0d.%0d", offset, step));
+          finding(kind, $sformatf("rst_n in ring_clk cycle %0d after the take, %0.1f ns into it: %s", offset, phase, problem));
+        end
+        previous_count = count;
+        case_end();
       end
-
-      // Read the counter and STATUS, served more than 16 ring_clk cycles after the count
-      ring_read(REG_COUNTERS + HEADER_ERRORS, value);
-      if (value !== 16'(count)) good = 0;
-      if (offset % 4 == 0) begin
-        ring_read(REG_STATUS, status);
-        if (status !== 16'h0001) good = 0;
-      end else begin
-        status = 16'h0001;
-      end
-      if (!good) begin
-        failed++;
-        list = add_case(list, failed, $sformatf("%0d", offset));
-        finding(kind, $sformatf("rst_n %0d clk cycles after the take: HEADER_ERRORS read 0x%04h across (copy %0d), 0x%04h after (expected %0d), STATUS 0x%04h, IDLE_LIMIT in the core 0x%04h (expected 0x%04h)",
-                                offset, across, previous_count, value, count, status, dut.cfg_idle_limit, limit));
-      end
-      previous_count = count;
-      if (offset % 100 == 99) progress($sformatf("reset_sweeps: %s, %0d of %0d offsets done, %0d failed", kind, offset + 1, window, failed));
+      if (offset % 5 == 4 || offset == cycles - 1) progress($sformatf("reset_sweeps: %s, %0d of %0d cases done, %0d failed", kind, index + 1, cases, failed));
     end
     exchange_armed = 0;
-    progress($sformatf("reset_sweeps: the core took a new IDLE_LIMIT at most %0.1f ns after the write returned", longest_take));
-    if (longest_take + 3.0 * ring_period > window * clk_period) finding(kind, $sformatf("the sweep of %0.1f ns is shorter than the longest take, %0.1f ns", window * clk_period, longest_take));
-    if (failed == 0) progress($sformatf("reset_sweeps: %s passed in all %0d clk cycles (cleared counters shown across the reset in %0d)", kind, window, showed_cleared));
-    else progress($sformatf("reset_sweeps: %s failed in %0d of %0d clk cycles (IDLE_LIMIT late in %0d):%s", kind, failed, window, late_takes, list));
-    progress($sformatf("reset_sweeps: %0d of the reads across rst_n were served while it was low", served_in_reset));
+    progress($sformatf("reset_sweeps: %s, cleared counters read across the reset in %0d cases, served two ring_clk cycles after the core left reset", kind, cleared));
+    if (failed == 0) progress($sformatf("reset_sweeps: %s passed in all %0d cases", kind, cases));
+    else progress($sformatf("reset_sweeps: %s failed in %0d of %0d cases (core late in %0d):%s", kind, failed, cases, late_takes, list));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ring_rst_n across the exchange from the node to the core
+
+  logic [15:0] old_limit;
+  logic [15:0] new_limit;
+  bit          new_allowed = 0;
+  bit          config_armed = 0;
+  bit          reset_seen = 0;
+  realtime     node_free_time = 0.0;
+  int          config_misses = 0;
+  string       config_problem = "";
+  int          early_resets = 0;
+  int          reverts = 0;
+  int          foreign_values = 0;
+
+  // Sample what the core works with at each falling clk edge, half a period
+  // after its registers change
+  always @(negedge clk) begin
+    logic [16:0] current;
+    if (config_armed) begin
+      current = {dut.cfg_enable, dut.cfg_idle_limit};
+      if (current === {1'b1, IDLE_LIMIT_RESET}) begin
+        if (!reset_seen && $realtime < node_free_time) begin
+          config_misses++;
+          early_resets++;
+          if (config_problem == "") config_problem = $sformatf("core took the reset values at %0.1f ns, before the node left reset", $realtime);
+        end
+        reset_seen = 1;
+      end else if (reset_seen) begin
+        config_misses++;
+        reverts++;
+        if (config_problem == "") config_problem = $sformatf("core went back from the reset values to ENABLE %b, IDLE_LIMIT 0x%04h", current[16], current[15:0]);
+      end else if (current !== {1'b0, old_limit} && !(new_allowed && current === {1'b0, new_limit})) begin
+        config_misses++;
+        foreign_values++;
+        if (config_problem == "") config_problem = $sformatf("core took ENABLE %b, IDLE_LIMIT 0x%04h", current[16], current[15:0]);
+      end
+    end
+  end
+
+  // Each case sets CONTROL.ENABLE to 0 and an IDLE_LIMIT that the core takes,
+  // then writes a new IDLE_LIMIT and pulses ring_rst_n for its minimum in
+  // ring_clk cycle offset from the first byte of that write. The core must
+  // keep the old pair or take the new one, and take the reset values only
+  // from a transfer after the node leaves reset, within the exchange bound.
+  task automatic sweep_ring_reset_exchange(input int cycles, input int phases);
+    logic [7:0] bytes [$];
+    logic [7:0] received [$];
+    realtime start_edge;
+    realtime reset_time;
+    realtime release_time;
+    realtime deadline;
+    real phase;
+    int failed;
+    int late;
+    int kept;
+    int took_new;
+    int cases;
+    bit taken;
+    bit saw_new;
+    string list;
+    string kind;
+
+    kind = "ring_rst_n across the node exchange";
+    failed = 0;
+    late = 0;
+    kept = 0;
+    took_new = 0;
+    cases = 0;
+    list = "";
+    progress($sformatf("reset_sweeps: %s, ring_clk %0.1f ns, clk %0.1f ns, ring_rst_n %0.1f ns, %0d ring_clk cycles with %0d clk phases each",
+                       kind, ring_period, clk_period, ring_reset_length(), cycles, phases));
+
+    for (int offset = 0; offset < cycles; offset++) begin
+      for (int step = 0; step < phases; step++) begin
+        cases++;
+        case_begin($sformatf("%s, ring_clk cycle %0d, phase %0d", kind, offset, step), 200.0 * ring_period + 60.0 * clk_period);
+
+        // Give the core a known pair to work with
+        old_limit = 16'h2000 | 16'(random_word() & 16'h0FFF);
+        new_limit = 16'h4000 | 16'(random_word() & 16'h0FFF);
+        ring_write(REG_CONTROL, 16'h0000);
+        ring_write(REG_IDLE_LIMIT, old_limit);
+        wait_core_config(1'b0, old_limit, 40.0 * ring_period + 20.0 * clk_period, taken);
+        if (!taken) begin
+          failed++;
+          list = add_case(list, failed, $sformatf("%0d.%0d", offset, step));
+          finding(kind, $sformatf("ring_clk cycle %0d: the core did not take ENABLE 0 and IDLE_LIMIT 0x%04h in 40 ring_clk and 20 clk cycles", offset, old_limit));
+          ring_rst_n = 1'b0;
+          #(ring_reset_length());
+          ring_rst_n = 1'b1;
+          ring_values_reset();
+          wait_until($realtime + 2.0 * exchange_bound());
+          case_end();
+          continue;
+        end
+
+        // Write the new limit with ring_rst_n pulsed across the write or the exchange after it
+        @(posedge ring_clk);
+        #1;
+        start_edge = next_ring_edge($realtime);
+        phase = random_below(int'(ring_period * 1000.0)) / 1000.0;
+        reset_time = start_edge + offset * ring_period + phase;
+        release_time = reset_time + ring_reset_length();
+        node_free_time = release_time + 2.0 * ring_period;
+        new_allowed = 0;
+        reset_seen = 0;
+        config_problem = "";
+        config_misses = 0;
+        config_armed = 1;
+        bytes = '{8'h00, {2'b10, REG_IDLE_LIMIT}, new_limit[15:8], new_limit[7:0], 8'h00};
+        fork
+          u_ring.exchange(bytes, received, 0);
+          begin
+            wait_until(start_edge + 4.0 * ring_period);
+            if ($realtime < reset_time) new_allowed = 1;
+          end
+          begin
+            wait_until(reset_time);
+            ring_rst_n = 1'b0;
+            wait_until(release_time);
+            ring_rst_n = 1'b1;
+            ring_values_reset();
+          end
+        join
+
+        // The reset values reach the core within the bound of the node leaving reset
+        deadline = release_time + 3.0 * ring_period + exchange_bound() + 1.0;
+        saw_new = 0;
+        while ($realtime < deadline) begin
+          @(negedge clk or posedge ring_clk);
+          if (dut.cfg_idle_limit === new_limit) saw_new = 1;
+        end
+        if ({dut.cfg_enable, dut.cfg_idle_limit} !== {1'b1, IDLE_LIMIT_RESET}) begin
+          late++;
+          config_misses++;
+          if (config_problem == "") config_problem = $sformatf("core has ENABLE %b, IDLE_LIMIT 0x%04h at the bound, %0.1f ns after ring_rst_n rose",
+                                                               dut.cfg_enable, dut.cfg_idle_limit, deadline - release_time);
+        end
+        wait_clk(2);
+        config_armed = 0;
+        if (saw_new) took_new++;
+        else kept++;
+        if (config_misses != 0) begin
+          failed++;
+          list = add_case(list, failed, $sformatf("%0d.%0d", offset, step));
+          finding(kind, $sformatf("ring_rst_n in ring_clk cycle %0d of the write, %0.1f ns into it: %s (old 0x%04h, new 0x%04h)",
+                                  offset, phase, config_problem, old_limit, new_limit));
+        end
+        case_end();
+      end
+      if (offset % 50 == 49 || offset == cycles - 1) progress($sformatf("reset_sweeps: %s, %0d of %0d cases done, %0d failed", kind, cases, cycles * phases, failed));
+    end
+    if (failed == 0) progress($sformatf("reset_sweeps: %s passed in all %0d cases (new limit taken in %0d, old kept in %0d)", kind, cases, took_new, kept));
+    else progress($sformatf("reset_sweeps: %s failed in %0d of %0d cases:%s", kind, failed, cases, list));
+    if (failed != 0) progress($sformatf("reset_sweeps: %s, reset values late at the bound in %0d cases, taken before the node left reset %0d times, left again %0d times, other values taken %0d times",
+                                        kind, late, early_resets, reverts, foreign_values));
   endtask
 
   task automatic run_reset_sweeps();
-    int window;
+    int cycles;
+    int phases;
     int parts;
-    if (!$value$plusargs("parts=%d", parts)) parts = 3;
+    if (!$value$plusargs("parts=%d", parts)) parts = 7;
 
     // TAP access with tck at 1 MHz and ring_clk at 25 MHz
     power_up();
@@ -347,11 +552,22 @@
       sweep_ring_reset_tap(1, 1);
     end
 
-    // Core exchange with ring_clk at 1 MHz
+    // Core exchange with ring_clk at 1 MHz and clk at 115 MHz
     if (parts & 2) begin
       set_clocks(TCK_PERIOD, 1000.0);
       wait_ring(20);
-      if (!$value$plusargs("window=%d", window)) window = int'($ceil(7.0 * ring_period / clk_period));
-      sweep_core_reset_exchange(window);
+      if (!$value$plusargs("cycles=%d", cycles)) cycles = int'($ceil((16.0 * ring_period + 8.0 * clk_period) / ring_period)) + 3;
+      if (!$value$plusargs("phases=%d", phases)) phases = EXCHANGE_PHASES;
+      sweep_core_reset_exchange(cycles, phases);
+    end
+
+    // Node exchange with clk at 1 MHz and ring_clk at 25 MHz
+    if (parts & 4) begin
+      clk_period = 1000.0;
+      set_clocks(TCK_PERIOD, RING_PERIOD);
+      wait_clk(4);
+      if (!$value$plusargs("cycles=%d", cycles)) cycles = int'($ceil((16.0 * ring_period + 11.0 * clk_period) / ring_period)) + 8;
+      if (!$value$plusargs("phases=%d", phases)) phases = EXCHANGE_PHASES;
+      sweep_ring_reset_exchange(cycles, phases);
     end
   endtask

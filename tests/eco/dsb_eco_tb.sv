@@ -182,6 +182,33 @@ module dsb_eco_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Wait until a moment, or not at all where it has passed. A negative delay
+  // would wait for about 2^64 time units in the simulator.
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  // Per-case watchdog. A case that runs past its limit ends the check with
+  // the case named, so that a wait that never ends cannot hold the run.
+  int case_serial = 0;
+
+  task automatic case_begin(input string name, input real limit_ns);
+    case_serial++;
+    fork
+      begin
+        automatic int serial = case_serial;
+        automatic string label = name;
+        automatic real limit = limit_ns;
+        #(limit);
+        if (case_serial == serial) abandon($sformatf("watchdog: %s did not finish in %0.1f us", label, limit / 1000.0));
+      end
+    join_none
+  endtask
+
+  function automatic void case_end();
+    case_serial++;
+  endfunction
+
   // Change a period. Each generator takes it at its next half period, so no
   // clock makes a short pulse.
   task automatic set_clocks(input real tck_value, input real ring_value);
@@ -295,6 +322,8 @@ module dsb_eco_tb;
   `include "dsb_eco_update_edge.svh"
   `include "dsb_eco_reset_sweeps.svh"
   `include "dsb_eco_tap_ratios.svh"
+  `include "dsb_eco_tap_resets.svh"
+  `include "dsb_eco_bist_reset.svh"
 
   // Select the check and keep a watchdog on it
   initial begin
@@ -322,6 +351,8 @@ module dsb_eco_tb;
       "update_edge": run_update_edge();
       "reset_sweeps": run_reset_sweeps();
       "tap_ratios": run_tap_ratios();
+      "tap_resets": run_tap_resets();
+      "bist_reset": run_bist_reset();
       default: abandon($sformatf("no check named '%s'", check_name));
     endcase
     finding_summary();
