@@ -435,6 +435,9 @@ $(ECO_SRC)/design.json: $(ECO)/stamps/src
 eco-src: $(ECO_SRC)/design.json
 
 include tools/eco_sim.mk
+include eco/layout.mk
+include tools/eco.mk
+include eco/checks.mk
 
 # Reference model self-tests and the test cases it writes
 model-check:
