@@ -58,7 +58,14 @@ to_ns = "c2_window_end_ns"
 start = "build/flow/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "release 1.2 is a functional ECO of the TAP on release 1.1's routed database"
+# The patch removes the cones of the TAP's changed registers, with the
+# repair buffers on their paths (rebuffer*, fanout25340), four gates of
+# tdo's cone that synthesis left at the top level, and four tck leaf
+# buffers whose
+# registers moved to the falling-edge tree. Removed cells are listed so;
+# no start cell may move.
+except = ["u_tap.*", "_3865_", "_3866_", "_3867_", "_3928_", "clkbuf_leaf_6_tck", "clkbuf_leaf_12_tck", "clkbuf_leaf_15_tck", "clkbuf_leaf_16_tck", "fanout25340", "rebuffer10356", "rebuffer10357", "rebuffer10358", "rebuffer10616", "rebuffer10617", "rebuffer10618", "rebuffer10619", "rebuffer10620", "rebuffer10867", "rebuffer10868", "rebuffer11484", "rebuffer11485", "rebuffer11486", "rebuffer11487", "rebuffer11490", "rebuffer11491", "rebuffer18459", "rebuffer20432"]
+reason = "release 1.2 is a functional ECO of the TAP on release 1.1's routed database; the cells listed under except are the ones that the patch removes"
 
 # Size of the ECO. The resynthesized TAP has 468 cells against release
 # 1.1's 523, 18 registers fewer and one more, so at most the whole TAP is
