@@ -44,7 +44,7 @@ $(PROGRAM_DIR)/$(DESIGN)_%.stil: $(NETLIST) $(SCAN_CHAINS) $(PROGRAM_SOURCES) FO
 # Replay every file, and fail at the end if any replay failed
 program-replay: test-program
 	@status=0; for name in $(PROGRAM_NAMES); do \
-	  $(MAKE) --no-print-directory program-replay-$$name || status=1; \
+	  $(MAKE) $(MAKE_HOLD) --no-print-directory program-replay-$$name || status=1; \
 	done; \
 	for name in $(PROGRAM_NAMES); do \
 	  if $(call program_passed,$$name); then echo "program-replay: $$name PASS"; else echo "program-replay: $$name FAIL"; fi; \
@@ -58,7 +58,7 @@ $(addprefix program-replay-,$(PROGRAM_NAMES)): program-replay-%: $(PROGRAM_DIR)/
 # Planted faults, each of which must fail its replay
 program-faults: test-program
 	@status=0; for fault in chain macro strobe; do \
-	  $(MAKE) --no-print-directory program-fault-$$fault || status=1; \
+	  $(MAKE) $(MAKE_HOLD) --no-print-directory program-fault-$$fault || status=1; \
 	done; \
 	for fault in chain macro strobe; do \
 	  if $(call program_caught,fault-$$fault); then echo "program-faults: $$fault caught"; else echo "program-faults: $$fault MISSED"; fi; \

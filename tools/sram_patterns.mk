@@ -40,7 +40,7 @@ sram-replay: $(SRAM_STIL)
 # The patterns are written once for all of them.
 sram-faults: $(SRAM_STIL)
 	@status=0; for index in $$(seq $(SRAM_FAULT_COUNT)); do \
-	  $(MAKE) --no-print-directory sram-fault-$$index SRAM_WRITTEN=1 || status=1; \
+	  $(MAKE) $(MAKE_HOLD) --no-print-directory sram-fault-$$index SRAM_WRITTEN=1 || status=1; \
 	done; \
 	for index in $$(seq $(SRAM_FAULT_COUNT)); do \
 	  if grep -q 'caught and named' $(SRAM_DIR)/fault_$$index.result 2>/dev/null; then result=caught; else result=MISSED; fi; \

@@ -76,7 +76,7 @@ timed-replays timed-replay-fault $(addprefix timed-replay-,$(TIMED_REPLAYS)): NE
 # Every file at both corners, and fail at the end if any run failed
 timed-replays: $(TIMED_STIL_scan) $(TIMED_STIL_mbist) $(TIMED_STIL_ring) $(TIMED_STIL_sram)
 	@status=0; for run in $(TIMED_REPLAYS); do \
-	  $(MAKE) --no-print-directory timed-replay-$$run TIMED_WRITTEN=1 || status=1; \
+	  $(MAKE) $(MAKE_HOLD) --no-print-directory timed-replay-$$run TIMED_WRITTEN=1 || status=1; \
 	done; \
 	for run in $(TIMED_REPLAYS); do cat $(TIMED_RUN_DIR)/$$run.result 2>/dev/null || echo "$$run: FAIL, no result"; done; \
 	exit $$status
