@@ -44,6 +44,13 @@ scheme = "qualified"
 from = ["u_tap.ring_write_q", "u_tap.ring_address_q", "u_tap.ring_wdata_q"]
 reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The command registers have no reset, so trst_n drops the request but leaves the command that the node may still take in the next two ring_clk edges. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. data_q[7:0] takes read_value only in a read frame addressed to this node, when access_address is the frame's own."
 
+# Ring node result into the TAP in test mode
+[[crossing]]
+scheme = "other"
+from = ["u_ring.tap_rdata_q", "u_ring.tap_error_q"]
+modes = ["shift"]
+reason = "In test mode the node's registers hold scan data, so the TAP takes no acknowledge from the node and the RING data register reads an undefined result, as the interface states. The select that qualifies the result outside test mode is then held."
+
 # Ring node result into the TAP
 [[crossing]]
 scheme = "qualified"
