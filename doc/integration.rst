@@ -277,7 +277,10 @@ Releases
 
 A release is one commit. You build its hand-off from a clean checkout of
 that commit with ``make signoff SIGNOFF_FLAGS=--release`` followed by
-``make handoff``. The flow gives the same layout from the same files, so
+``make handoff``. From release 1.2 on, ``make signoff`` signs off release
+1.1's layout and then the ECO on it (``ECO_SIGNOFF_FLAGS=--release`` for
+the ECO), and ``make eco-handoff`` builds the hand-off of release 1.2 in
+``build/eco/handoff``. The flow gives the same layout from the same files, so
 the hand-off matches the one recorded for the release, file for file,
 apart from the GDS time stamp.
 
@@ -287,6 +290,9 @@ apart from the GDS time stamp.
    * - Release
      - Commit
      - Run record
+   * - 1.2
+     - see the README
+     - ``runs/release12.rst``
    * - 1.1
      - ``7d2a15b``
      - ``runs/release11.rst``
@@ -302,6 +308,135 @@ table that moved into ``build/flow/reports/compare_release.txt``. The
 figures below come from that comparison of release 1.1 with a hand-off
 of release 1.0 built from its own checkout, whose files matched the
 release 1.0 manifest apart from the GDS time stamp.
+
+Changes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with its TAP changed by a functional ECO on
+release 1.1's routed database (:doc:`eco_tap`). Only the TAP's logic
+changed. The outline, the pins, the power grid, every other cell and the
+``clk`` and ``ring_clk`` trees stay where release 1.1 has them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Where
+     - Why
+   * - The instruction register, test mode, the BIST request and the
+       RING command load at the falling edge of ``tck`` in Update-IR and
+       Update-DR, as IEEE 1149.1 gives, and clear at the falling edge in
+       Test-Logic-Reset
+     - ``eco/rtl.patch`` (``dsb_tap``)
+     - Release 1.1 loaded them half a period late, at the rising edge
+       that leaves the Update state. The ``eco-update-edge`` check failed
+       on release 1.1 with 279 misses and passes on release 1.2
+       (``runs/eco_failing_cases.rst``). Sign-off fault
+       ``eco_update_rising_edge`` plants the old edge.
+   * - No lower bound on any clock: the node's and the core's resets clear
+       the TAP's synchronizers, Test-Logic-Reset lets a pending RING
+       access finish, the access is done from one register, and the reset
+       pulses of ``rst_n`` and ``ring_rst_n`` cover both clocks
+     - ``eco/rtl.patch`` (``dsb_tap``, ``yardarm_dsb``),
+       ``doc/interface.rst``
+     - Release 1.1 bounded ``tck`` and ``ring_clk`` from below, because
+       its resets were counted in their own clock only. With ``tck`` at 1
+       MHz the node reset sweep failed the result-holding assertion 94
+       times, the access bound failed at ``tck`` 20 MHz against
+       ``ring_clk`` 1 MHz, and the exchange sweeps failed at ``ring_clk``
+       or ``clk`` of 1 MHz. All pass on release 1.2. Design review DR-23
+       to DR-30 give the cases of the plan's review. Sign-off fault
+       ``eco_old_handshake`` plants the old synchronizers.
+
+The ECO added 191 cells and removed 237 (sign-off ``frozen``: 0 cells
+moved, 0 resized, 663 nets rerouted), besides fill. No constraint file changed. The hand-off SDC files differ
+from release 1.1's only in the register that the budgets of ``tdi``,
+``tms``, ``trst_n``, ``tdo`` and ``tdo_en`` name as ``-reference_pin``
+(``u_tap.mbist_done_seen_q`` for ``u_tap.command_address_q[0]``, which is
+now on the falling-edge tree), so every budget is the same.
+
+Abstract
+~~~~~~~~
+
+The LEF is identical to release 1.1's: size, 304 signal pins and the two
+supply pins with their shapes, and the obstructions on Metal1 to Metal5.
+
+Timing models
+~~~~~~~~~~~~~
+
+Only the TAP's arcs moved. In each of the nine models 23 to 26 tables
+moved by more than 2% and 10 ps, and four to seven tables were added. Each
+one is listed with its old and new worst point in
+``runs/release12_compare.txt`` (from ``make compare-release``). At the
+slow corner in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Arc
+     - Release 1.1
+     - Release 1.2
+     - Cause
+   * - ``tck`` minimum period
+     - 5.026 ns
+     - 7.824 ns
+     - the falling-edge registers make half-period paths, so the
+       period is twice their longest one; 50 ns is the rated period
+   * - ``tck`` minimum pulse width (rise)
+     - 0.257 ns
+     - 0.374 ns
+     - the falling-edge registers' own limits
+   * - ``tck`` clock tree latency
+     - 0.895 to 0.897 ns
+     - 0.877 to 0.916 ns, and new arcs for the falling-edge tree
+     - four leaf buffers removed and the new tree behind one inverter
+   * - ``tdi`` setup
+     - 0.368 to 0.488 ns
+     - 0.688 to 0.796 ns
+     - new Capture-DR and shift logic in front of ``dr_shift_q``
+   * - ``tms`` setup
+     - 2.452 to 2.749 ns
+     - 1.163 to 1.231 ns
+     - the update stages no longer decode the next state from ``tms``
+   * - ``tdo`` clock to output
+     - 2.992 to 4.048 ns
+     - 3.204 to 4.294 ns
+     - ``tdo`` selects from the new ``tdo_select_q`` register
+   * - ``trst_n`` setup and hold
+     - 4.074 and -1.455 ns
+     - 3.912 and -1.655 ns
+     - ``trst_n`` now also reaches ``update_rst_n_q`` and the ECO's reset
+       gates
+
+The ``shift`` models also gained ``rst_n`` and ``ring_rst_n`` setup arcs
+to ``tck``, because in test mode those pins reach the TAP's synchronizers
+directly. The typical and fast corners move the same arcs by less.
+
+Scan chain definition and test program
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chain definition is identical to release 1.1's, since the TAP is on
+no chain. The four STIL files, written again from the ECO's netlist, are
+identical to release 1.1's.
+
+What you must redo
+~~~~~~~~~~~~~~~~~~
+
+* Replace the GDS, DEF, netlist, SPEF, SDC files and the nine timing
+  models. The LEF, the chain definition and the STIL files are unchanged.
+* Time the chip's TAP paths again with the new models (``tck``, ``tms``,
+  ``tdi``, ``trst_n``, ``tdo``). No other port's arc moved.
+* Run the chip's DRC and LVS again with the new GDS.
+* Update the chip's TAP driver where it relied on the rising-edge update:
+  test mode and the BIST request now change half a period earlier, and
+  Test-Logic-Reset by ``tms`` needs the falling edge after the fifth
+  rising edge.
+* Drop the lower clock bounds of release 1.1, and hold ``rst_n`` and
+  ``ring_rst_n`` for 4 cycles of both ``clk`` and ``ring_clk``, and
+  ``trst_n`` for 4 ``ring_clk`` cycles (:doc:`interface`, Clocks and
+  resets).
 
 Changes in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
