@@ -22,3 +22,26 @@ yardarm_dsb,setup_slack_ns,1.21836
 yardarm_dsb,synth_cells,68245
 yardarm_dsb,timed_endpoints,198488
 yardarm_dsb,wire_length_um,6.98082e+06
+yardarm_dsb_eco,bench_bist_cycles,5203
+yardarm_dsb_eco,bench_c2_window_end_ns,484867
+yardarm_dsb_eco,bench_c2_window_ingest_bytes_per_lane_min,986
+yardarm_dsb_eco,bench_c2_window_lane_cycles_per_byte,8.007
+yardarm_dsb_eco,bench_c2_window_start_ns,416223
+yardarm_dsb_eco,bench_drain_cycles,13186
+yardarm_dsb_eco,bench_stream_window_end_ns,518251
+yardarm_dsb_eco,bench_stream_window_ingest_bytes_per_lane_min,480
+yardarm_dsb_eco,bench_stream_window_lane_cycles_per_byte,8
+yardarm_dsb_eco,bench_stream_window_start_ns,484867
+yardarm_dsb_eco,cell_area_um2,1.87381e+06
+yardarm_dsb_eco,core_area_um2,7.92301e+06
+yardarm_dsb_eco,die_area_um2,8.08015e+06
+yardarm_dsb_eco,excepted_endpoints,38852
+yardarm_dsb_eco,exceptions,23
+yardarm_dsb_eco,hold_slack_ns,0.044141
+yardarm_dsb_eco,max_delays_ns,48.695
+yardarm_dsb_eco,period_ns,8.695
+yardarm_dsb_eco,power_mw,120.856
+yardarm_dsb_eco,setup_slack_ns,1.21835
+yardarm_dsb_eco,synth_cells,68432
+yardarm_dsb_eco,timed_endpoints,198400
+yardarm_dsb_eco,wire_length_um,6.98663e+06
