@@ -18,11 +18,11 @@ What the chip provides
      - 115 MHz in functional and BIST use; the scan tester's 25 MHz clock
        in shift, in phase with ``ring_clk``
    * - Ring clock ``ring_clk``
-     - 25 MHz, asynchronous to ``clk`` outside scan; never slower than
-       16.4 MHz (a period of 7 ``clk`` periods)
+     - up to 25 MHz, asynchronous to ``clk`` outside scan, with no lower
+       bound from release 1.2 on (release 1.1: never slower than 16.4 MHz)
    * - ``tck``
-     - up to 20 MHz, and never slower than 3/8 of ``ring_clk`` (9.4 MHz
-       at 25 MHz); the chip's TAP path retimes ``tdo`` and ``tdo_en`` on
+     - up to 20 MHz, and may stop, from release 1.2 on (release 1.1:
+       never slower than 3/8 of ``ring_clk``); the chip's TAP path retimes ``tdo`` and ``tdo_en`` on
        the falling edge of ``tck``, as IEEE 1149.1 requires at the pin
    * - Input drive and output load
      - every input driven like ``sg13g2_buf_4``, every output loaded with

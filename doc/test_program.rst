@@ -411,7 +411,9 @@ the write's result (done, address 0x04, data 0). The third captures the
 read (done, address 0x04, data 0xA5C3). Eight Run-Test/Idle cycles before
 the second and third scans put 11 ``tck`` cycles between the edge that
 leaves Update-DR and the edge that leaves the next Capture-DR. The bound
-in section TAP of the interface asks for 7 with ``ring_clk`` at 20 MHz.
+in section TAP of the interface asks for 7 with ``ring_clk`` at 20 MHz
+(release 1.2 counts it from the falling edge in Update-DR, which leaves
+half a cycle more).
 ``--ring-value`` changes the data.
 
 .. list-table:: ``ring_access``
