@@ -16,3 +16,7 @@ record3,sign-off,1.218,0.000,0.044,,0,1874714,whole sign-off with release 1.0's 
 release1.1,sign-off with the release bars,1.218,0.000,0.044,,0,1874714,whole sign-off (SIGNOFF PASS)
 stream3,power and IR of the stream window on the release 1.1 layout,,,,,,,sign-off power and ir
 drc_extra6,extra DRC rules on the release 1.1 layout,,,,,0,,kit DRC with extra rules (PASS)
+eco-layout1,TAP ECO on release 1.1's routed database with the first RTL patch,-4.841,,0.047,,0,,sign-off slack and electrical (trst_n recovery and tdo at the falling edge missed)
+eco-layout3,TAP ECO with the update stages released at a rising edge,1.218,0.000,0.044,,0,1873805,sign-off slack and electrical (PASS)
+eco-record1,TAP ECO whole sign-off with --record,1.218,0.000,0.044,,0,1873805,whole sign-off (FAIL: the node result into the TAP unlisted in shift mode)
+eco-crossings1,TAP ECO crossings with the shift-mode entry,,,,,,,sign-off crossings (PASS)
