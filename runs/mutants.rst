@@ -583,3 +583,23 @@ Mutant 3 therefore stays a survivor. It is not proved equivalent, the
 checker gave no answer on the whole design, and the reading and the
 probe are all that support it. ``make equivalence-mutant3`` stays in as a
 listed miss and fails until a proof is found.
+
+Mutants of the ECO's configuration
+----------------------------------
+
+Sign-off of the ECO's configuration draws its mutants from the patched
+RTL and runs them against the patched testbench (run ``eco-record1``):
+27 of 30 caught, and 20 of 20 in control logic. Mutants 3 and 28 survive
+as above. Mutant 14 is new:
+
+.. code-block:: text
+
+   survivor 14 (all): build/eco/src/rtl/dsb_tap.sv:192: u_tap.mbist_done_seen_q is never reset
+
+The register's reset is the core reset that clears it with the BIST
+status synchronizer. Without it the register still takes the cleared
+synchronizer's 0 at the next rising ``tck`` edge, so it differs only in a
+Capture-DR at the first rising edge after ``rst_n`` asserts, which the
+interface states undefined, and before the first ``tck`` edge after power
+up, when no capture can happen. No test through the ports can catch it,
+and none was written. It stays listed as a survivor.
