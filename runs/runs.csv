@@ -20,3 +20,5 @@ eco-layout1,TAP ECO on release 1.1's routed database with the first RTL patch,-4
 eco-layout3,TAP ECO with the update stages released at a rising edge,1.218,0.000,0.044,,0,1873805,sign-off slack and electrical (PASS)
 eco-record1,TAP ECO whole sign-off with --record,1.218,0.000,0.044,,0,1873805,whole sign-off (FAIL: the node result into the TAP unlisted in shift mode)
 eco-crossings1,TAP ECO crossings with the shift-mode entry,,,,,,,sign-off crossings (PASS)
+release1.2-base,sign-off with the release bars of release 1.1's layout in the release clone,1.218,0.000,0.044,,0,1874714,whole sign-off (SIGNOFF PASS)
+release1.2-eco,sign-off with the release bars of the TAP ECO,1.218,0.000,0.044,,0,1873805,whole sign-off (SIGNOFF PASS)
