@@ -291,7 +291,7 @@ apart from the GDS time stamp.
      - Commit
      - Run record
    * - 1.2
-     - see the README
+     - ``9ec1c10``
      - ``runs/release12.rst``
    * - 1.1
      - ``7d2a15b``

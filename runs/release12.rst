@@ -1,8 +1,8 @@
 Release 1.2
 ===========
 
-Release 1.2 is the TAP ECO of ``doc/eco_tap.rst`` on release 1.1's routed
-database. It was built in a clean clone of the repository whose build
+Release 1.2 is commit ``9ec1c10``, the TAP ECO of ``doc/eco_tap.rst`` on
+release 1.1's routed database. It was built in a clean clone of the repository whose build
 folder started empty, and signed off in two parts, as ``make signoff``
 runs them: release 1.1's layout first and the ECO after it.
 
@@ -44,8 +44,20 @@ Steps
        levels not applicable, frozen 10 of 10, record 25 of 25, faults 2
        of 2); every own check on the ECO's netlist passed
 
-The clone moved from ``8ad1af8`` to ``4b731ab`` and ``87fd0d8`` between
-the steps. Those commits added the ECO's files, its sign-off
+At ``9ec1c10``, which adds only this record and the run table's rows,
+``make eco-handoff`` wrote the hand-off in 122 s: 23 files, whose
+manifest names the clean commit.
+
+.. code-block:: text
+
+   manifest: 22 files at 9ec1c10
+   yardarm_dsb.def  138628178  dbb26bfd...  9ec1c10  finish
+   yardarm_dsb.gds  133082768  cc0859dd...  9ec1c10  gds
+   yardarm_dsb.lef     198090  0c70c86c...  9ec1c10  views
+   yardarm_dsb.v     17004514  316fb8b9...  9ec1c10  finish
+
+The clone moved from ``8ad1af8`` to ``4b731ab``, ``87fd0d8`` and ``9ec1c10``
+between the steps. Those commits added the ECO's files, its sign-off
 configuration and the ECO configuration's figures in
 ``runs/signoff.csv`` (run ``eco-record1``), and changed no input of release
 1.1's layout. The ECO's layout was built once, at ``4b731ab``, and the
