@@ -208,6 +208,8 @@ module yardarm_dsb #(
     .tdi              (tdi),
     .tdo              (tdo),
     .tdo_en           (tdo_en),
+    .core_rst_n       (core_rst_n),
+    .ring_rst_n       (ring_core_rst_n),
     .test_mode        (test_mode),
     .mbist_request    (mbist_request),
     .mbist_done       (mbist_done),

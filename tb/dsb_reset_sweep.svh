@@ -17,7 +17,9 @@
   localparam int SCAN_CAPTURE_EDGE = 3;
 
   function automatic string phase_name(int phase);
-    return (phase == 0) ? "rising" : "falling";
+    if (phase == 0) return "rising";
+    if (phase == 1) return "falling";
+    return "stopped";
   endfunction
 
   // Report one sweep, with the offsets that failed
@@ -26,29 +28,38 @@
     else progress($sformatf("reset_sweep: %s passed in all %0d cases", name, cases));
   endfunction
 
-  // ring_rst_n while the TAP waits for the result of a read of ID. The node
-  // may be reset before or after it answers, and the access must still
-  // complete with the right value once the node is out of reset.
+  // ring_rst_n while the TAP waits for the result of a read of SCRATCH. The
+  // node may be reset before or after it answers. The TAP then reports
+  // either the read made before the reset or the one made after it, which
+  // finds SCRATCH at its reset value, and never a mix of the two. In the
+  // third phase tck stops low from the falling edge before the reset until
+  // 20 ring_clk cycles after it.
   task automatic sweep_ring_reset_tap_result();
     logic [63:0] captured;
-    logic [23:0] wanted;
+    logic [15:0] value;
     int found;
     string failed;
     found = 0;
     failed = "";
-    wanted = {1'b1, 1'b0, REG_ID, ID_VALUE};
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       for (int offset = 0; offset < TAP_OFFSETS; offset++) begin
-        u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured, 1);
+        value = 16'h8000 | 16'(random_word());
+        ring_write(REG_SCRATCH, value);
+        u_tap.scan_dr(24, {40'h0, 2'b00, REG_SCRATCH, 16'h0000}, captured, 1);
 
         // Pulse the node reset an edge of tck after Update-DR
         fork
           u_tap.idle(16);
           begin
             repeat (offset) @(posedge tck);
-            if (phase == 1) @(negedge tck);
+            if (phase == 2) tck_held = 1;
+            if (phase != 0) @(negedge tck);
             #1.0;
-            pulse_ring_reset(4 * RING_PERIOD);
+            pulse_ring_reset(ring_reset_min());
+            if (phase == 2) begin
+              wait_ring(20);
+              tck_held = 0;
+            end
           end
         join
 
@@ -56,19 +67,21 @@
         wait_ring(8);
         u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured);
         u_tap.idle(2);
-        if (captured[23:0] !== wanted) begin
+        if (captured[23:0] !== {2'b10, REG_SCRATCH, value} && captured[23:0] !== {2'b10, REG_SCRATCH, 16'h0000}) begin
           found++;
           failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
-          progress($sformatf("reset_sweep: ring_rst_n at %s tck edge %0d after Update-DR: TAP read of ID returned 0x%06h, expected 0x%06h",
-                             phase_name(phase), offset, captured[23:0], wanted));
+          progress($sformatf("reset_sweep: ring_rst_n at %s tck edge %0d after Update-DR: TAP read of SCRATCH returned 0x%06h, expected 0x%06h or 0x%06h",
+                             phase_name(phase), offset, captured[23:0], {2'b10, REG_SCRATCH, value}, {2'b10, REG_SCRATCH, 16'h0000}));
         end
       end
     end
-    sweep_result("ring_rst_n across a TAP read", 2 * TAP_OFFSETS, found, failed);
+    sweep_result("ring_rst_n across a TAP read", 3 * TAP_OFFSETS, found, failed);
   endtask
 
   // trst_n while the node takes a TAP write to SCRATCH. The access is
-  // dropped or done, so SCRATCH holds the old or the new value.
+  // dropped or done, so SCRATCH holds the old or the new value. In the third
+  // phase Test-Logic-Reset is reached through tms instead, and the node
+  // performs the write. Either way the RING register then reads done = 0.
   task automatic sweep_tap_reset_ring_command();
     logic [63:0] captured;
     logic [15:0] previous;
@@ -78,7 +91,7 @@
     string failed;
     found = 0;
     failed = "";
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < 3; phase++) begin
       for (int offset = 0; offset < NODE_OFFSETS; offset++) begin
         ring_read(REG_SCRATCH, previous);
         written = ~previous ^ (16'h0101 * (offset + 1));
@@ -96,27 +109,38 @@
             disable fork;
           end
         join
-        u_tap.tms_high();
-        pulse_tap_reset(2 * TCK_PERIOD);
-        u_tap.after_reset();
-        #0.5;
-        u_tap.first_edge_idle();
+        if (phase == 2) begin
+          u_tap.reset_by_tms();
+        end else begin
+          u_tap.tms_high();
+          pulse_tap_reset(tap_reset_min());
+          u_tap.after_reset();
+          #0.5;
+          u_tap.first_edge_idle();
+        end
         u_tap.load_ir(IR_RING);
+        u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured);
+        if (captured[23] !== 1'b0) begin
+          found++;
+          failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
+          progress($sformatf("reset_sweep: TAP reset at %s ring_clk edge %0d after Update-DR: RING register captured 0x%06h, not done = 0",
+                             phase_name(phase), offset, captured[23:0]));
+        end
 
         // Check SCRATCH and a TAP access after the reset
         wait_ring(10);
         ring_read(REG_SCRATCH, value);
-        if (value !== previous && value !== written) begin
+        if (value !== written && (value !== previous || phase == 2)) begin
           found++;
           failed = {failed, $sformatf(" %s+%0d", phase_name(phase), offset)};
-          progress($sformatf("reset_sweep: trst_n at %s ring_clk edge %0d after Update-DR: SCRATCH 0x%04h, not 0x%04h or 0x%04h",
+          progress($sformatf("reset_sweep: TAP reset at %s ring_clk edge %0d after Update-DR: SCRATCH 0x%04h (before 0x%04h, written 0x%04h)",
                              phase_name(phase), offset, value, previous, written));
         end
         scratch_value = value;
         tap_ring(0, REG_SCRATCH, 16'h0, value, "reset_sweep after trst_n");
       end
     end
-    sweep_result("trst_n across a TAP write", 2 * NODE_OFFSETS, found, failed);
+    sweep_result("trst_n and Test-Logic-Reset across a TAP write", 3 * NODE_OFFSETS, found, failed);
   endtask
 
   // rst_n while the node copies the counters. A ring read served at the
@@ -157,7 +181,7 @@
           ring_read(REG_COUNTERS + HEADER_ERRORS, value);
           begin
             #(pulse_time - launch_time);
-            pulse_core_reset(4 * clk_period);
+            pulse_core_reset(core_reset_min());
           end
         join
         if (value !== 16'd16) begin
@@ -207,7 +231,7 @@
         wait_edge(pulse_cycle);
         if (phase == 1) @(negedge clk);
         #0.5;
-        pulse_ring_reset(4 * RING_PERIOD);
+        pulse_ring_reset(ring_reset_min());
 
         // Count the drops once the node and the core have the reset values
         wait_lanes(200, "reset_sweep configuration");
@@ -221,7 +245,7 @@
         end
 
         // Clear any half that a header opened
-        pulse_core_reset(4 * clk_period);
+        pulse_core_reset(core_reset_min());
         wait_clk(4);
       end
     end
@@ -265,9 +289,9 @@
         join
         u_tap.tms_high();
         fork
-          pulse_core_reset(4 * clk_period);
-          pulse_ring_reset(4 * RING_PERIOD);
-          pulse_tap_reset(2 * TCK_PERIOD);
+          pulse_core_reset(core_reset_min());
+          pulse_ring_reset(ring_reset_min());
+          pulse_tap_reset(tap_reset_min());
         join
         u_tap.after_reset();
         #0.5;
@@ -417,14 +441,16 @@
         begin
           repeat (reset_edge) @(posedge tck);
           #(delay);
-          pulse_core_reset(4 * clk_period);
+          pulse_core_reset(core_reset_min());
         end
         begin
           u_tap.idle(reset_edge + capture - SCAN_CAPTURE_EDGE);
           bist_scan(1'b0, result);
         end
       join
-      if (!bist_result_good(result)) begin
+      // The capture at the first tck edge after rst_n falls is undefined, and
+      // from the second the register must read done = 0 and pass = 0
+      if (capture >= 2 && result[17:1] !== 17'h0) begin
         wrong = 1;
         progress($sformatf("reset_sweep: rst_n at %0.1f ns from the done edge, Capture-DR at tck edge %0d after it: %s",
                            offset, capture, bist_result_text(result)));

@@ -30,8 +30,8 @@ module dsb_tap_master
   tap_state_t walk = TAP_RESET;
   logic [3:0] instruction = IR_BYPASS;
 
-  // Raised where test mode may fall, at the earliest and the latest edge,
-  // because leaving test mode resets the ring node and the core
+  // Raised where test mode falls, at the falling edge in Update-IR or in
+  // Test-Logic-Reset, because leaving test mode resets the ring node and the core
   event test_mode_left;
 
   initial begin
@@ -152,7 +152,6 @@ module dsb_tap_master
       join_none
     end
     move(1'b0);
-    if (leaving) -> test_mode_left;
     instruction = code;
     if (captured !== IR_CAPTURE) begin
       miss($sformatf("IR captured 0b%04b, not 0b0101", captured));

@@ -66,7 +66,7 @@
     // Pulse ring_rst_n once the read has finished
     wait_ring(3);
     #7;
-    pulse_ring_reset(4 * RING_PERIOD);
+    pulse_ring_reset(ring_reset_min());
     wait_ring(8);
     u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured);
     if (captured[23:0] !== {2'b10, REG_SCRATCH, value}) begin

@@ -39,7 +39,7 @@
     // Start from rst_n, after which the lane served last counts as lane 15
     @(posedge clk);
     #1;
-    pulse_core_reset(4 * clk_period);
+    pulse_core_reset(core_reset_min());
     ring_write(REG_IDLE_LIMIT, 16'd4);
     wait_ring(20);
 
@@ -174,9 +174,11 @@
     real earliest;
     real latest;
 
-    // Take the smallest count of tck cycles that lasts longer than 3 tck plus 3 ring_clk cycles
+    // Take the smallest count of tck cycles after the edge that leaves
+    // Update-DR whose capture comes more than 3 tck plus 3 ring_clk cycles
+    // after the falling edge in Update-DR, half a cycle earlier
     bound = 0;
-    while (bound * TCK_PERIOD <= 3.0 * TCK_PERIOD + 3.0 * RING_PERIOD) bound++;
+    while ((bound + 0.5) * TCK_PERIOD <= 3.0 * TCK_PERIOD + 3.0 * RING_PERIOD) bound++;
 
     u_tap.load_ir(IR_RING);
     tap_latency_sweep(bound, late, first_late_phase, earliest, latest);

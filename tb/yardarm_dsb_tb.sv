@@ -447,7 +447,8 @@ module yardarm_dsb_tb;
   task automatic tap_restart(input real phase, input logic [3:0] code, input string label);
     u_tap.tms_high();
     trst_n = 1'b0;
-    repeat (3) @(posedge tck);
+    #(tap_reset_min());
+    @(posedge tck);
     #(phase);
     trst_n = 1'b1;
     #0.5;
@@ -482,14 +483,28 @@ module yardarm_dsb_tb;
   //--------------------------------------------------------------------------
   // Resets
 
+  // Minimum pulses. rst_n and ring_rst_n must last 4 cycles of both clk and
+  // ring_clk, and trst_n 4 ring_clk cycles, whatever tck does.
+  function automatic real core_reset_min();
+    return (clk_period > RING_PERIOD) ? 4.0 * clk_period : 4.0 * RING_PERIOD;
+  endfunction
+
+  function automatic real ring_reset_min();
+    return (clk_period > RING_PERIOD) ? 4.0 * clk_period : 4.0 * RING_PERIOD;
+  endfunction
+
+  function automatic real tap_reset_min();
+    return 4.0 * RING_PERIOD;
+  endfunction
+
   // Assert every reset at once and release each after its own length
   task automatic power_up(input bit shortest);
     real core_length;
     real ring_length;
     real tap_length;
-    core_length = shortest ? 4.0 * clk_period : 120.0;
-    ring_length = shortest ? 4.0 * RING_PERIOD : 200.0;
-    tap_length = shortest ? 2.0 * TCK_PERIOD : 150.0;
+    core_length = shortest ? core_reset_min() : 200.0;
+    ring_length = shortest ? ring_reset_min() : 200.0;
+    tap_length = shortest ? tap_reset_min() : 200.0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
@@ -1271,7 +1286,7 @@ module yardarm_dsb_tb;
     last = plan_rows(CASE_CLEAN, 8'h64, requested + 100, 9, row_range(0, 32));
     u_tap.idle(40);
     u_tap.tms_high();
-    pulse_tap_reset(2 * TCK_PERIOD);
+    pulse_tap_reset(tap_reset_min());
     #0.5;
     u_tap.first_edge_idle();
     u_tap.load_ir(IR_MBIST);
@@ -1299,7 +1314,7 @@ module yardarm_dsb_tb;
     // Pulse rst_n in a run, which starts again while the request stands
     bist_scan(1'b1, result);
     u_tap.idle(40);
-    pulse_core_reset(4 * clk_period);
+    pulse_core_reset(core_reset_min());
     requested = cycle;
     forever begin
       bist_scan(1'b1, result, 1);
@@ -1312,7 +1327,7 @@ module yardarm_dsb_tb;
     // Clear the result with rst_n once the request is gone
     bist_scan(1'b0, result);
     u_tap.idle(4);
-    pulse_core_reset(4 * clk_period);
+    pulse_core_reset(core_reset_min());
     u_tap.idle(4);
     bist_scan(1'b0, result);
     if (result !== 18'h0) miss($sformatf("mbist_midstream: MBIST register reads 0x%05h after rst_n", result));
@@ -1337,6 +1352,7 @@ module yardarm_dsb_tb;
     logic [7:0] received [$];
     longint last;
     longint pulse_edge;
+    int third_edge;
     bit [63:0] sixteen;
     bit [63:0] landed;
     pair_t pair;
@@ -1367,7 +1383,7 @@ module yardarm_dsb_tb;
         @(posedge ring_clk iff ring_in_frame === 1'b1);
         @(posedge ring_clk);
         #10;
-        pulse_ring_reset(4 * RING_PERIOD);
+        pulse_ring_reset(ring_reset_min());
       end
     join
     wait_ring(4);
@@ -1376,14 +1392,14 @@ module yardarm_dsb_tb;
     // Ignore a frame that starts at the second edge after the release
     @(posedge ring_clk);
     #10;
-    pulse_ring_reset(4 * RING_PERIOD);
+    pulse_ring_reset(ring_reset_min());
     u_ring.exchange('{8'h00, {2'b00, REG_ID}, 8'h00, 8'h00, 8'h00}, received, 0);
     if (received.size() > 4) miss($sformatf("resets: frame met by the second edge after ring_rst_n came back with %0d bytes", received.size()));
 
     // Serve a frame that starts at the third edge
     @(posedge ring_clk);
     #10;
-    pulse_ring_reset(4 * RING_PERIOD);
+    pulse_ring_reset(ring_reset_min());
     @(posedge ring_clk);
     ring_read(REG_ID, value);
     if (value !== ID_VALUE) miss($sformatf("resets: first frame after ring_rst_n read 0x%04h", value));
@@ -1438,7 +1454,7 @@ module yardarm_dsb_tb;
     @(negedge tck);
     #5;
     u_tap.tms_high();
-    pulse_tap_reset(2 * TCK_PERIOD);
+    pulse_tap_reset(tap_reset_min());
     #0.5;
     u_tap.first_edge_idle();
     u_tap.load_ir(IR_RING);
@@ -1464,15 +1480,16 @@ module yardarm_dsb_tb;
     pulse_edge = cycle;
 
     // Take pairs from the third edge after the release, not the second
+    third_edge = int'($floor((core_reset_min() + 1.0) / clk_period)) + 3;
     landed = '0;
     for (int lane = 8; lane < LANES; lane++) begin
       pair = make_pair(CASE_CLEAN, lane, 8'h73);
-      pair.start = pulse_edge + ((lane == 9) ? 6 : 7);
+      pair.start = pulse_edge + ((lane == 9) ? third_edge - 1 : third_edge);
       void'(u_lanes.add_pair(lane, pair));
       landed[lane] = (lane != 9);
     end
     #1;
-    pulse_core_reset(4 * clk_period);
+    pulse_core_reset(core_reset_min());
     expect_rows(8'h73, landed);
     progress("resets: rst_n pulsed during a packet and during ingest");
     wait_ring(20);
@@ -1487,9 +1504,9 @@ module yardarm_dsb_tb;
     #2;
     u_tap.tms_high();
     fork
-      pulse_core_reset(4 * clk_period);
-      pulse_ring_reset(4 * RING_PERIOD);
-      pulse_tap_reset(2 * TCK_PERIOD);
+      pulse_core_reset(core_reset_min());
+      pulse_ring_reset(ring_reset_min());
+      pulse_tap_reset(tap_reset_min());
     join
     u_tap.after_reset();
     wait_ring(4);
@@ -1519,7 +1536,7 @@ module yardarm_dsb_tb;
         end
         begin
           #(step * 8.0);
-          pulse_core_reset(4 * clk_period);
+          pulse_core_reset(core_reset_min());
         end
       join
 
@@ -1550,7 +1567,7 @@ module yardarm_dsb_tb;
         u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, written}, captured);
         begin
           #(1400.0 - 50.0 + step * 25.0);
-          pulse_ring_reset(4 * RING_PERIOD);
+          pulse_ring_reset(ring_reset_min());
         end
         repeat (4) u_ring.exchange('{8'h00, {2'b00, REG_ID}, 8'h00, 8'h00, 8'h00}, received, 0);
       join
@@ -1580,7 +1597,7 @@ module yardarm_dsb_tb;
         u_tap.scan_dr(24, {40'h0, 2'b10, REG_SCRATCH, written}, captured);
         begin
           #(1400.0 - 50.0 + step * 25.0);
-          pulse_tap_reset(2 * TCK_PERIOD);
+          pulse_tap_reset(tap_reset_min());
         end
       join
       u_tap.reset_by_tms();
