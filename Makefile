@@ -33,7 +33,7 @@ include tools/sram_patterns.mk
 include tools/sram_lockstep.mk
 include tools/timed_replay.mk
 
-.PHONY: eco-src eco-bench-signoff compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff signoff-base signoff-run check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff own-checks check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -333,17 +333,19 @@ check-hold-buffers: $(FLOW)/7_final.odb
 	@echo "check: hold buffer area of the final layout"
 	$(call run_layout,scripts/check_hold_buffers.tcl,9_check_hold_buffers)
 
-# Whole sign-off of the final layout, then the project's own checks. The
-# sign-off verdict is kept, so that the checks run after a failed sign-off
-# too, and the target fails at the end if any of them failed.
+# Sign-off of the final layout at each speed grade: 140 MHz and the
+# block's 115 MHz configuration, both on the same layout. The verdicts are
+# kept, so that the own checks run after a failed sign-off too.
+SIGNOFF_CONFIGS = $(DESIGN)_140 $(DESIGN)
 SIGNOFF_RUN ?= full
 SIGNOFF_FLAGS ?=
-SIGNOFF_STATUS = build/signoff/$(SIGNOFF_RUN).status
+SIGNOFF_JOBS ?= 2
 
-signoff-run: gds views
-	@echo "signoff: build/signoff/$(SIGNOFF_RUN)"
+signoff-run-%: gds views
+	@echo "signoff: signoff/$*.toml in build/signoff/$(SIGNOFF_RUN)-$*"
 	@mkdir -p build/signoff
-	@signoff run signoff/$(DESIGN).toml --out build/signoff/$(SIGNOFF_RUN) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)
+	@signoff run signoff/$*.toml --out build/signoff/$(SIGNOFF_RUN)-$* $(SIGNOFF_FLAGS); \
+	  echo $$? > build/signoff/$(SIGNOFF_RUN)-$*.status
 
 # Capture paths between clk and ring_clk in the shift constraints, on the
 # final netlist as it stands. The netlist is no prerequisite, so that a
@@ -366,14 +368,25 @@ final-netlist-checks: gds
 	@$(MAKE) --no-print-directory check-shift-capture
 	@$(MAKE) --no-print-directory equivalence-final equivalence-final-fault
 
-signoff-base: signoff-run check-skew check-hold-buffers final-netlist-checks
-	@if [ "$$(cat $(SIGNOFF_STATUS))" != 0 ]; then echo "signoff-base: FAIL, see build/signoff/$(SIGNOFF_RUN)/report.json"; exit 1; fi
-	@echo "signoff-base: PASS"
+# The own checks of the final layout and netlist, and the TAP checks with
+# three seeds
+own-checks: check-skew check-hold-buffers final-netlist-checks sram-lockstep sram-lockstep-fault tap-checks-seeds
 
-# Release 1.1's layout and then the ECO of release 1.2 on it, each with
-# its own sign-off folder
-signoff: signoff-base signoff-eco
-	@echo "signoff: PASS"
+# Both sign-offs side by side, then the own checks; every part runs to its
+# end and the target fails at the end if any of them failed
+signoff: gds views
+	@rm -f $(addprefix build/signoff/$(SIGNOFF_RUN)-,$(addsuffix .status,$(SIGNOFF_CONFIGS)))
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) own-checks; \
+	status=$$?; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  verdict=$$(cat build/signoff/$(SIGNOFF_RUN)-$$config.status 2>/dev/null || echo missing); \
+	  if [ "$$verdict" != 0 ]; then echo "signoff: FAIL, $$config (exit $$verdict), see build/signoff/$(SIGNOFF_RUN)-$$config/report.json"; status=1; \
+	  else echo "signoff: $$config SIGNOFF PASS"; fi; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; exit 1; fi; \
+	echo "signoff: PASS"
 
 # Constraints, macros and supplies of the placed design, in every mode
 checks: $(FLOW)/4_3_place.odb
@@ -396,7 +409,7 @@ check-floorplan: $(FLOW)/4_3_place.def
 # Sign-off of constraints and taps before routing
 early: $(FLOW)/4_3_place.def
 	@echo "early: sign-off of constraints on $(FLOW)/4_3_place.def"
-	signoff run signoff/$(DESIGN).toml --early $(FLOW)/4_3_place.def
+	signoff run signoff/$(DESIGN)_140.toml --early $(FLOW)/4_3_place.def
 
 # Picture of the placed design
 picture: $(REPORTS)/$(DESIGN)_placed.png
@@ -414,30 +427,12 @@ clean-flow:
 
 FORCE:
 
-# ECO sources: a copy of the frozen RTL, testbench and design.json with
-# the patches in eco/ applied, its paths moved into the copy
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-
-$(ECO)/stamps/src: FORCE
-	$(call stamp,design.json $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO_PATCHES),)
-
-$(ECO_SRC)/design.json: $(ECO)/stamps/src
-	@echo "eco: sources with $(words $(ECO_PATCHES)) patches in $(ECO_SRC)"
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	done
-	@sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC)/design.json
-
-eco-src: $(ECO_SRC)/design.json
-
 include tools/eco_sim.mk
-include eco/layout.mk
-include tools/eco.mk
-include eco/checks.mk
+
+# The sign-off's design file of the 140 MHz grade: design.json with clk at
+# 7.142 ns, which the sign-off's testbench runs take as their period
+design_140.json: design.json scripts/write_grade_design.py
+	python3 scripts/write_grade_design.py --period 7.142 design.json $@
 
 # Reference model self-tests and the test cases it writes
 model-check:
@@ -452,14 +447,10 @@ $(PROGRAM_FILES): program-self-test
 
 # Sign-off of the sources, the testbench, its coverage and mutants
 bench-signoff: $(FLOW)/3_pdn.odb
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
-
-# Sign-off of the ECO's patched sources and testbench
-eco-bench-signoff: eco-src $(FLOW)/3_pdn.odb
-	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci-eco-bench
+	signoff run signoff/$(DESIGN)_140.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-bench
 
 # Everything CI runs on a landing. The SRAM lockstep checks that the
 # testbench's model of the macro, which sign-off takes in place of the
 # kit's, behaves as the kit's, and that the comparison finds a planted
 # difference.
-ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault bench-signoff eco-bench-signoff flow-ci
+ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault bench-signoff flow-ci

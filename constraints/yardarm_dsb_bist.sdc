@@ -1,6 +1,6 @@
 # Yardarm-DSB memory BIST mode
 
-set core_period 8.695
+source constraints/core_period.sdc
 set ring_period 40.0
 
 source constraints/clock_core.sdc

@@ -279,3 +279,146 @@ window, and it reports the fewest bytes a lane carried and the slowest
 lane's cycles per byte in each (``FIGURE c2_window_lane_cycles_per_byte``,
 8.007 in the sign-off bench run of the frozen RTL, and ``stream_window_lane_cycles_per_byte``,
 8.000).
+
+Speed grade of 140 MHz
+----------------------
+
+From release 2.0 the same layout serves two grades: ``clk`` at 140 MHz
+(7.142 ns) and at 115 MHz (8.695 ns) in ``func`` and ``bist``. Every
+other limit, the outline, the pins, the modes and the test logic are
+those of release 1.2. The constraints hold one period variable,
+``core_period``, which is 7.142 ns unless the environment names another
+in ``CORE_PERIOD_NS``. The layout is built at 7.142 ns, and each grade's
+sign-off configuration sets the variable for its modes.
+
+Read path budget
+~~~~~~~~~~~~~~~~
+
+Timed at 7.142 ns on release 1.1's routed database (slow corner, 5% OCV),
+the read from the macro into its capture register misses by 0.347 ns on
+all 1,024 bits. The worst bit (macro 4, bit 36) in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 layout
+     - Plan
+   * - ``A_CLK`` arrival, late
+     - 2.690
+     - L\ :sub:`m`
+   * - Clock-to-output, late derate
+     - 6.793
+     - 6.78
+   * - Buffer on ``A_DOUT``
+     - 0.117
+     - 0
+   * - Capture clock arrival, early
+     - 2.555
+     - L\ :sub:`m` + offset
+   * - Common path credit
+     - 0.134
+     - about 0.1
+   * - Setup of ``sg13g2_sdfrbpq_1``
+     - 0.317
+     - 0.317
+   * - Uncertainty
+     - 0.260
+     - 0.260
+   * - Slack
+     - -0.347
+     - +0.1 or more
+
+With a balanced tree the macro alone needs about 7.4 ns, so the period
+cannot be met by synthesis or placement. Two changes close it:
+
+1. Repair is kept off the 1,024 ``A_DOUT`` nets (``set_dont_touch`` in
+   the placement script). The buffer on each bit was put there for the
+   slow view's ``A_DOUT`` limit of 6.4e-14 pF, a unit slip for 64 fF.
+   Each capture register has one pin on its net and sits in the channel
+   beside its macro, so the net stays under 10 fF. This gains 0.12 ns.
+2. Each capture group is clocked later than its macro by a planned
+   offset. The capture registers of macro *i* are the 64 flops behind
+   ``u_buffer.g_macro[i].u_sram.u_capture_gate``, and a delay chain of
+   ``sg13g2_dlygate4sd*`` and ``sg13g2_buf_*`` cells is put on that gate's
+   clock input after the tree is built. The chain is sized from the
+   measured latencies, so that the capture group's mean arrival is the
+   macro's ``A_CLK`` arrival plus 0.40 ns, without derates at the slow
+   corner. With 0.95 of the offset credited at the capture edge, the read
+   then has about +0.15 ns at 7.142 ns.
+
+No RTL changes. The register, the read pipeline of five cycles from the
+stream address to the output register and every cycle count stay as in
+release 1.2 (drain 13,186 cycles, BIST 5,257 at 7.142 ns in the sign-off
+bench run). A read capture with one more cycle would break that limit,
+so it is not planned.
+
+Clock tree plan
+~~~~~~~~~~~~~~~
+
+The ``clk`` tree is built as before, 8 sinks a leaf at most, with the
+skew bound at 0.2 ns. The offsets are then put in, before timing repair,
+and each is reported by name in the skew check. Targets at the slow
+corner, from L\ :sub:`0`, the mean ``A_CLK`` arrival of the 16 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Target latency
+     - Count
+   * - ``A_CLK`` and ``A_BIST_CLK`` of every macro
+     - L\ :sub:`0` +/- 0.05 ns
+     - 32
+   * - Every other ``clk`` register, latch and gate behind the tree
+     - L\ :sub:`0` to L\ :sub:`0` + 0.30 ns
+     - about 20,000
+   * - Capture registers of macro *i*
+     - A_CLK(*i*) + 0.40 ns +/- 0.05 ns
+     - 16 x 64
+
+The domain's spread is then at most 0.50 ns at the slow corner, under the
+0.6 ns limit with 0.10 ns for routing and repair, and about half of it at
+the fast corner, where every delay is about 0.45 times as long. The
+``ring_clk`` and ``tck`` trees are unchanged, and shift and bist use the
+``clk`` tree of ``func``, so the same windows hold in every mode.
+
+Costs of the offset:
+
+* Paths launched by the capture registers lose 0.40 ns. The worst, into
+  the BIST collars' pass bits, had +1.21 ns at 7.142 ns on release 1.1's
+  layout, so about +0.8 ns is left.
+* Macro inputs are clocked up to 0.30 ns before their drivers' mean.
+  Their slack at 7.142 ns on release 1.1's layout was +4.0 ns (address),
+  +1.6 ns (write data) and +2.2 ns (write select). Hold into the macro
+  pins gains the same amount.
+* Hold into the capture registers: ``A_DOUT`` changes at least 2 ns
+  after ``A_CLK`` at the fast corner, far beyond the offset. In ``shift``
+  the scan input of the first capture register of each chain segment
+  comes from a register up to 0.2 ns earlier at the fast corner, which
+  hold repair pads. The hold buffers stay far under 10% of cell area
+  (1.91% in release 1.2).
+* The enable of each capture gate (``read_q``) meets a gate clock that is
+  later by the chain's delay, so hold at the gate gets worse by it and
+  setup better; hold repair covers it.
+
+Flow settings that change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Synthesis and every layout step use 7.142 ns from the same SDC files.
+* Placement: ``A_DOUT`` nets kept from repair, as above. Density, pins,
+  macros, power grid and chains are those of release 1.2, since the
+  outline, pins and taps are fixed.
+* Clock tree: the capture offsets after the tree, as above.
+* Timing repair, routing and the routed ECO stage are unchanged and run
+  at 7.142 ns. The 115 MHz sign-off reads the same layout.
+
+Power and IR drop at 140 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so the C2 window's 120.9 mW at
+115 MHz (release 1.2) is expected near 147 mW at 140 MHz, and the
+stream window's 68 mW near 83 mW. Static drop scales with current, so
+the 0.515% of release 1.2 becomes about 0.63%, against the limit of
+1.6% at peak power. These are estimates until the sign-off run at
+140 MHz measures them.

@@ -1,22 +1,9 @@
-# Files, modes and scan of the block, shared by its sign-off configurations
-design = "design.json"
+# Files and scan of the block, shared by its sign-off configurations
 
 [files]
 synth = "build/flow/synth/yardarm_dsb.v"
 def = "build/flow/7_final.def"
 gds = "build/flow/7_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/yardarm_dsb_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/yardarm_dsb_shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/yardarm_dsb_bist.sdc"]
 
 # The testbench's model of the macro behaves as the kit's and can plant
 # faults, so that a bench run sees memory BIST fail a macro

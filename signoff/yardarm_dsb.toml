@@ -1,7 +1,26 @@
-# Sign-off of the block
+# Sign-off of the block at 115 MHz
 # The chip's supply taps follow the outline, so the power grid step writes
 # them
 include = ["signoff/yardarm_dsb.limits.toml", "signoff/yardarm_dsb.crossings.toml", "build/flow/power_sources.toml", "signoff/yardarm_dsb.common.toml", "signoff/yardarm_dsb.faults.toml", "signoff/yardarm_dsb.reset_faults.toml"]
+
+design = "design.json"
+
+# Modes at the 115 MHz grade. The layout is built for 140 MHz, and the
+# constraints take this grade's period from CORE_PERIOD_NS.
+[[mode]]
+name = "func"
+sdc = ["constraints/yardarm_dsb_func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yardarm_dsb_shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/yardarm_dsb_bist.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 # The kit's extra rules take over an hour on a die of this size, and a
 # release of over 10,000 cells leaves them out too
