@@ -3,7 +3,7 @@
 SIM_TOOL = poppy
 SIM_DIR = build/sim
 SIM_SEED ?= 1
-SIM_PERIOD_NS ?= 8.695
+SIM_PERIOD_NS ?= 7.142
 SIM_THREADS ?= 2
 SIM_RUNS = workload decode backpressure headers ring tap mbist_midstream resets scan cutoffs reset_sweep mbist_faults
 
