@@ -104,7 +104,7 @@ place: $(FLOW)/4_3_place.odb
 
 # Clock trees, with scan_en and the long nets buffered first
 $(FLOW)/stamps/cts: $(FLOW)/4_3_place.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl $(LAYOUT_HOOKS)/clock_tree.tcl,)
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/capture_offsets.tcl $(LAYOUT_HOOKS)/clock_tree.tcl,)
 
 $(FLOW)/5_1_cts.odb: $(FLOW)/stamps/cts
 	@echo "stage: clock trees"

@@ -46,6 +46,10 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
   clock_tree_synthesis -sink_clustering_size $tree_leaf_size -balance_levels
 }
 detailed_placement
+
+# Clock the capture registers after their macros
+estimate_parasitics -placement
+source flow/capture_offsets.tcl
 global_connect
 
 # Report the trees before any repair

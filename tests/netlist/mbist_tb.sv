@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module mbist_tb;
 
-  localparam real CORE_PERIOD = 8.695;
+  localparam real CORE_PERIOD = 7.142;
   localparam real RING_PERIOD = 40.0;
   localparam real TCK_PERIOD = 50.0;
   localparam logic [3:0] IR_MBIST = 4'b1001;

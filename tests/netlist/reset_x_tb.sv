@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-  localparam real CORE_PERIOD = 8.695;
+  localparam real CORE_PERIOD = 7.142;
   localparam real RING_PERIOD = 40.0;
   localparam real TCK_PERIOD = 50.0;
   localparam int REPORT_LIMIT = 12;

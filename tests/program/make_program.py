@@ -15,7 +15,7 @@ CLOCKS = ("clk", "ring_clk", "tck")
 RESET_LOW_CELL = re.compile(r"^sg13g2_s?dfrbp")
 
 TAP_PERIOD = 50.0
-CORE_PERIOD = 8.695
+CORE_PERIOD = 7.142
 SHIFT_PERIOD = 40.0
 
 IR_SCAN = 0b1000
@@ -89,7 +89,7 @@ class Block:
         self.table(doc, "tap", TAP_PERIOD, {"tck": [(0.0, "D"), (25.0, "U")], "clk": late, "ring_clk": late}, 20.0)
 
     def core_table(self, doc):
-        self.table(doc, "core", CORE_PERIOD, {"clk": [(0.0, "D"), (4.35, "U")]}, 3.0)
+        self.table(doc, "core", CORE_PERIOD, {"clk": [(0.0, "D"), (CORE_PERIOD / 2, "U")]}, 3.0)
 
     def shift_tables(self, doc):
         edges = [(0.0, "D"), (20.0, "U")]
