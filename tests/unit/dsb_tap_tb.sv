@@ -16,6 +16,8 @@ module dsb_tap_tb;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic trst_n;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
@@ -47,6 +49,8 @@ module dsb_tap_tb;
     .tdi           (tdi),
     .tdo           (tdo),
     .tdo_en        (tdo_en),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
     .test_mode     (test_mode),
     .mbist_request (mbist_request),
     .mbist_done    (mbist_done),
@@ -276,6 +280,11 @@ module dsb_tap_tb;
         move(tms_value);
       end
       repeat (5) move(1'b1);
+
+      // Update stages clear at the falling edge in Test-Logic-Reset, which
+      // for the farthest states comes only after the fifth rising edge
+      @(negedge tck);
+      #1;
       if (dut.state_q !== 4'hF || test_mode !== 1'b0 || dut.ir_q !== IR_BYPASS) begin
         all_reset = 1'b0;
         $display("  reset from state %h failed", target);
@@ -428,7 +437,7 @@ module dsb_tap_tb;
     // Measure the time from Update-DR to done
     shift_dr(24, {40'h0, 8'h05, 16'h1234}, out);
     update_time = $realtime;
-    wait (dut.ring_done_q == 1'b1);
+    wait (dut.ring_done == 1'b1);
     done_time = $realtime;
     $display("  access completed %0.1f ns after Update-DR", done_time - update_time);
     check(done_time - update_time <= 4 * 2 * TCK_HALF + 4 * 2 * RING_HALF, "access within 4 tck and 4 ring_clk cycles");
