@@ -7,10 +7,8 @@
 
   always @(posedge dut.mbist_done) bist_done_time = $realtime;
 
-  // Capture-DR edges after rst_n asserts that the release's table judges
-  function automatic int bist_first_judged();
-    return (release_rules == 11) ? 4 : 2;
-  endfunction
+  // First Capture-DR edge after rst_n asserts that the reset table judges
+  localparam int BIST_FIRST_JUDGED = 2;
 
   function automatic string bist_text(logic [17:0] result);
     return $sformatf("active %b, done %b, pass 0x%04h", result[0], result[1], result[17:2]);
@@ -71,7 +69,6 @@
     int failed;
     int cases;
     int undefined_done;
-    int early_done;
     real delay;
     real offset;
     bit good;
@@ -82,7 +79,6 @@
     failed = 0;
     cases = 0;
     undefined_done = 0;
-    early_done = 0;
     list = "";
     progress($sformatf("bist_reset: %s, rst_n %0.1f ns, reset in the tck periods from one before done to four after, %0d phases, Capture-DR at edges 0 to %0d after it",
                        kind, core_reset_length(), phases, BIST_LAST_CAPTURE));
@@ -116,11 +112,10 @@
           good = 1;
           if (capture == 0) begin
             if (result[17:1] !== 17'h0 && result[17:1] !== {16'hFFFF, 1'b1}) good = 0;
-          end else if (capture >= bist_first_judged()) begin
+          end else if (capture >= BIST_FIRST_JUDGED) begin
             if (result[17:1] !== 17'h0) good = 0;
           end else if (result[1] === 1'b1) begin
-            if (capture == 1) undefined_done++;
-            else early_done++;
+            undefined_done++;
           end
           if (!good) begin
             failed++;
@@ -133,8 +128,7 @@
       end
       progress($sformatf("bist_reset: %s, %0d of %0d cases done, %0d failed", kind, cases, 6 * phases * (BIST_LAST_CAPTURE + 1), failed));
     end
-    progress($sformatf("bist_reset: done = 1 at the undefined first edge in %0d cases%s", undefined_done,
-                       (release_rules == 11) ? $sformatf(", and at edge 2 or 3 in %0d", early_done) : ""));
+    progress($sformatf("bist_reset: done = 1 at the undefined first edge in %0d cases", undefined_done));
     if (failed == 0) progress($sformatf("bist_reset: %s passed in all %0d cases", kind, cases));
     else progress($sformatf("bist_reset: %s failed in %0d of %0d cases:%s", kind, failed, cases, list));
   endtask
@@ -149,7 +143,6 @@
     int failed;
     int cases;
     int undefined_done;
-    int early_done;
     real offset;
     real resume;
     realtime release_time;
@@ -161,7 +154,6 @@
     failed = 0;
     cases = 0;
     undefined_done = 0;
-    early_done = 0;
     list = "";
     stop_edge = done_edge - 2;
     progress($sformatf("bist_reset: %s, rst_n %0.1f ns, %0d resets at random points up to 3 us after done, Capture-DR at edges 1 to %0d after tck starts again",
@@ -200,11 +192,10 @@
 
         good = 1;
         if (tck_stop_until < release_time) finding(kind, $sformatf("tck started %0.1f ns before rst_n rose", release_time - tck_stop_until));
-        if (capture >= bist_first_judged()) begin
+        if (capture >= BIST_FIRST_JUDGED) begin
           if (result[17:1] !== 17'h0) good = 0;
         end else if (result[1] === 1'b1) begin
-          if (capture == 1) undefined_done++;
-          else early_done++;
+          undefined_done++;
         end
         if (!good) begin
           failed++;
@@ -216,8 +207,7 @@
         case_end();
       end
     end
-    progress($sformatf("bist_reset: done = 1 at the undefined first edge in %0d cases%s", undefined_done,
-                       (release_rules == 11) ? $sformatf(", and at edge 2 or 3 in %0d", early_done) : ""));
+    progress($sformatf("bist_reset: done = 1 at the undefined first edge in %0d cases", undefined_done));
     if (failed == 0) progress($sformatf("bist_reset: %s passed in all %0d cases", kind, cases));
     else progress($sformatf("bist_reset: %s failed in %0d of %0d cases:%s", kind, failed, cases, list));
   endtask

@@ -1,15 +1,12 @@
-// TAP ECO testbench
+// TAP checks testbench
 `timescale 1ns/1ps
-module dsb_eco_tb;
+module dsb_tap_checks_tb;
   import dsb_tb_pkg::*;
 
   localparam real CLK_PERIOD = 8.695;
   localparam real RING_PERIOD = 40.0;
   localparam real TCK_PERIOD = 50.0;
   localparam realtime FAR = 1.0e15;
-
-  // Release whose rules are checked: 11 for 1.1, 12 for 1.2
-  int release_rules = 12;
 
   // Clocks, each with its own period
   real    clk_period = CLK_PERIOD;
@@ -167,8 +164,27 @@ module dsb_eco_tb;
     if (finding_count[kind] <= SHOWN_PER_KIND) $display("[%t] MISS %s: %s", $realtime, kind, text);
   endfunction
 
+  // Outcome comparisons, each counted under its own name so that a planted
+  // fault shows which comparison it breaks
+  int outcome_cases [string];
+  int outcome_wrong [string];
+
+  function automatic bit outcome(string name, bit good);
+    if (!outcome_cases.exists(name)) begin
+      outcome_cases[name] = 0;
+      outcome_wrong[name] = 0;
+    end
+    outcome_cases[name]++;
+    if (!good) outcome_wrong[name]++;
+    return good;
+  endfunction
+
   function automatic void finding_summary();
     foreach (finding_count[kind]) progress($sformatf("misses of kind '%s': %0d", kind, finding_count[kind]));
+    foreach (outcome_cases[name]) begin
+      progress($sformatf("outcome %s: %s in %0d of %0d cases", name, (outcome_wrong[name] == 0) ? "right" : "wrong",
+                         (outcome_wrong[name] == 0) ? outcome_cases[name] : outcome_wrong[name], outcome_cases[name]));
+    end
   endfunction
 
   //--------------------------------------------------------------------------
@@ -219,20 +235,17 @@ module dsb_eco_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // Minimum reset pulses of the release under check
+  // Minimum reset pulses
 
   function automatic real core_reset_length();
-    if (release_rules == 11) return 4.0 * clk_period;
     return (4.0 * clk_period > 4.0 * ring_period) ? 4.0 * clk_period : 4.0 * ring_period;
   endfunction
 
   function automatic real ring_reset_length();
-    if (release_rules == 11) return 4.0 * ring_period;
     return (4.0 * clk_period > 4.0 * ring_period) ? 4.0 * clk_period : 4.0 * ring_period;
   endfunction
 
   function automatic real tap_reset_length();
-    if (release_rules == 11) return 2.0 * tck_period;
     return 4.0 * ring_period;
   endfunction
 
@@ -319,24 +332,20 @@ module dsb_eco_tb;
     u_tap.first_edge_idle();
   endtask
 
-  `include "dsb_eco_update_edge.svh"
-  `include "dsb_eco_reset_sweeps.svh"
-  `include "dsb_eco_tap_ratios.svh"
-  `include "dsb_eco_tap_resets.svh"
-  `include "dsb_eco_bist_reset.svh"
+  `include "dsb_tap_update_edge.svh"
+  `include "dsb_tap_reset_sweeps.svh"
+  `include "dsb_tap_ratios.svh"
+  `include "dsb_tap_resets.svh"
+  `include "dsb_tap_trst_window.svh"
+  `include "dsb_tap_bist_reset.svh"
 
   // Select the check and keep a watchdog on it
   initial begin
     string check_name;
-    string release_name;
     int seed;
     real limit_us;
     $timeformat(-9, 1, " ns", 14);
     if (!$value$plusargs("check=%s", check_name)) check_name = "";
-    if (!$value$plusargs("release=%s", release_name)) release_name = "1.2";
-    if (release_name == "1.1") release_rules = 11;
-    else if (release_name == "1.2") release_rules = 12;
-    else abandon($sformatf("no release named '%s'", release_name));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_random(seed);
     if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 200000.0;
@@ -346,7 +355,7 @@ module dsb_eco_tb;
         abandon($sformatf("watchdog: check %s did not finish in %0.0f us", check_name, limit_us));
       end
     join_none
-    progress($sformatf("check %s against the rules of release %s, seed %0d", check_name, release_name, seed));
+    progress($sformatf("check %s, seed %0d", check_name, seed));
     case (check_name)
       "update_edge": run_update_edge();
       "reset_sweeps": run_reset_sweeps();

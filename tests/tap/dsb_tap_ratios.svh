@@ -51,7 +51,6 @@
     realtime capture_time;
     realtime previous_capture;
     realtime update_time;
-    realtime issue_time;
     realtime latest_issue;
     realtime spacing;
     realtime gap;
@@ -98,18 +97,12 @@
       ring_applied(command);
       next = ratio_command();
 
-      // Work out the latest issuing edge that the release allows
+      // Work out the latest issuing edge that the bound allows
       gap = update_time - previous_capture;
       judge = previous_done;
-      if (release_rules == 11) begin
-        issue_time = update_time + tck_value / 2.0;
-        latest_issue = issue_time;
-      end else begin
-        issue_time = update_time;
-        latest_issue = update_time;
-        if (gap <= bound) latest_issue = update_time + tck_value * ($floor((previous_capture + bound - update_time) / tck_value) + 1.0);
-        if (latest_issue != update_time) waited++;
-      end
+      latest_issue = update_time;
+      if (gap <= bound) latest_issue = update_time + tck_value * ($floor((previous_capture + bound - update_time) / tck_value) + 1.0);
+      if (latest_issue != update_time) waited++;
 
       // Capture from two tck cycles below the bound to one beyond it, and
       // late where the last capture showed no done
@@ -123,12 +116,12 @@
       end
       u_tap.idle(idle_edges);
       pause_edges = 0;
-      if (release_rules == 12 && natural_gap >= 2 && index % 3 != 0) pause_edges = natural_gap + index % 3 - 2;
+      if (natural_gap >= 2 && index % 3 != 0) pause_edges = natural_gap + index % 3 - 2;
       ring_scan(next, pause_edges, captured, capture_time);
       spacing = capture_time - latest_issue;
 
       // Once the bound has passed since the last done, the access goes out at its Update-DR
-      if (release_rules == 12 && judge && gap > bound && (request_rise_time - update_time > 0.01 || update_time - request_rise_time > 0.01)) begin
+      if (judge && gap > bound && (request_rise_time - update_time > 0.01 || update_time - request_rise_time > 0.01)) begin
         not_issued++;
         finding("access bound", $sformatf("%s: access issued %0.1f ns after its Update-DR, %0.1f ns after the Capture-DR that showed the last one done",
                                           label, request_rise_time - update_time, gap));

@@ -43,7 +43,6 @@
     u_tap.scan_dr(24, {40'h0, value}, captured, 1);
     tck_period = SWEEP_TCK_PERIOD;
     issue_time = $realtime + TCK_PERIOD / 2.0;
-    if (release_rules == 11) issue_time += SWEEP_TCK_PERIOD / 2.0;
   endtask
 
   // Time the access with no reset: from the issuing edge until the TAP can
@@ -139,23 +138,15 @@
         end
       join
 
-      // Judge the outcome by the table of the release
+      // Judge the outcome by the reset table
       good = 1;
       if (write) begin
         wanted = {1'b1, 1'b0, REG_SCRATCH, 16'h0000};
-        if (captured[23:0] !== wanted) good = 0;
-        if (release_rules == 11) begin
-          if (value !== 16'h0000 && value !== command[15:0]) good = 0;
-        end else begin
-          if (value !== (took ? 16'h0000 : command[15:0])) good = 0;
-        end
+        if (!outcome("ring_reset_write_result", captured[23:0] === wanted)) good = 0;
+        if (!outcome("ring_reset_written_scratch", value === (took ? 16'h0000 : command[15:0]))) good = 0;
       end else begin
         wanted = {1'b1, 1'b0, REG_SCRATCH, took ? before_value : 16'h0000};
-        if (release_rules == 11) begin
-          if (captured[23:0] !== {1'b1, 1'b0, REG_SCRATCH, before_value} && captured[23:0] !== {1'b1, 1'b0, REG_SCRATCH, 16'h0000}) good = 0;
-        end else if (captured[23:0] !== wanted) begin
-          good = 0;
-        end
+        if (!outcome("ring_reset_read_result", captured[23:0] === wanted)) good = 0;
       end
       if (!good) begin
         failed++;
@@ -209,9 +200,8 @@
     end
   endtask
 
-  // Bound of the exchange in the release under check, from the moment a side leaves reset
+  // Bound of the exchange, from the moment a side leaves reset
   function automatic real exchange_bound();
-    if (release_rules == 11) return 16.0 * ring_period;
     return 16.0 * ring_period + 8.0 * clk_period;
   endfunction
 
@@ -434,8 +424,12 @@
     int kept;
     int took_new;
     int cases;
+    int early_before;
+    int reverts_before;
+    int foreign_before;
     bit taken;
     bit saw_new;
+    bit at_bound;
     string list;
     string kind;
 
@@ -485,6 +479,9 @@
         reset_seen = 0;
         config_problem = "";
         config_misses = 0;
+        early_before = early_resets;
+        reverts_before = reverts;
+        foreign_before = foreign_values;
         config_armed = 1;
         bytes = '{8'h00, {2'b10, REG_IDLE_LIMIT}, new_limit[15:8], new_limit[7:0], 8'h00};
         fork
@@ -509,7 +506,8 @@
           @(negedge clk or posedge ring_clk);
           if (dut.cfg_idle_limit === new_limit) saw_new = 1;
         end
-        if ({dut.cfg_enable, dut.cfg_idle_limit} !== {1'b1, IDLE_LIMIT_RESET}) begin
+        at_bound = {dut.cfg_enable, dut.cfg_idle_limit} === {1'b1, IDLE_LIMIT_RESET};
+        if (!outcome("node_exchange_reset_values_at_bound", at_bound)) begin
           late++;
           config_misses++;
           if (config_problem == "") config_problem = $sformatf("core has ENABLE %b, IDLE_LIMIT 0x%04h at the bound, %0.1f ns after ring_rst_n rose",
@@ -517,6 +515,9 @@
         end
         wait_clk(2);
         config_armed = 0;
+        void'(outcome("node_exchange_no_early_reset_values", early_resets == early_before));
+        void'(outcome("node_exchange_no_return_from_reset_values", reverts == reverts_before));
+        void'(outcome("node_exchange_no_other_values", foreign_values == foreign_before));
         if (saw_new) took_new++;
         else kept++;
         if (config_misses != 0) begin

@@ -82,6 +82,7 @@
     string kind;
     string list;
     string problem;
+    string window_problem;
 
     kind = $sformatf("%s across a TAP write%s", pick(by_tms, "Test-Logic-Reset by tms", "trst_n"), pick(waiting, " with a second one waiting", ""));
     tap_settle();
@@ -126,12 +127,13 @@
           u_tap.move(1'b0);
           edges = int'($ceil((reset_time - tck_edge_time - 3.5 * tck_period) / tck_period));
           if (edges > 0) u_tap.idle(edges);
-          effect_time = tck_edge_time + ((release_rules == 11) ? 3.0 : 3.5) * tck_period;
+          effect_time = tck_edge_time + 3.5 * tck_period;
           u_tap.reset_by_tms();
         end else begin
           idle_before(reset_time);
           wait_until(reset_time);
           effect_time = $realtime;
+          trst_window_open(effect_time);
           tap_reset_pulse(tap_reset_length());
         end
 
@@ -155,13 +157,11 @@
         u_tap.scan_dr(24, {40'h0, 2'b00, REG_ID, 16'h0000}, captured);
         ring_read(REG_SCRATCH, value);
 
-        // Judge SCRATCH and the requests by the table of the release
-        if (issued == 0 && release_rules == 11 && value === before_value) begin
-          // trst_n fell before the rising edge that issues a release 1.1 access
-        end else if (issued == 0 || issued > (waiting ? 2 : 1)) begin
+        // Judge SCRATCH and the requests by the reset table
+        if (issued == 0 || issued > (waiting ? 2 : 1)) begin
           good = 0;
           problem = {problem, (problem == "") ? "" : ", ", $sformatf("%0d requests before the reset", issued)};
-        end else if (by_tms && release_rules == 12) begin
+        end else if (by_tms) begin
           if (value !== ((issued == 2) ? second_value : first_value)) begin
             good = 0;
             problem = {problem, (problem == "") ? "" : ", ", $sformatf("the issued write %0s was not performed", pick(issued == 2, "of the second value", "of the first value"))};
@@ -181,6 +181,14 @@
         end else if (request_command[base + issued] !== {1'b0, REG_SCRATCH, 16'h0000}) begin
           good = 0;
           problem = {problem, (problem == "") ? "" : ", ", $sformatf("the request after the reset carried 0x%06h", request_command[base + issued])};
+        end
+        if (!by_tms && issued != 0) begin
+          window_problem = trst_window_judge(effect_time, request_command[base + issued - 1], request_time[base + issued - 1],
+                                             {1'b0, REG_SCRATCH, 16'h0000}, value);
+          if (window_problem != "") begin
+            good = 0;
+            problem = {problem, (problem == "") ? "" : ", ", window_problem};
+          end
         end
         if (value === ((issued == 2) ? second_value : first_value)) performed++;
         wanted = {1'b1, 1'b0, REG_SCRATCH, value};
@@ -275,15 +283,15 @@
 
           good = 1;
           wanted = {1'b1, 1'b0, REG_SCRATCH, 16'h0000};
-          if (captured[23:0] !== wanted) begin
+          if (!outcome("after_ring_reset_capture", captured[23:0] === wanted)) begin
             good = 0;
             problem = $sformatf("Capture-DR 0x%06h, expected 0x%06h", captured[23:0], wanted);
           end
-          if (value !== (write ? written : 16'h0000)) begin
+          if (!outcome("after_ring_reset_scratch", value === (write ? written : 16'h0000))) begin
             good = 0;
             problem = {problem, (problem == "") ? "" : ", ", $sformatf("SCRATCH 0x%04h, expected 0x%04h", value, write ? written : 16'h0000)};
           end
-          if (requests != 1) begin
+          if (!outcome("after_ring_reset_requests", requests == 1)) begin
             good = 0;
             problem = {problem, (problem == "") ? "" : ", ", $sformatf("%0d requests to the node", requests)};
           end
