@@ -32,6 +32,7 @@ include tools/program.mk
 include tools/sram_patterns.mk
 include tools/sram_lockstep.mk
 include tools/timed_replay.mk
+include tools/tap_sim.mk
 
 .PHONY: compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff own-checks check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
@@ -426,8 +427,6 @@ clean-flow:
 	rm -rf $(FLOW)
 
 FORCE:
-
-include tools/eco_sim.mk
 
 # The sign-off's design file of the 140 MHz grade: design.json with clk at
 # 7.142 ns, which the sign-off's testbench runs take as their period
