@@ -209,6 +209,7 @@
       if (offset % 4 == 3 || offset == span - 1) progress($sformatf("tap_resets: %s, %0d of %0d cases done, %0d failed", kind, cases, span * phases, failed));
     end
     progress($sformatf("tap_resets: %s, one request before the reset in %0d cases, two in %0d, the last issued write performed in %0d", kind, counts[1], counts[2], performed));
+    if (!by_tms) trst_window_summary(kind);
     if (failed == 0) progress($sformatf("tap_resets: %s passed in all %0d cases", kind, cases));
     else progress($sformatf("tap_resets: %s failed in %0d of %0d cases:%s", kind, failed, cases, list));
   endtask

@@ -26,6 +26,11 @@
   logic [15:0] window_scratch;
   bit          window_busy;
 
+  // How the cut accesses ended, for the summary
+  int window_before = 0;
+  int window_inside = 0;
+  int window_dropped = 0;
+
   task automatic trst_window_open(input realtime reset_time);
     fork
       begin
@@ -67,8 +72,11 @@
                    $sformatf("node took 0x%06h in the window, not the issued 0x%06h", node_access_command[index], issued_command)};
       end else begin
         taken++;
+        if (node_access_time[index] > reset_time) window_inside++;
+        else window_before++;
       end
     end
+    if (taken == 0) window_dropped++;
     if (taken > 1) problem = {problem, (problem == "") ? "" : ", ", $sformatf("node took the issued command %0d times", taken)};
     if (window_scratch !== final_value) begin
       problem = {problem, (problem == "") ? "" : ", ",
@@ -77,4 +85,12 @@
     if (window_busy) problem = {problem, (problem == "") ? "" : ", ", "node handshake not at rest at the end of the window"};
     void'(outcome("trst_window", problem == ""));
     return problem;
+  endfunction
+
+  function automatic void trst_window_summary(string kind);
+    progress($sformatf("tap_resets: %s, node took the issued write before trst_n in %0d cases, within the window in %0d, never in %0d",
+                       kind, window_before, window_inside, window_dropped));
+    window_before = 0;
+    window_inside = 0;
+    window_dropped = 0;
   endfunction
