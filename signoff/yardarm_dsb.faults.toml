@@ -47,3 +47,100 @@ fails = "bench:run/test=ring"
 name = "collar_ignores_bit"
 patch = "tests/faults/collar_ignores_bit.patch"
 fails = "bench"
+
+# The TAP's update stages on the rising tck edge, as release 1.1 had them
+[[fault]]
+name = "tap_update_rising_edge"
+patch = "tests/faults/tap_update_rising_edge.patch"
+command = "make tap-update-edge"
+says = "tap-update-edge: FAIL"
+
+# The TAP's synchronizers not cleared by the node and core resets, as
+# release 1.1 had them
+[[fault]]
+name = "tap_old_handshake"
+patch = "tests/faults/tap_old_handshake.patch"
+command = "make tap-reset-sweeps"
+says = "tap-reset-sweeps: FAIL"
+
+# A node reset drops the TAP's access: the write result across ring_rst_n
+[[fault]]
+name = "tap_access_node_reset"
+patch = "tests/faults/tap_access_node_reset.patch"
+command = "make tap-reset-sweeps"
+says = "outcome ring_reset_write_result: wrong"
+
+# The same fault seen by the first access after ring_rst_n
+[[fault]]
+name = "tap_access_node_reset_after"
+patch = "tests/faults/tap_access_node_reset.patch"
+command = "make tap-resets"
+says = "outcome after_ring_reset_capture: wrong"
+
+# SCRATCH kept through ring_rst_n: the written register across the reset
+[[fault]]
+name = "node_scratch_kept"
+patch = "tests/faults/node_scratch_kept.patch"
+command = "make tap-reset-sweeps"
+says = "outcome ring_reset_written_scratch: wrong"
+
+# The same fault seen by the first access after ring_rst_n
+[[fault]]
+name = "node_scratch_kept_after"
+patch = "tests/faults/node_scratch_kept.patch"
+command = "make tap-resets"
+says = "outcome after_ring_reset_scratch: wrong"
+
+# The TAP result cleared by ring_rst_n: the read result across the reset
+[[fault]]
+name = "tap_result_reset_read"
+patch = "tests/faults/tap_result_reset.patch"
+command = "make tap-reset-sweeps"
+says = "outcome ring_reset_read_result: wrong"
+
+# The configuration snapshot cleared by ring_rst_n: reset values taken
+# while the node is still in reset
+[[fault]]
+name = "snapshot_reset_early"
+patch = "tests/faults/snapshot_reset.patch"
+command = "make tap-reset-sweeps"
+says = "outcome node_exchange_no_early_reset_values: wrong"
+
+# The snapshot cleared and CONTROL and IDLE_LIMIT kept: the core leaves
+# the reset values again
+[[fault]]
+name = "node_snapshot_reset_registers_kept"
+patch = "tests/faults/node_snapshot_reset_registers_kept.patch"
+command = "make tap-reset-sweeps"
+says = "outcome node_exchange_no_return_from_reset_values: wrong"
+
+# IDLE_LIMIT reset to 0 in the node: the core takes a value that is
+# neither the old, the new nor the reset one
+[[fault]]
+name = "node_idle_limit_reset_zero"
+patch = "tests/faults/node_idle_limit_reset_zero.patch"
+command = "make tap-reset-sweeps"
+says = "outcome node_exchange_no_other_values: wrong"
+
+# The snapshot taken when a transfer ends: the reset values reach the core
+# past the exchange bound
+[[fault]]
+name = "node_snapshot_at_transfer_end"
+patch = "tests/faults/node_snapshot_at_transfer_end.patch"
+command = "make tap-reset-sweeps"
+says = "outcome node_exchange_reset_values_at_bound: wrong"
+
+# An Update-DR of RING dropped while the node is in reset: no request
+[[fault]]
+name = "tap_update_in_node_reset"
+patch = "tests/faults/tap_update_in_node_reset.patch"
+command = "make tap-resets"
+says = "outcome after_ring_reset_requests: wrong"
+
+# A waiting command kept through trst_n: the node takes an access past the
+# 4 ring_clk cycles after trst_n
+[[fault]]
+name = "tap_waiting_kept_through_trst"
+patch = "tests/faults/tap_waiting_kept_through_trst.patch"
+command = "make tap-resets"
+says = "outcome trst_window: wrong"
