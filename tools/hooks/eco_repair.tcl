@@ -1,9 +1,7 @@
 # Routed repair
 
-# Even out the routed trees within the skew bound, rerouting and
-# extracting each round
-repair_clock_tree -max_skew $::eco_tree_max_skew -rounds 2 \
-  -extract_args [list -ext_model_file $::extraction_rules]
+# The routed clk tree is left as it stands: its capture registers are
+# clocked after their macros on purpose, which evening out would undo
 
 # Repair limits, setup and hold on extracted wires, route and extract each
 # round again, and keep a round only if it gains
