@@ -9,11 +9,8 @@ set extraction_rules $platform/rcx_patterns.rules
 read_spef $build/6_2_route.spef
 report_scenes
 
-# Even out the routed trees, which routing leaves about 0.1 ns wider than
-# the tree builder's bound, then mend what is left in every mode at both
-# corners: limits, setup and hold. Hold keeps a margin for sign-off's own
-# extraction.
-set eco_tree_max_skew 0.35
+# Mend what is left in every mode at both corners: limits, setup and
+# hold. Hold keeps a margin for sign-off's own extraction.
 set eco_rounds 3
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
