@@ -5,7 +5,10 @@ The plan was reviewed against the requirements, the SRAM's and the cells'
 views and the sign-off command's help, by reading and arithmetic. The
 plan of the release 1.2 ECO (:doc:`eco_tap`) was reviewed the same way,
 against the requirements and the interface of release 1.1 (DR-23 to
-DR-30). Each row
+DR-30). The plan of the 140 MHz grade (the specification's section
+"Speed grade of 140 MHz") was reviewed against the requirements, with
+the first version's figures timed on release 1.1's routed database
+(DR-31 to DR-34). Each row
 gives the failing case, its severity, the fix now in the design and the
 test or run that covers it. Bench runs are named by their ``+test=``
 argument (tb/yardarm_dsb_tb.sv), and the floorplan check is
@@ -357,3 +360,45 @@ scripts/check_floorplan.
      - low
      - The outcome reads "until a run ends again".
      - ``eco-bist-reset``.
+   * - DR-31
+     - 140 MHz plan, first version: the read was to gain +0.15 ns from
+       capture registers 0.40 ns after ``A_CLK``. Release 1.1's capture
+       registers already sit 0.13 ns after it, and the derates on the
+       1.3 ns where the two clock paths differ take 0.26 ns, so macro 4
+       comes to +0.04 ns at the group's mean and -0.005 ns at its edge.
+     - high
+     - Each macro gets a clock node shared with its capture gate, the
+       macro behind a delay chain, so that the common path is credited
+       down to the node.
+     - setup into the 1,024 capture registers in func and bist at the
+       slow corner after the tree, after the routed repair and in the
+       sign-off runs of both grades.
+   * - DR-32
+     - 140 MHz plan, first version: the macros' clocks spread over
+       0.15 ns and the earliest sink is 0.08 ns below them, so capture
+       registers at ``A_CLK`` + 0.40 ns open a window of 0.63 to 0.68 ns
+       against the 0.6 ns limit.
+     - high
+     - Every macro is put at the earliest arrival of the other sinks by
+       a chain ahead of its node, and its capture registers 0.40 ns
+       above it.
+     - scripts/check_skew.tcl on the final layout in every mode and
+       corner, with the 16 offsets named.
+   * - DR-33
+     - 140 MHz plan, first version: the routed repair evens out the trees
+       with ``repair_clock_tree -max_skew 0.35``, which would take the
+       offsets for skew, and later repairs may resize or remove cells
+       put in by hand.
+     - high
+     - The routed repair leaves the trees as they stand, and the node and
+       chain cells and their nets are ``dont_touch``.
+     - the offsets named by scripts/check_skew.tcl on the final layout.
+   * - DR-34
+     - 140 MHz plan, first version: synthesis sees no offset, so the read
+       (6.74 + 0.21 + 0.26 = 7.21 ns with ideal clocks) might put the
+       clock out of reach and slacken the whole ``clk`` domain.
+     - medium
+     - None needed: synthesis at 7.142 ns reports -0.02 ns with its tree
+       estimate on a C1 path and no clock out of reach.
+     - the synthesis summary of the release run (slack by the tree
+       estimate, and no note of a clock out of reach).

@@ -296,70 +296,83 @@ Read path budget
 
 Timed at 7.142 ns on release 1.1's routed database (slow corner, 5% OCV),
 the read from the macro into its capture register misses by 0.347 ns on
-all 1,024 bits. The worst bit (macro 4, bit 36) in ns:
+all 1,024 bits. The capture registers there are clocked 0.13 ns after
+their macro on average, but the two clock paths part 1.3 ns above the
+sinks, so the derates take 0.26 ns of the latency and the common path
+gives back only 0.13 ns. The worst bit (macro 4, bit 36), in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1 layout
-     - Plan
    * - ``A_CLK`` arrival, late
      - 2.690
-     - L\ :sub:`m`
    * - Clock-to-output, late derate
      - 6.793
-     - 6.78
    * - Buffer on ``A_DOUT``
      - 0.117
-     - 0
    * - Capture clock arrival, early
      - 2.555
-     - L\ :sub:`m` + offset
    * - Common path credit
      - 0.134
-     - about 0.1
    * - Setup of ``sg13g2_sdfrbpq_1``
-     - 0.317
      - 0.317
    * - Uncertainty
      - 0.260
-     - 0.260
    * - Slack
      - -0.347
-     - +0.1 or more
 
-With a balanced tree the macro alone needs about 7.4 ns, so the period
-cannot be met by synthesis or placement. Two changes close it:
+With a balanced tree the macro alone needs about 7.4 ns, so neither
+synthesis nor placement can close the period. Let *b* be the nominal
+clock delay from a shared node to the capture registers and *a* that
+from the node to the macro's ``A_CLK``. With the common path credited in
+full, the read's slack at 7.142 ns is about
+
+   slack = 7.142 - 0.26 - 0.32 - 6.78 - 0.01 + 0.95 *b* - 1.05 *a*
+   = 0.95 *b* - 1.05 *a* - 0.23 ns,
+
+and the offset that the skew check sees is *x* = *b* - *a*. Two changes
+close it:
 
 1. Repair is kept off the 1,024 ``A_DOUT`` nets (``set_dont_touch`` in
    the placement script). The buffer on each bit was put there for the
    slow view's ``A_DOUT`` limit of 6.4e-14 pF, a unit slip for 64 fF.
    Each capture register has one pin on its net and sits in the channel
-   beside its macro, so the net stays under 10 fF. This gains 0.12 ns.
-2. Each capture group is clocked later than its macro by a planned
-   offset. The capture registers of macro *i* are the 64 flops behind
-   ``u_buffer.g_macro[i].u_sram.u_capture_gate``, and a delay chain of
-   ``sg13g2_dlygate4sd*`` and ``sg13g2_buf_*`` cells is put on that gate's
-   clock input after the tree is built. The chain is sized from the
-   measured latencies, so that the capture group's mean arrival is the
-   macro's ``A_CLK`` arrival plus 0.40 ns, without derates at the slow
-   corner. With 0.95 of the offset credited at the capture edge, the read
-   then has about +0.15 ns at 7.142 ns.
+   beside its macro, so the net stays under 10 fF. This gains 0.12 ns,
+   which the formula above already counts.
+2. Each macro gets a clock node of its own after the tree is built
+   (flow/capture_offsets.tcl). The node drives the capture registers'
+   gate directly, so *b* is the gate and its 64-sink subtree, about
+   0.55 to 0.66 ns. It drives ``A_CLK`` and ``A_BIST_CLK`` through a delay
+   chain *a* that is sized until *x* = 0.40 ns (within 0.03 ns). Then
+   *a* is about 0.2 to 0.3 ns, and the read has +0.10 to +0.20 ns. A
+   chain ahead of the node then puts the macro at the earliest arrival
+   of the other ``clk`` sinks, so that the capture registers land 0.40 ns
+   above it and the domain's window is not widened further.
+
+The first try of this step on release 1.1's tree, with the ``A_DOUT``
+buffer still in place, moved the worst read from -0.347 to -0.040 ns
+(common path credit 0.237 ns) and gave a ``clk`` spread of 0.545 ns
+before repair.
 
 No RTL changes. The register, the read pipeline of five cycles from the
 stream address to the output register and every cycle count stay as in
 release 1.2 (drain 13,186 cycles, BIST 5,257 at 7.142 ns in the sign-off
 bench run). A read capture with one more cycle would break that limit,
-so it is not planned.
+so it is not planned. Synthesis is not held back by the read path: at
+7.142 ns it reports a slack of -0.02 ns with its tree estimate, on a C1
+path (``u_c1.u_search.locator_q`` to ``done_ok_q``), and no clock out of
+reach.
 
 Clock tree plan
 ~~~~~~~~~~~~~~~
 
 The ``clk`` tree is built as before, 8 sinks a leaf at most, with the
-skew bound at 0.2 ns. The offsets are then put in, before timing repair,
-and each is reported by name in the skew check. Targets at the slow
-corner, from L\ :sub:`0`, the mean ``A_CLK`` arrival of the 16 macros:
+skew bound at 0.2 ns, and the 16 nodes are added before timing repair.
+Targets at the slow corner, without derates, from E, the earliest
+arrival among the ``clk`` sinks other than the macros and capture
+registers:
 
 .. list-table::
    :header-rows: 1
@@ -368,39 +381,44 @@ corner, from L\ :sub:`0`, the mean ``A_CLK`` arrival of the 16 macros:
      - Target latency
      - Count
    * - ``A_CLK`` and ``A_BIST_CLK`` of every macro
-     - L\ :sub:`0` +/- 0.05 ns
+     - E, within 0.03 ns
      - 32
-   * - Every other ``clk`` register, latch and gate behind the tree
-     - L\ :sub:`0` to L\ :sub:`0` + 0.30 ns
-     - about 20,000
+   * - Every other ``clk`` register and latch
+     - E to E + 0.30 ns, as the tree builds it
+     - about 19,000
    * - Capture registers of macro *i*
-     - A_CLK(*i*) + 0.40 ns +/- 0.05 ns
+     - A_CLK(*i*) + 0.40 ns, within 0.03 ns
      - 16 x 64
 
-The domain's spread is then at most 0.50 ns at the slow corner, under the
-0.6 ns limit with 0.10 ns for routing and repair, and about half of it at
-the fast corner, where every delay is about 0.45 times as long. The
-``ring_clk`` and ``tck`` trees are unchanged, and shift and bist use the
-``clk`` tree of ``func``, so the same windows hold in every mode.
+The domain's spread is then about 0.45 ns for the rising edges, and the
+skew check, which also takes falling-edge arrivals, reads about 0.07 ns
+more. That leaves some 0.08 ns for routing under the 0.6 ns limit. At
+the fast corner every delay is about 0.45 times as long. The ``ring_clk``
+and ``tck`` trees are unchanged, and shift and bist use the ``clk`` tree
+of ``func``, so the same windows hold in every mode.
+
+The node and chain cells and their nets are ``dont_touch``, so later
+repair leaves them. The routed repair no longer evens out the trees
+(``repair_clock_tree``), because it would take the offsets for skew. The
+skew check (scripts/check_skew.tcl) names each macro's offset at both
+corners, beside each domain's spread.
 
 Costs of the offset:
 
-* Paths launched by the capture registers lose 0.40 ns. The worst, into
-  the BIST collars' pass bits, had +1.21 ns at 7.142 ns on release 1.1's
-  layout, so about +0.8 ns is left.
-* Macro inputs are clocked up to 0.30 ns before their drivers' mean.
-  Their slack at 7.142 ns on release 1.1's layout was +4.0 ns (address),
-  +1.6 ns (write data) and +2.2 ns (write select). Hold into the macro
-  pins gains the same amount.
-* Hold into the capture registers: ``A_DOUT`` changes at least 2 ns
-  after ``A_CLK`` at the fast corner, far beyond the offset. In ``shift``
-  the scan input of the first capture register of each chain segment
-  comes from a register up to 0.2 ns earlier at the fast corner, which
-  hold repair pads. The hold buffers stay far under 10% of cell area
-  (1.91% in release 1.2).
-* The enable of each capture gate (``read_q``) meets a gate clock that is
-  later by the chain's delay, so hold at the gate gets worse by it and
-  setup better; hold repair covers it.
+* Paths launched by the capture registers lose the part of the offset
+  that lies above the other sinks. The worst, into the BIST collars'
+  pass bits, had +1.21 ns at 7.142 ns on release 1.1's layout.
+* The macros are clocked at the start of the window, up to 0.3 ns before
+  the registers that drive their inputs. Those inputs had +4.0 ns
+  (address), +1.6 ns (write data) and +2.2 ns (write select) at 7.142 ns
+  on release 1.1's layout, and hold into the macro pins gains as much.
+* Hold into the capture registers: ``A_DOUT`` changes at least 2.3 ns
+  after ``A_CLK`` at the fast corner. In ``shift`` the scan input of a
+  capture register that follows another register on its chain had
+  +0.11 ns of hold at the fast corner, and loses up to 0.2 ns, which
+  hold repair pads.
+* Hold at each capture gate's enable (``read_q``) had +0.28 ns at the
+  fast corner, more than the gate's new delay there.
 
 Flow settings that change
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,9 +427,10 @@ Flow settings that change
 * Placement: ``A_DOUT`` nets kept from repair, as above. Density, pins,
   macros, power grid and chains are those of release 1.2, since the
   outline, pins and taps are fixed.
-* Clock tree: the capture offsets after the tree, as above.
-* Timing repair, routing and the routed ECO stage are unchanged and run
-  at 7.142 ns. The 115 MHz sign-off reads the same layout.
+* Clock tree: the 16 capture nodes after the tree, as above.
+* Routed repair: no evening out of the trees.
+* Timing repair and routing are otherwise unchanged and run at
+  7.142 ns. The 115 MHz sign-off reads the same layout.
 
 Power and IR drop at 140 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
