@@ -81,6 +81,33 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
   }
 }
 
+# Name the intended offsets inside clk: each macro's capture registers
+# are clocked after its A_CLK on purpose, and the spreads above include them
+proc mean_arrival {scene pins} {
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text {
+      report_arrival -scene $scene -digits 4 $pin
+    }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "check: no clk arrival at [get_full_name $pin] in $scene"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+foreach scene {func_slow func_fast} {
+  set_mode func
+  foreach pin [lsort -dictionary [lmap macro_pin [get_pins -hierarchical */A_CLK] {get_full_name $macro_pin}]] {
+    set macro [string range $pin 0 end-[string length .u_macro/A_CLK]]
+    set macro_arrival [mean_arrival $scene [get_pins $pin]]
+    set capture_arrival [mean_arrival $scene [get_pins $macro.capture_q*/CLK]]
+    puts [format "check: offset %-9s %-26s capture registers %.3f ns after A_CLK (intended)" \
+      $scene $macro [expr {$capture_arrival - $macro_arrival}]]
+  }
+}
+
 if {$failures} {
   puts "check: skew FAIL, $failures domains over $limit ns, worst [format %.3f $worst] ns"
   exit 1
