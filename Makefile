@@ -105,7 +105,7 @@ place: $(FLOW)/4_3_place.odb
 
 # Clock trees, with scan_en and the long nets buffered first
 $(FLOW)/stamps/cts: $(FLOW)/4_3_place.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/capture_offsets.tcl $(LAYOUT_HOOKS)/clock_tree.tcl,)
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/cts.tcl flow/capture_offsets.tcl flow/capture_clock.tcl $(LAYOUT_HOOKS)/clock_tree.tcl,)
 
 $(FLOW)/5_1_cts.odb: $(FLOW)/stamps/cts
 	@echo "stage: clock trees"
@@ -141,7 +141,7 @@ route: $(FLOW)/6_2_route.odb
 
 # Last repairs on the routed database
 $(FLOW)/stamps/eco: $(FLOW)/6_2_route.odb FORCE
-	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl $(LAYOUT_HOOKS)/eco_repair.tcl $(LAYOUT_HOOKS)/routed_checks.tcl,)
+	$(call stamp,$< $(CONSTRAINTS) flow/setup.tcl flow/eco.tcl flow/capture_retune.tcl flow/capture_clock.tcl $(LAYOUT_HOOKS)/eco_repair.tcl $(LAYOUT_HOOKS)/routed_checks.tcl,)
 
 $(FLOW)/6_3_eco.odb: $(FLOW)/stamps/eco
 	@echo "stage: routed ECO"

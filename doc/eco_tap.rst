@@ -16,10 +16,13 @@ the targets stay as they are. Two faults of release 1.1 are fixed:
   a few MHz and may stop it in a stable state, and the chip asserts
   ``ring_rst_n`` whether ``tck`` runs or not.
 
-The frozen design stays in ``rtl/``, ``tb/``, ``design.json`` and the flow.
-The change is a set of patches in ``eco/`` that make applies to a copy in
-``build/eco/src``, and a sequence of layout steps in ``eco/`` that start
-from release 1.1's routed database.
+Release 1.2 kept release 1.1's design in ``rtl/``, ``tb/``, ``design.json``
+and the flow, and made the change as patches that make applied to a copy,
+with layout steps that started from release 1.1's routed database. From
+release 2.0 the patched RTL and testbench are ``rtl/`` and ``tb/``, the
+ECO's steps are gone, and the ECO's checks are the TAP checks in
+``tests/tap``. This page keeps the change's plan as it was made. Build
+release 1.2 from its own commit to see the ECO steps it names.
 
 Update stages
 -------------

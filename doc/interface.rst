@@ -22,7 +22,7 @@ Clocks and resets
      - Reset (active low)
      - Minimum reset pulse
    * - ``clk``
-     - 115 MHz (8.695 ns); 25 MHz while shifting scan chains
+     - 140 MHz (7.142 ns); 25 MHz while shifting scan chains
      - lanes, buffer, decoders, stream, BIST
      - ``rst_n``
      - 4 ``clk`` cycles and 4 ``ring_clk`` cycles
@@ -38,7 +38,7 @@ Clocks and resets
      - 4 ``ring_clk`` cycles, or five rising ``tck`` edges with ``tms``
        high and the falling edge after the fifth
 
-This table is release 1.2's. The rated frequencies are the highest, since
+This table is release 2.0's. The rated frequencies are the highest, since
 timing is closed at them, and no clock has a lower bound: ``clk`` and
 ``ring_clk`` may run at any rate up to theirs, and ``tck`` may also stop
 for any time. The receiving side of a handshake between clocks can still
@@ -687,6 +687,11 @@ Where requests meet
 
 Releases
 --------
+
+Release 2.0 is the 140 MHz grade of release 1.2, in the same outline and
+with the same pins. Its ports, registers, cycle counts and test logic are
+release 1.2's. ``clk`` may run at any rate up to 140 MHz, where release
+1.2 was rated at 115 MHz, and the same part is signed off at 115 MHz too.
 
 Release 1.2 is release 1.1 with the TAP changed by an ECO on its routed
 database. What is seen at the ports differs only as follows.

@@ -9,6 +9,39 @@ set extraction_rules $platform/rcx_patterns.rules
 read_spef $build/6_2_route.spef
 report_scenes
 
+# Size the capture clock chains again on the routed tree. Only the new
+# chain cells may move while they are legalized, and the nets that the
+# chains changed are routed again. The second pass sizes the chains on
+# the wires of the first.
+foreach pass {1 2} {
+  global_route -start_incremental
+  source flow/capture_retune.tcl
+  set new_cells [lmap cell $offset_cells {get_full_name $cell}]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $retuned_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_retune${pass}_drc.rpt
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/6_3_retune.spef
+  read_spef $build/6_3_retune.spef
+  report_scenes
+}
+
 # Mend what is left in every mode at both corners: limits, setup and
 # hold. Hold keeps a margin for sign-off's own extraction.
 set eco_rounds 3
