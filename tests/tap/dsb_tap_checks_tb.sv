@@ -3,7 +3,7 @@
 module dsb_tap_checks_tb;
   import dsb_tb_pkg::*;
 
-  localparam real CLK_PERIOD = 8.695;
+  localparam real CLK_PERIOD = 7.142;
   localparam real RING_PERIOD = 40.0;
   localparam real TCK_PERIOD = 50.0;
   localparam realtime FAR = 1.0e15;

@@ -553,7 +553,7 @@
       sweep_ring_reset_tap(1, 1);
     end
 
-    // Core exchange with ring_clk at 1 MHz and clk at 115 MHz
+    // Core exchange with ring_clk at 1 MHz and clk at 140 MHz
     if (parts & 2) begin
       set_clocks(TCK_PERIOD, 1000.0);
       wait_ring(20);
