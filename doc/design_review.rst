@@ -293,7 +293,7 @@ scripts/check_floorplan.
      - Only ``ring_request_q`` reads the stage that the reset clears. The
        issue waits on a further stage, ``ring_ack_seen_q``, that changes on
        ``tck`` edges alone, so a reset delays an issue but cannot split it.
-     - fault ``eco_old_handshake`` (``eco-reset-sweeps``); sign-off
+     - fault ``tap_old_handshake`` (``tap-reset-sweeps``); sign-off
        crossings of the ECO. The split load itself cannot be shown in
        zero-delay simulation, and no run resets the node while a command
        waits.
@@ -307,7 +307,7 @@ scripts/check_floorplan.
        done register is cleared with its synchronizer and the pass bits are
        captured only while it is 1. The capture at the first rising
        ``tck`` edge after ``rst_n`` asserts is stated undefined.
-     - ``eco-bist-reset``; the interface's reset table.
+     - ``tap-bist-reset``; the interface's reset table.
    * - DR-25
      - Release 1.2 plan: with no lower bound on ``clk``, the 16
        ``ring_clk`` bounds of the exchange (CONTROL reaching the core,
@@ -315,8 +315,8 @@ scripts/check_floorplan.
        0.6 times ``ring_clk``.
      - medium
      - Each bound is stated in both clocks' cycles.
-     - ``eco-reset-sweeps`` (``ring_clk`` at 1 MHz against ``clk`` at
-       115 MHz, and the reverse ratio); the patched ``ring`` run.
+     - ``tap-reset-sweeps`` (``ring_clk`` at 1 MHz against ``clk`` at
+       140 MHz, and the reverse ratio); the patched ``ring`` run.
    * - DR-26
      - Release 1.2 plan: Test-Logic-Reset by ``tms`` clears the update
        stages at a falling edge, so five rising edges with ``tms`` high
@@ -324,7 +324,7 @@ scripts/check_floorplan.
      - low
      - The interface states five rising edges and the falling edge after
        the fifth, and the access bound after Test-Logic-Reset.
-     - ``eco-update-edge`` (Test-Logic-Reset by ``tms``).
+     - ``tap-update-edge`` (Test-Logic-Reset by ``tms``).
    * - DR-27
      - Release 1.2 plan: with a command waiting, Test-Logic-Reset performs
        the issued access and drops the waiting one, against "the access as
@@ -332,14 +332,14 @@ scripts/check_floorplan.
      - low
      - The interface gives both outcomes and the order where an Update-DR
        meets the end of the previous access.
-     - ``eco-tap-resets`` (Test-Logic-Reset with a command waiting).
+     - ``tap-resets`` (Test-Logic-Reset with a command waiting).
    * - DR-28
      - Release 1.2 plan: an access pending when SCAN is loaded takes an
        acknowledge and result from the node's scanned registers.
      - low
      - The TAP takes no acknowledge while test mode is 1, and the access
        is performed after test mode ends.
-     - none yet: ``eco-update-edge`` loads SCAN at random, but no check
+     - none yet: ``tap-update-edge`` loads SCAN at random, but no check
        judges an access that is pending when it does.
    * - DR-29
      - Release 1.2 plan: the test plan leaves out ``trst_n`` across an
@@ -351,15 +351,15 @@ scripts/check_floorplan.
      - The ECO's reset sweeps take these cases. A register caught between
        states by an asynchronous clear cannot be shown in zero-delay
        simulation and rests on the structure above.
-     - ``eco-reset-sweeps``, ``eco-tap-resets`` and ``eco-bist-reset``;
-       the run record of the ECO's checks lists what was run.
+     - ``tap-reset-sweeps``, ``tap-resets`` and ``tap-bist-reset``;
+       the run record of the TAP checks lists what was run.
    * - DR-30
      - Release 1.2 plan: after ``rst_n`` with the BIST request still set,
        the core starts a new run and done rises again, so "done = 0 from
        the second edge and later" is wrong.
      - low
      - The outcome reads "until a run ends again".
-     - ``eco-bist-reset``.
+     - ``tap-bist-reset``.
    * - DR-31
      - 140 MHz plan, first version: the read was to gain +0.15 ns from
        capture registers 0.40 ns after ``A_CLK``. Release 1.1's capture
