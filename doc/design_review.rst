@@ -214,8 +214,11 @@ scripts/check_floorplan.
        raises the acknowledge. The valid bit is removed. The core waits
        16 ``clk`` cycles after reset before its first exchange.
      - ``reset_sweep`` (``rst_n`` across the counter copy, 5 of 74 cases
-       failed before the wait); faults ``core_copy_reset`` and
-       ``core_exchange_early``.
+       failed before the wait); fault ``core_copy_reset``. Since release
+       1.2 ``rst_n`` also lasts 4 ``ring_clk`` cycles, and the node sees
+       the acknowledge fall before the core leaves reset. The wait is kept
+       in the RTL but no longer changes what the ports show, and no fault
+       removes it.
    * - DR-18
      - ``ring_rst_n`` during a transfer clears the CONTROL and IDLE_LIMIT
        snapshot while the core still sees the request for two ``clk``
@@ -281,7 +284,10 @@ scripts/check_floorplan.
        bits are taken and cleared.
      - ``reset_sweep`` (the BIST result without a reset and ``rst_n``
        across it, 1 of 50 and 7 of 24 cases failed before the fix);
-       faults ``bist_pass_reset`` and ``bist_done_early``.
+       fault ``bist_done_early``. Since release 1.2 the core's reset also
+       clears the TAP's BIST synchronizer and done register, which mask
+       the pass bits, and a reset of the pass bits is no longer seen at
+       the ports. The MBIST unit bench checks that ``rst_n`` keeps them.
    * - DR-23
      - Release 1.2 plan: a node reset clears the TAP's acknowledge
        synchronizer just before a falling ``tck`` edge while a RING command
