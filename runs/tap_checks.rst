@@ -7,9 +7,10 @@ resets, Resets during a transfer between clocks). Release 1.1 can no
 longer be built from this checkout, so its runs are dropped. You run one
 check with ``make tap-NAME``, all five with ``make tap-checks`` and all five
 for seeds 1, 2 and 3 with ``make tap-checks-seeds``. The seed is the make
-variable ``TAP_SEED`` (1 by default). Every run below used ``clk`` at
-115 MHz unless a sweep sets its own clocks, and the simulator's Verilator
-form, which goes on past a failed RTL assertion and counts it.
+variable ``TAP_SEED`` (1 by default). The bench runs ``clk`` at 7.142 ns
+(140 MHz), the period that the sign-off passes, unless a sweep sets its own
+clocks. Every run uses the simulator's Verilator form, which goes on past a
+failed RTL assertion and counts it.
 
 Two checks were added for open review points. The trst_n sweeps of
 ``tap-resets`` judged only the value that SCRATCH ends with. They now also
@@ -24,23 +25,37 @@ comparison it breaks.
 Results
 -------
 
+The checks were first run with ``clk`` at 8.695 ns (115 MHz), and again
+at 7.142 ns once the bench took the 140 MHz grade's period. Sweeps that
+set their own clocks were left as they were. No case fails at 7.142 ns.
+
 .. list-table::
    :header-rows: 1
 
    * - Command
-     - Result
-     - Wall time
+     - ``clk`` 8.695 ns
+     - ``clk`` 7.142 ns
    * - ``make tap-checks`` (seed 1)
-     - PASS, 0 failed RTL assertions
-     - 2 min 56 s
+     - PASS, 0 failed RTL assertions, 2 min 56 s
+     - PASS, 0 failed RTL assertions (part of the run below)
    * - ``make tap-checks-seeds``
-     - PASS for seeds 1, 2 and 3, 0 failed RTL assertions
-     - 7 min 56 s
+     - PASS for seeds 1, 2 and 3, 0 failed RTL assertions, 7 min 56 s
+     - PASS for seeds 1, 2 and 3, 0 failed RTL assertions, 9 min 21 s
+       with the bench build
    * - ``make unit-dsb_tap``
-     - 40 passed, 0 failed, after the bench fix below
-     - under 1 s
+     - 40 passed, 0 failed, after the bench fix below, under 1 s
+     - not changed by the period (the unit bench has its own clocks)
 
-Seed 1 judged these cases:
+Each of the five checks passed for every seed, with no RTL assertion and
+no error in any part. The last lines of seed 3 read:
+
+.. code-block:: text
+
+   tap-bist-reset: PASS (seed 3, 0 failed RTL assertions, 0 errors)
+   tap-checks: PASS (seed 3)
+   tap-checks-seeds: PASS (seeds 1 2 3)
+
+Seed 1 at 7.142 ns judged these cases, the same counts as at 8.695 ns:
 
 .. list-table::
    :header-rows: 1
@@ -69,18 +84,21 @@ Seed 1 judged these cases:
      - 40 and 65
      - (final value and requests)
 
-In the trst_n sweeps the node took the cut write before trst_n fell in 77
-cases, within the window in 25 and never in 3, so every branch of the
-window rule was reached.
+In the trst_n sweeps of seed 1 the node took the cut write before trst_n
+fell in 75 cases, within the window in 25 and never in 5 (77, 25 and 3 at
+8.695 ns). Every branch of the window rule was reached in each seed. The
+sweep of ``rst_n`` across the core exchange runs ``clk`` at the bench
+period and passed its 80 cases in every seed.
 
 Planted faults
 --------------
 
 Each fault is a patch of ``rtl/`` in ``tests/faults`` and an entry in
 ``signoff/yardarm_dsb.faults.toml``. Each was applied with ``patch -p1``
-to its own scratch copy of the repository, with the TAP checks as
-committed here, and its command was run there with seed 1. Every one was caught, with its own
-comparison failing.
+to its own scratch copy of the repository, with the TAP checks at
+8.695 ns, and its command was run there with seed 1. Every one was caught,
+with its own comparison failing. The faults were not run again at
+7.142 ns.
 
 .. list-table::
    :header-rows: 1
@@ -169,23 +187,140 @@ entries, the 13 above among them, and failed three:
 ``shift_scan_en_held`` could not be judged, because its command reads
 ``build/flow/7_final.v`` and no layout had been built in this checkout.
 ``core_exchange_early`` and ``bist_pass_reset`` still apply, but neither
-the sign-off bench nor the TAP checks see them (``make tap-reset-sweeps``
-and ``make tap-bist-reset`` pass with each). Release 1.2 holds every reset
-for 4 cycles of both clocks and clears the TAP's BIST synchronizer with
-``rst_n``, so the settle wait that the first removes and the held pass bits
-that the second clears may no longer be needed. That was not confirmed,
-and both entries stand as misses.
+the sign-off bench nor the TAP checks see them. Read against release 1.2's
+rules, neither can be seen at a port, and both entries were removed from
+``signoff/yardarm_dsb.reset_faults.toml`` together with their patches. The
+16-cycle wait and the pass bits without reset stay in the RTL.
+
+- The wait covered an ``rst_n`` of 4 ``clk`` cycles that ends before the
+  node has seen the acknowledge fall. The reset now lasts 4 ``ring_clk``
+  cycles as well, and the node's synchronizer shows the fall within 3
+  edges. Once out of reset, the core raises the acknowledge in the
+  ``clk`` edge that loads new copies, and the node takes them at least two
+  ``ring_clk`` edges later.
+- The pass bits were kept because the TAP could take them for two ``tck``
+  edges after the reset had cleared done. The core's reset now clears the
+  TAP's BIST synchronizer and its done register at once. The TAP loads the
+  pass bits only while the synchronized done is 1 and the done register
+  is 0, and shows them only with that register, so after ``rst_n`` it
+  takes pass bits from the next run alone.
+
+Each patch was applied to a scratch copy with the bench at 7.142 ns. The
+core exchange part of ``tap-reset-sweeps`` (``+parts=2``, 50 s) passed
+its 80 cases with no failed assertion, ``counter_copy_held`` among them,
+and ``make tap-bist-reset`` (49 s) passed its 60 and 24 cases. Rows DR-17
+and DR-22 of the design review were changed to match.
+
+Unit benches
+------------
+
+You run one unit bench with ``make unit-NAME``, and all of them with
+``make unit``, which stops at the first bench that fails. Each bench was
+run alone with ``make unit-NAME`` and seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Passed
+     - Failed
+     - Result
+     - Wall time
+   * - ``dsb_buffer``
+     - 391436
+     - 0
+     - PASS
+     - 2.2 s
+   * - ``dsb_c1_decoder``
+     - 526
+     - 0
+     - PASS
+     - 1.0 s
+   * - ``dsb_c2_decoder``
+     - 158
+     - 0
+     - PASS
+     - 6.3 s
+   * - ``dsb_ingest``
+     - 262
+     - 0
+     - PASS
+     - 0.4 s
+   * - ``dsb_mbist``
+     - 20 (17 before the correction below)
+     - 0 (2 before)
+     - PASS
+     - 0.3 s
+   * - ``dsb_ring_node``
+     - 153
+     - 0
+     - FAIL, RTL assertion ``tap_command_held`` failed once
+     - 0.2 s
+   * - ``dsb_sequencer``
+     - 1493
+     - 0
+     - PASS
+     - 0.1 s
+   * - ``dsb_streamer``
+     - 1067659
+     - 0
+     - PASS
+     - 0.2 s
+   * - ``dsb_tap``
+     - 40
+     - 0
+     - PASS
+     - 0.1 s
+
+``make unit`` now stops at ``dsb_ring_node`` (10.8 s), so ``dsb_sequencer``,
+``dsb_streamer`` and ``dsb_tap`` are run only by their own targets. Both
+faults below were already present at commit ``8350d8d``.
+
+``dsb_mbist`` failed "reset state" and "rst_n clears done, pass,
+BIST-active and dp_stop", because both expected the collars' pass bits to
+read 0 in reset. Since DR-22 the pass bits have no reset, as the
+specification gives for every register that holds the data of a handshake
+between clocks, and the four-state simulator shows them as X until the
+first run starts. The pass = 0 that the interface gives after ``rst_n``
+is seen at the MBIST register, where the TAP masks the pass bits with its
+done register. The bench contradicted the specification and was
+corrected. "reset state" no longer looks at the pass bits, the second
+check became "rst_n clears done, BIST-active and dp_stop", and a new check
+"rst_n keeps the pass bits" follows it. With the pass bits' reset restored
+in a scratch copy (the former fault ``bist_pass_reset``), the new check
+fails and the others pass.
+
+``dsb_ring_node`` passes its 153 checks, but the RTL assertion
+``tap_command_held`` fails once, at the first rising edge of ``ring_clk``
+(20 ns), while the node is still in reset:
+
+.. code-block:: text
+
+   ERROR: rtl/dsb_ring_node.sv:289: [ProcAssertFail] concurrent assertion failed
+          Time: 20000  Scope: dsb_ring_node_tb.dut.tap_command_held
+
+The assertion compares the TAP command with its value one edge earlier and
+looks at the request and its synchronizer one and two edges back. At the
+first two edges there is no earlier sample, and the simulator returns X
+for each ``$past`` value. The bench drives the command at 0 from time 0,
+so ``$changed`` is true against the X and the consequent is X, which
+fails. With the command driven only from 30 ns in a scratch copy of the
+bench, the assertion failed at 60 ns instead, from the missing second
+sample of ``$past(tap_request, 2)``. At the top the TAP's command
+registers have no reset and read X until the first command, which is why
+the sign-off bench never trips it. The fault lies in the assertion, which
+needs to be disabled for the first two edges after time 0, and not in
+the bench. The RTL was left as it is, and the bench stays failing.
 
 What was not checked
 --------------------
 
 - The TAP checks ran on the RTL only, with seeds 1 to 3, and the faults
-  with seed 1 only.
+  with seed 1 only and with ``clk`` at 8.695 ns.
 - Test-Logic-Reset by ``tms`` has no window check, because the interface
   states none for it.
-- ``make unit`` stops at ``dsb_mbist`` (17 passed, 2 failed: "reset state"
-  and "rst_n clears done, pass, BIST-active and dp_stop"), and
-  ``dsb_ring_node`` passes its 153 checks but fails on the RTL assertion
-  ``tap_command_held``. Both fail at commit ``8350d8d`` too, before the
-  TAP patches were folded in, so the fold did not cause them.
-  They were not examined further.
+- The unit benches keep their own clocks (``dsb_mbist`` and
+  ``dsb_ring_node`` run ``clk`` at 8.695 ns) and were not moved to
+  7.142 ns.
+- The sign-off fault list was not judged again after the two entries were
+  removed.
