@@ -15,8 +15,9 @@ What the chip provides
    * - Item
      - Requirement
    * - Core clock ``clk``
-     - 115 MHz in functional and BIST use; the scan tester's 25 MHz clock
-       in shift, in phase with ``ring_clk``
+     - up to 140 MHz in functional and BIST use (release 2.0; 115 MHz up
+       to release 1.2); the scan tester's 25 MHz clock in shift, in phase
+       with ``ring_clk``
    * - Ring clock ``ring_clk``
      - up to 25 MHz, asynchronous to ``clk`` outside scan, with no lower
        bound from release 1.2 on (release 1.1: never slower than 16.4 MHz)
@@ -181,7 +182,11 @@ instance and ``yardarm_dsb.spef`` with ``read_spef -path INSTANCE``. The
 SDC files are the block's own. Their port budgets count from the mean
 clock arrival at the block's port registers, and every port is driven by
 ``sg13g2_buf_4``, so they serve to time the block alone and are not chip
-constraints.
+constraints. They set ``clk`` at 7.142 ns. The block's own constraints in
+``constraints/`` take the period from the environment variable
+``CORE_PERIOD_NS`` (7.142 ns when it is unset), which the 115 MHz
+sign-off sets to 8.695 ns. The timing models hold no period, so the same
+models serve both grades.
 
 Scan chain definition
 ~~~~~~~~~~~~~~~~~~~~~

@@ -209,9 +209,11 @@ handshake. The registers that hold a handshake's data have no reset,
 because the receiving side can still see the request or acknowledge for
 two of its own edges after the sender's reset has dropped it, and must
 then find the data unchanged. The core also waits 16 ``clk`` cycles
-after ``rst_n`` before its first exchange with the ring node, because a
-reset of minimum length can end before the node has seen the acknowledge
-fall. Clock gates are the kit's ``sg13g2_slgcp_1`` behind
+after ``rst_n`` before its first exchange with the ring node. Release
+1.1's minimum reset of 4 ``clk`` cycles could end before the node had seen
+the acknowledge fall. From release 1.2 the minimum reset also spans 4
+``ring_clk`` cycles, so the node has seen it fall by then and the wait
+only adds margin. Clock gates are the kit's ``sg13g2_slgcp_1`` behind
 ``dsb_clock_gate``, and their test enable is ``scan_en`` OR test mode.
 
 Test

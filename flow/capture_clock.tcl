@@ -4,15 +4,14 @@
 # drives the capture registers' clock gate directly and the macro's A_CLK
 # and A_BIST_CLK through a delay chain (macro_clock_delay). A chain ahead
 # of the node (capture_node_delay) sets when both arrive. The capture
-# registers are clocked a planned offset after the macro, and the macro
-# just before the earliest arrival of the other sinks of clk, so that the
-# offset stays inside the domain's skew window. Times are at the slow
-# corner in func, midway between the early and late arrival, so without
-# OCV. A cell may pass its target by the allowance, and sizing stops
-# within the tolerance.
-set capture_offset 0.38
-set macro_lead 0.03
-set offset_tolerance 0.02
+# registers are clocked a planned offset after the macro, and the macro at
+# the earliest arrival of the other sinks of clk, so that the offset stays
+# inside the domain's skew window. Times are at the slow corner in func,
+# midway between the early and late arrival, so without OCV. Sizing stops
+# within the tolerance, and a cell may pass its target by as much.
+set capture_offset 0.40
+set macro_lead 0.0
+set offset_tolerance 0.03
 set offset_allowance 0.03
 set offset_scene func_slow
 set offset_cells {}
@@ -121,7 +120,7 @@ proc remove_chain_cell {inst} {
 # Hang the node on earlier nets of the tree while its capture registers
 # come later than the target, as long as the earlier net has room for
 # one more load under the fanout limit of 8. A tree buffer left with no
-# load is removed. The nets that changed are returned.
+# load is removed. The names of the nets that changed are returned.
 proc raise_node {block node_name capture_pins target} {
   set changed {}
   set node_driver [$block findInst $node_name]
@@ -153,7 +152,7 @@ proc raise_node {block node_name capture_pins target} {
     $net setDoNotTouch 0
     $input disconnect
     $input connect $parent
-    lappend changed $parent
+    lappend changed [$parent getName]
     set left 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
@@ -165,7 +164,7 @@ proc raise_node {block node_name capture_pins target} {
       odb::dbInst_destroy $tree_driver
       odb::dbNet_destroy $net
     } else {
-      lappend changed $net
+      lappend changed [$net getName]
     }
     if {$::offset_estimate} {
       estimate_parasitics -placement
@@ -176,8 +175,8 @@ proc raise_node {block node_name capture_pins target} {
 }
 
 # Size the chains of one macro: the macro's chain until the offset is
-# within tolerance, then the node's chain until the macro comes just
-# before the earliest other sink
+# within tolerance, then the node's chain until the macro meets the
+# earliest other sink
 proc tune_macro {macro node_name earliest} {
   set macro_pins [get_pins [list $macro.u_macro/A_CLK $macro.u_macro/A_BIST_CLK]]
   set capture_pins [get_pins $macro.capture_q*/CLK]

@@ -3,7 +3,7 @@
 # The chains were sized on placement estimates, and routing moves the
 # long tree nets more than the short chains. Take the chain cells out and
 # size them again on the routed tree's extracted delays. The caller
-# routes the nets returned in retuned_nets again.
+# routes the nets named in retuned_nets again.
 source flow/capture_clock.tcl
 set offset_estimate 0
 set earliest [earliest_other_sink]
@@ -29,14 +29,14 @@ foreach macro [capture_macros] {
 
   # Route the node's nets and the macro's clock net again
   foreach iterm [list [$node_driver findITerm A] [$node_driver findITerm X] [$block findITerm $macro.u_macro/A_CLK]] {
-    lappend retuned_nets [$iterm getNet]
+    lappend retuned_nets [[$iterm getNet] getName]
   }
 }
 
 hold_offset_cells
 foreach cell $offset_cells {
   foreach pin [get_pins -of_objects $cell] {
-    lappend retuned_nets [[$block findITerm [get_full_name $pin]] getNet]
+    lappend retuned_nets [[[$block findITerm [get_full_name $pin]] getNet] getName]
   }
 }
 set retuned_nets [lsort -unique $retuned_nets]

@@ -28,7 +28,11 @@ foreach pass {1 2} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  foreach net $retuned_nets {
+  foreach name $retuned_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
