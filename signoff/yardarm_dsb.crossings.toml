@@ -44,11 +44,24 @@ scheme = "qualified"
 from = ["u_tap.ring_write_q", "u_tap.ring_address_q", "u_tap.ring_wdata_q"]
 reason = "The TAP loads the command in the tck edge that raises ring_request_q and holds it until it has seen the acknowledge. The command registers have no reset, so trst_n drops the request but leaves the command that the node may still take in the next two ring_clk edges. The node acts on it only on tap_go, which follows from the synchronized request, and a frame access in that cycle switches access_address and write_data to the frame's own fields. data_q[7:0] takes read_value only in a read frame addressed to this node, when access_address is the frame's own."
 
+# Ring node result into the TAP in test mode
+[[crossing]]
+scheme = "other"
+from = ["u_ring.tap_rdata_q", "u_ring.tap_error_q"]
+modes = ["shift"]
+reason = "In test mode the node's registers hold scan data, so the TAP takes no acknowledge from the node and the RING data register reads an undefined result, as the interface states. The select that qualifies the result outside test mode is then held."
+
 # Ring node result into the TAP
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.tap_rdata_q", "u_ring.tap_error_q"]
-reason = "The node loads the result in the ring_clk edge that raises tap_ack_q and changes it only on the next tap_go, which needs a new request. The result registers have no reset, so ring_rst_n drops the acknowledge but leaves the result that the TAP may still take in the next two tck edges. The TAP takes it when the synchronized acknowledge is high while its request is still up, and drops the request in that edge."
+reason = "The node loads the result in the ring_clk edge that raises tap_ack_q and changes it only on the next tap_go, which needs a new request. The TAP reads it only in Capture-DR and only while the access is done, which ring_request_q decides from the synchronized acknowledge, and it raises the next request only after an Update-DR has cleared done. Capture-DR loads 0 in place of the result while done is 0."
+
+# Node and core resets into the TAP's synchronizers
+[[crossing]]
+scheme = "other"
+from = ["u_ring_reset.stage2_q", "u_core_reset.stage2_q"]
+reason = "The node's and the core's resets clear the TAP's acknowledge and BIST status synchronizers, so that an acknowledge or done that the reset dropped is never seen later however long tck stops. Each synchronizer's input is the dropped signal, which is low from the assertion until after the release, so a release close to a tck edge loads 0 into a register that already holds 0. The assertion reaches nothing but the two stages of each synchronizer."
 
 # Ring configuration into the core
 [[crossing]]
