@@ -281,13 +281,13 @@ Releases
 --------
 
 A release is one commit. You build its hand-off from a clean checkout of
-that commit with ``make signoff SIGNOFF_FLAGS=--release`` followed by
-``make handoff``. From release 1.2 on, ``make signoff`` signs off release
-1.1's layout and then the ECO on it (``ECO_SIGNOFF_FLAGS=--release`` for
-the ECO), and ``make eco-handoff`` builds the hand-off of release 1.2 in
-``build/eco/handoff``. The flow gives the same layout from the same files, so
-the hand-off matches the one recorded for the release, file for file,
-apart from the GDS time stamp.
+that commit. From release 2.0 on, ``make signoff SIGNOFF_FLAGS=--release``
+builds the layout and signs it off at 140 MHz and at 115 MHz, followed by
+``make handoff``. Release 1.2 was built as an ECO on release 1.1's layout
+(its own commit's ``make signoff`` and ``make eco-handoff``). The flow
+gives the same layout from the same files, so the hand-off matches the
+one recorded for the release, file for file, apart from the GDS time
+stamp.
 
 .. list-table::
    :header-rows: 1
@@ -295,6 +295,9 @@ apart from the GDS time stamp.
    * - Release
      - Commit
      - Run record
+   * - 2.0
+     - ``@@COMMIT``
+     - ``runs/release20.rst``
    * - 1.2
      - ``9ec1c10``
      - ``runs/release12.rst``
@@ -313,6 +316,138 @@ table that moved into ``build/flow/reports/compare_release.txt``. The
 figures below come from that comparison of release 1.1 with a hand-off
 of release 1.0 built from its own checkout, whose files matched the
 release 1.0 manifest apart from the GDS time stamp.
+
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is the 140 MHz grade of release 1.2. The RTL, the ports, the
+registers, every cycle count and the test logic are release 1.2's, and
+the block was laid out again from synthesis at 7.142 ns in release 1.2's
+outline, with its pins, macro places, power grid and taps. Every cell
+moved, so every view but the abstract changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Where
+     - Why
+   * - ``clk`` rated at 140 MHz, and the same part signed off at 115 MHz
+     - ``constraints/core_period.sdc``, ``signoff/yardarm_dsb_140.toml``
+     - The chip's next drive generation clocks the read path at
+       140 MHz. One set of constraints serves both grades through
+       ``CORE_PERIOD_NS``.
+   * - Each macro has a clock node shared with its capture gate, the
+       macro's ``A_CLK`` behind a delay chain, so that the capture
+       registers are clocked 0.40 ns after the macro
+     - ``flow/capture_clock.tcl``, ``flow/capture_offsets.tcl``,
+       ``flow/capture_retune.tcl``
+     - The macro's clock-to-output (6.8 ns at the slow corner with the
+       late derate) leaves no room for a balanced capture at 7.142 ns.
+       Release 1.1's layout missed by 0.347 ns on all 1,024 read bits
+       at 140 MHz (``runs/speed140.rst``).
+   * - No buffer on the macros' read nets
+     - ``flow/place.tcl``
+     - The slow view's ``A_DOUT`` limit is a unit slip (6.4e-14 pF for
+       64 fF), and the buffer it drew cost 0.12 ns of the read.
+   * - The test program's BIST file runs ``clk`` at 7.142 ns
+     - ``tests/program/make_program.py``
+     - At-speed memory test of the 140 MHz part. The scan, ring and SRAM
+       files are written again from the new netlist.
+
+Abstract
+^^^^^^^^
+
+The LEF is identical to release 1.2's: size, 304 signal pins and the two
+supply pins with their shapes, and the obstructions on Metal1 to Metal5.
+
+Timing models
+^^^^^^^^^^^^^
+
+In each of the nine models about 1,250 to 1,300 of some 1,660 tables
+moved by more than 2% and 10 ps, because every cell and wire of the block
+is new. ``runs/release20_compare.txt`` (from ``make compare-release``)
+gives, for each model, each class of arc with how many tables moved and
+by how much. The arcs that matter most at the slow corner in ``func``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Arc
+     - Release 1.2
+     - Release 2.0
+     - Cause
+   * - ``clk`` minimum period
+     - 7.489 ns
+     - 7.087 ns
+     - synthesis and repair at 7.142 ns, and the capture offsets
+   * - ``clk`` longest clock tree path
+     - 2.743 ns
+     - 2.835 ns
+     - a new tree, with the capture nodes
+   * - ``rst_n`` setup
+     - -0.172 ns
+     - 3.253 ns
+     - ``rst_n`` reaches the core reset synchronizer's clears over a
+       longer buffered route in the new placement; its budget of one
+       ``clk`` period (``constraints/resets.sdc``) still holds
+   * - ``ring_rst_n`` setup (``shift``)
+     - 1.000 ns
+     - 2.392 ns
+     - the same, for the ring reset
+   * - ``trst_n`` setup to ``tck``
+     - 3.637 ns
+     - 7.015 ns
+     - the TAP's reset route in the new placement, within the 25 ns
+       that ``trst_n`` has
+   * - ``axis_tuser[0]`` clock to output
+     - 6.127 ns
+     - 5.129 ns
+     - the stream's output register and buffers placed again
+   * - ``ring_clk`` minimum period
+     - 8.114 ns
+     - 10.943 ns
+     - the ring node's paths placed again, far under the 40 ns period
+
+Port arcs of the lanes, the stream, the ring, the TAP and scan moved by
+up to 1.9 ns each way, within the port budgets that both sign-offs
+judge.
+
+Scan chain definition and test program
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The chains keep their lengths (1,182 to 1,183 flops) and ports, but the
+stitching follows the new placement, so every chain's order differs.
+Chains 12 and 14 now have a lockup latch where chains 4 to 7 had one in
+release 1.2 (two latches, against four). The scan and SRAM STIL files are
+written again for the new chains. The MBIST file differs only in its
+core table's period (7.142 ns, the rising edge at 3.571 ns). The ring
+file is identical.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+At 140 MHz, measured by the sign-off run of the 140 MHz configuration
+on the workload run at 7.142 ns: @@POWER_C2 The stream window gave
+84.5 mW, with 0.451% (5.41 mV) on VDD and 0.435% (5.22 mV) on VSS (run
+``stream140``, ``runs/power_windows.rst``). Release 1.2 gave 120.9 mW and
+0.515% at 115 MHz.
+
+What you must redo
+^^^^^^^^^^^^^^^^^^
+
+* Replace every hand-off file but the LEF: GDS, DEF, netlist, SPEF, SDC
+  files, the nine timing models, the chain definition and the STIL files.
+* Time every port of the block again with the new models, at 140 MHz or
+  at 115 MHz as your grade needs. The SDC files set 7.142 ns.
+* Take the new chain order and lockup latches into the chip's scan
+  stitching and the tester's patterns, and run the MBIST file at
+  7.142 ns.
+* Supply the block's peak power at 140 MHz (above) and run the chip's
+  IR-drop analysis again.
+* Run the chip's DRC and LVS again with the new GDS.
 
 Changes in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
