@@ -22,3 +22,7 @@ eco-record1,TAP ECO whole sign-off with --record,1.218,0.000,0.044,,0,1873805,wh
 eco-crossings1,TAP ECO crossings with the shift-mode entry,,,,,,,sign-off crossings (PASS)
 release1.2-base,sign-off with the release bars of release 1.1's layout in the release clone,1.218,0.000,0.044,,0,1874714,whole sign-off (SIGNOFF PASS)
 release1.2-eco,sign-off with the release bars of the TAP ECO,1.218,0.000,0.044,,0,1873805,whole sign-off (SIGNOFF PASS)
+speed1,GDS at 140 MHz with the capture nodes sized after the tree,0.107,0.000,0.069,,0,,sign-off slack and electrical (PASS); own skew check 0.700 ns (FAIL)
+speed2,GDS at 140 MHz with the chains sized again on the routed tree,0.055,0.000,0.077,,0,1893018,flow on extracted wires; own skew check 0.581 ns (PASS)
+speed3,GDS at 140 MHz with a 0.38 ns offset,-0.004,,0.189,,,,flow on extracted wires (setup missed; dropped)
+stream140,power and IR of the stream window at 140 MHz on the speed2 layout,,,,,,,sign-off power and ir (PASS)

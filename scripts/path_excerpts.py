@@ -5,8 +5,8 @@
 # Reads RUN_DIR/timing/MODE/CORNER/setup.rpt and hold.rpt and prints, for
 # each mode, the COUNT worst setup paths at the slow corner and the COUNT
 # worst hold paths at the fast corner, with the largest single stage of
-# each data path, and in the functional mode the worst path of each slow
-# clock domain too. Fails when a report is missing or holds no path.
+# each data path, and in every mode the worst path of each clock domain
+# too. Fails when a report is missing or holds no path.
 import pathlib
 import re
 import sys
@@ -48,7 +48,7 @@ def read_paths(report):
     return paths
 
 
-DOMAINS = {"func": ["ring_clk", "tck"]}
+DOMAINS = ["clk", "ring_clk", "tck"]
 
 
 def show(kind, report, count, group=None):
@@ -80,7 +80,7 @@ def main():
             sys.exit(f"path-excerpts: FAIL, mode {mode} lacks the slow or fast corner")
         show("setup", corners["slow"] / "setup.rpt", count)
         show("hold", corners["fast"] / "hold.rpt", count)
-        for group in DOMAINS.get(mode, []):
+        for group in DOMAINS:
             show("setup", corners["slow"] / "setup.rpt", 1, group)
             show("hold", corners["fast"] / "hold.rpt", 1, group)
 
