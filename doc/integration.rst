@@ -296,7 +296,7 @@ stamp.
      - Commit
      - Run record
    * - 2.0
-     - ``@@COMMIT``
+     - the commit that ``runs/release20.rst`` names
      - ``runs/release20.rst``
    * - 1.2
      - ``9ec1c10``
@@ -430,7 +430,7 @@ Power and IR drop
 ^^^^^^^^^^^^^^^^^
 
 At 140 MHz, measured by the sign-off run of the 140 MHz configuration
-on the workload run at 7.142 ns: @@POWER_C2 The stream window gave
+on the workload run at 7.142 ns: the C2 window gave 152.2 mW, with 0.64% (7.74 mV) on VDD and 0.62% (7.38 mV) on VSS (run ``record140``). The stream window gave
 84.5 mW, with 0.451% (5.41 mV) on VDD and 0.435% (5.22 mV) on VSS (run
 ``stream140``, ``runs/power_windows.rst``). Release 1.2 gave 120.9 mW and
 0.515% at 115 MHz.

@@ -130,3 +130,36 @@ the same layout (the same DEF checksum, in the clone of ``record3``) with
      - 0.347% (4.16 mV)
 
 The C2 window is still the higher of the two.
+
+Release 2.0 at 140 MHz
+----------------------
+
+Release 2.0 runs the workload at 7.142 ns, so both windows hold 140 MHz
+activity. The C2 window is the ``power`` and ``ir`` checks of the record
+run of ``signoff/yardarm_dsb_140.toml`` (run ``record140``). The stream
+window ran on the same layout with ``signoff run
+signoff/yardarm_dsb_140_stream_window.toml --only power,ir -j 2 --out
+build/signoff/stream140`` (1,103 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Power (mW)
+     - Clock (mW)
+     - VDD drop
+     - VSS drop
+   * - C2 sweep (run ``record140``)
+     - 152.2
+     - 36.3
+     - 0.64% (7.74 mV)
+     - 0.62% (7.38 mV)
+   * - Stream (run ``stream140``)
+     - 84.5
+     - 22.9
+     - 0.45% (5.41 mV)
+     - 0.43% (5.22 mV)
+
+The C2 window stays the higher of the two. Its drop is 40% of the 1.6%
+limit at peak power. The plan's estimate from release 1.2 was 147 mW and
+0.63%.

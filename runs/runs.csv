@@ -26,3 +26,6 @@ speed1,GDS at 140 MHz with the capture nodes sized after the tree,0.107,0.000,0.
 speed2,GDS at 140 MHz with the chains sized again on the routed tree,0.055,0.000,0.077,,0,1893018,flow on extracted wires; own skew check 0.581 ns (PASS)
 speed3,GDS at 140 MHz with a 0.38 ns offset,-0.004,,0.189,,,,flow on extracted wires (setup missed; dropped)
 stream140,power and IR of the stream window at 140 MHz on the speed2 layout,,,,,,,sign-off power and ir (PASS)
+record140,sign-off at 140 MHz with --record on the speed2 layout,0.061,0.000,0.076,,0,1893018,whole sign-off (FAIL: crossings, 3 TAP entries missing; crossings alone passed after they were listed)
+record115,sign-off at 115 MHz with --record on the speed2 layout,,,,,,,whole sign-off (ended by the kernel for memory after crossings)
+record115b,sign-off at 115 MHz with --record on the speed2 layout,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
