@@ -603,3 +603,12 @@ Capture-DR at the first rising edge after ``rst_n`` asserts, which the
 interface states undefined, and before the first ``tck`` edge after power
 up, when no capture can happen. No test through the ports can catch it,
 and none was written. It stays listed as a survivor.
+
+Release 2.0
+-----------
+
+``rtl/`` and ``tb/`` are now release 1.2's, so the block's own
+configurations draw from the same RTL as the ECO's did. Both grades gave
+the same draw and verdicts: 27 of 30 caught, and 20 of 20 in control
+logic (runs ``record140`` at 7.142 ns and ``record115b`` at 8.695 ns).
+The survivors are 3, 14 and 28, as above.
