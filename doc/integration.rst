@@ -296,7 +296,7 @@ stamp.
      - Commit
      - Run record
    * - 2.0
-     - the commit that ``runs/release20.rst`` names
+     - ``03d1a93``
      - ``runs/release20.rst``
    * - 1.2
      - ``9ec1c10``

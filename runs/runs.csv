@@ -29,3 +29,5 @@ stream140,power and IR of the stream window at 140 MHz on the speed2 layout,,,,,
 record140,sign-off at 140 MHz with --record on the speed2 layout,0.061,0.000,0.076,,0,1893018,whole sign-off (FAIL: crossings, 3 TAP entries missing; crossings alone passed after they were listed)
 record115,sign-off at 115 MHz with --record on the speed2 layout,,,,,,,whole sign-off (ended by the kernel for memory after crossings)
 record115b,sign-off at 115 MHz with --record on the speed2 layout,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
+release2.0-140,sign-off at 140 MHz with the release bars in the release clone,0.061,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
+release2.0-115,sign-off at 115 MHz with the release bars in the release clone,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
