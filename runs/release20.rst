@@ -233,5 +233,6 @@ Not run
 
 The kit's extra DRC rules have no result on this layout. The first run
 was ended by the kernel for memory after 5,400 s while both record runs
-ran, and the second stopped when the disk filled. A third ran beside the
-release run and had not ended when this record was written.
+ran, and the second stopped when the disk filled. A third, run beside
+the release run with the first claim to be ended for memory, was ended so
+after 2,093 s (run ``drc_extra9``). A run alone takes about two hours.

@@ -31,3 +31,4 @@ record115,sign-off at 115 MHz with --record on the speed2 layout,,,,,,,whole sig
 record115b,sign-off at 115 MHz with --record on the speed2 layout,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
 release2.0-140,sign-off at 140 MHz with the release bars in the release clone,0.061,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
 release2.0-115,sign-off at 115 MHz with the release bars in the release clone,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
+drc_extra9,extra DRC rules on the release layout beside the release run,,,,,,,kit DRC with extra rules (ended by the kernel for memory after 2093 s; no result)
