@@ -3,7 +3,14 @@
 
 module dsb_mbist_tb;
 
-  localparam real CLK_HALF = 4.3475;
+  // Half of the clk period: +period_ns, or 8.695 ns (115 MHz) when not
+  // given
+  function automatic real clk_half_period();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return period_ns / 2.0;
+    return 4.3475;
+  endfunction
+  real CLK_HALF = clk_half_period();
 
   logic clk = 1'b0;
   logic rst_n;
@@ -352,7 +359,7 @@ module dsb_mbist_tb;
   endtask
 
   initial begin
-    $display("dsb_mbist_tb start");
+    $display("dsb_mbist_tb start, clk period %0.3f ns", 2.0 * CLK_HALF);
     build_march();
     rst_n = 1'b0;
     #40;

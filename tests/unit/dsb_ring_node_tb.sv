@@ -4,7 +4,14 @@
 module dsb_ring_node_tb;
 
   real ring_half = 20.0;
-  real clk_half = 4.3475;
+  // Half of the clk period: +period_ns, or 8.695 ns (115 MHz) when not
+  // given; the other clock ratios at the end set their own
+  function automatic real clk_half_period();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return period_ns / 2.0;
+    return 4.3475;
+  endfunction
+  real clk_half = clk_half_period();
   real tck_half = 25.0;
 
   logic ring_clk = 1'b0;
@@ -733,7 +740,7 @@ module dsb_ring_node_tb;
   endtask
 
   initial begin
-    $display("dsb_ring_node_tb start");
+    $display("dsb_ring_node_tb start, clk period %0.3f ns", 2.0 * clk_half);
     legal_idle_limits.push_back(16'h0100);
     ring_reset_pin = 1'b0;
     core_reset_pin = 1'b0;

@@ -4,7 +4,14 @@
 module dsb_tap_tb;
 
   localparam real TCK_HALF = 25.0;
-  localparam real CLK_HALF = 4.3475;
+  // Half of the clk period: +period_ns, or 8.695 ns (115 MHz) when not
+  // given
+  function automatic real clk_half_period();
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) return period_ns / 2.0;
+    return 4.3475;
+  endfunction
+  real CLK_HALF = clk_half_period();
   localparam real RING_HALF = 20.0;
 
   localparam logic [3:0] IR_BYPASS = 4'b1111;
@@ -516,7 +523,7 @@ module dsb_tap_tb;
   endtask
 
   initial begin
-    $display("dsb_tap_tb start");
+    $display("dsb_tap_tb start, clk period %0.3f ns", 2.0 * CLK_HALF);
     trst_n = 1'b0;
     tms = 1'b1;
     #1;
