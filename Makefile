@@ -34,7 +34,7 @@ include tools/sram_lockstep.mk
 include tools/timed_replay.mk
 include tools/tap_sim.mk
 
-.PHONY: compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff own-checks check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
+.PHONY: tap-fault-seeds compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff own-checks check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -372,6 +372,11 @@ final-netlist-checks: gds
 # The own checks of the final layout and netlist, and the TAP checks with
 # three seeds
 own-checks: check-skew check-hold-buffers final-netlist-checks sram-lockstep sram-lockstep-fault tap-checks-seeds
+
+# The planted TAP faults of the sign-off fault list, each in a scratch copy,
+# with TAP check seeds 1 to 3 (about 10 minutes with three at a time)
+tap-fault-seeds:
+	python3 scripts/tap_fault_seeds.py --seeds 1 2 3 --jobs 3
 
 # Both sign-offs side by side, then the own checks; every part runs to its
 # end and the target fails at the end if any of them failed

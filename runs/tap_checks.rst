@@ -44,7 +44,7 @@ set their own clocks were left as they were. No case fails at 7.142 ns.
        with the bench build
    * - ``make unit-dsb_tap``
      - 40 passed, 0 failed, after the bench fix below, under 1 s
-     - not changed by the period (the unit bench has its own clocks)
+     - 40 passed, 0 failed (``UNIT_PERIOD_NS``, see Unit benches)
 
 Each of the five checks passed for every seed, with no RTL assertion and
 no error in any part. The last lines of seed 3 read:
@@ -97,8 +97,19 @@ Each fault is a patch of ``rtl/`` in ``tests/faults`` and an entry in
 ``signoff/yardarm_dsb.faults.toml``. Each was applied with ``patch -p1``
 to its own scratch copy of the repository, with the TAP checks at
 8.695 ns, and its command was run there with seed 1. Every one was caught,
-with its own comparison failing. The faults were not run again at
-7.142 ns.
+with its own comparison failing.
+
+At 7.142 ns, the sign-off's ``faults`` check of the release run
+(``release-yardarm_dsb_140``, 25 of 25) ran each TAP fault's command with
+seed 1. ``make tap-fault-seeds`` (``scripts/tap_fault_seeds.py``) then ran
+the 13 faults whose command is a TAP check with seeds 1, 2 and 3, each in a
+scratch copy of the tracked files with its patch applied, and counts a run
+as caught only when its output holds the fault's ``says`` text. All 39 runs
+were caught (570 s, three at a time; on commit ``4a2466e`` with the script
+and this page not yet committed). The script was seen to fail on a bad input:
+a fault list with one entry whose patch changes only the first comment of
+``rtl/dsb_tap.sv``, run by ``make tap-update-edge``, gave
+``tap-fault-seeds: FAIL (0 of 1 caught, seeds 1)`` and exit status 1.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +226,21 @@ Unit benches
 ------------
 
 You run one unit bench with ``make unit-NAME``, and all of them with
-``make unit``, which stops at the first bench that fails. Each bench was
-run alone with ``make unit-NAME`` and seed 1.
+``make unit``, which stops at the first bench that fails (``make -k unit``
+goes on). Each bench was run alone with ``make unit-NAME`` and seed 1, with
+``clk`` at 8.695 ns; the table gives that run.
+
+The three benches that run ``clk`` (``dsb_mbist``, ``dsb_ring_node``,
+``dsb_tap``) take its period from the plusarg ``+period_ns``, which
+``make unit`` sets from ``UNIT_PERIOD_NS`` (7.142 ns, the 140 MHz grade, by
+default; ``UNIT_PERIOD_NS=8.695`` runs the 115 MHz grade). Each prints the
+period it runs. Without the plusarg they keep 8.695 ns. The other benches
+are cycle-based. ``make -k unit`` at 7.142 ns and again at 8.695 ns gave the
+same counts in every bench: ``dsb_mbist`` 20 passed, ``dsb_tap`` 40 passed,
+and ``dsb_ring_node`` 153 passed with the one RTL assertion failure below,
+at both periods (7.4 s for all nine benches with their builds cached). The
+ring node's configuration took 26 ``ring_clk`` cycles at 7.142 ns and 27 at
+8.695 ns, which shows that the period took effect.
 
 .. list-table::
    :header-rows: 1
@@ -316,11 +340,8 @@ What was not checked
 --------------------
 
 - The TAP checks ran on the RTL only, with seeds 1 to 3, and the faults
-  with seed 1 only and with ``clk`` at 8.695 ns.
+  with seeds 1 to 3 at 7.142 ns (seed 1 only at 8.695 ns).
 - Test-Logic-Reset by ``tms`` has no window check, because the interface
   states none for it.
-- The unit benches keep their own clocks (``dsb_mbist`` and
-  ``dsb_ring_node`` run ``clk`` at 8.695 ns) and were not moved to
-  7.142 ns.
 - The sign-off fault list was not judged again after the two entries were
   removed.
