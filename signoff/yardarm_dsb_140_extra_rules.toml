@@ -3,6 +3,12 @@ include = ["signoff/yardarm_dsb_140.limits.toml", "signoff/yardarm_dsb.crossings
 
 design = "design_140.json"
 
+# The kit's extra rules run as one flat, single-threaded deck. On the
+# release layout they had not ended when the sign-off's 180-minute time-out
+# ran out (run drc_extra10, 11,111 s), so this configuration gives every
+# tool five times its default time-out.
+patience = 5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/yardarm_dsb_func.sdc"]
