@@ -235,4 +235,28 @@ The kit's extra DRC rules have no result on this layout. The first run
 was ended by the kernel for memory after 5,400 s while both record runs
 ran, and the second stopped when the disk filled. A third, run beside
 the release run with the first claim to be ended for memory, was ended so
-after 2,093 s (run ``drc_extra9``). A run alone takes about two hours.
+after 2,093 s (run ``drc_extra9``).
+
+A fourth ran alone in the release clone, on the release run's GDS (final
+DEF MD5 ``ab5d432ccbfe212c``):
+``signoff run signoff/yardarm_dsb_140_extra_rules.toml --only drc -j 2
+--out build/signoff/drc_extra10``. The GDS matched the database (items
+``gds/wires`` and ``gds/cells`` passed) and the KLayout jobs of the main
+rules (wells, front end, back end) ended within 25 minutes, but the kit's
+extra deck, which the sign-off runs as one flat, single-threaded KLayout
+job, had not ended at the sign-off's 180-minute time-out. The check
+failed and reported no rule:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 11111 s
+           error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc_extra10/drc/extra.log
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Its peak memory was 11.8 GB. On release 1.1's layout of the same outline
+the whole check had passed in 6,665 s (``drc_extra6``), so this layout's
+extra deck runs at least twice as long; the cause was not found. The
+configuration now sets ``patience = 5`` (five times every time-out), and
+a fifth run (``drc_extra11``, same command with that setting) was started
+at 09:40 UTC on 2026-12-25.
