@@ -529,7 +529,11 @@ session, with the capacitance scaled as sign-off extracts it (1.12 at
 slow, 0.88 at fast). The netlist runs with the kit's cell and SRAM models
 and their specify blocks, so every setup, hold, recovery, removal and
 width check of the cells and macros is made, and a violation drives the
-register to X.
+register to X. As in the untimed replays, the netlist starts from the
+unknown state and the testbench draws nothing at random, so the seed
+(``NETLIST_SIM_SEED``) does not change a run: on release 2.0's netlist and
+SDFs, seeds 2 and 3 gave the same replay lines as the release run's
+seed 1.
 
 The testbench strobes at the times of the waveform tables. The converter
 prints the time from each clock's rising edge to the strobe, and refuses a
