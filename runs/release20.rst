@@ -259,4 +259,6 @@ the whole check had passed in 6,665 s (``drc_extra6``), so this layout's
 extra deck runs at least twice as long; the cause was not found. The
 configuration now sets ``patience = 5`` (five times every time-out), and
 a fifth run (``drc_extra11``, same command with that setting) was started
-at 09:40 UTC on 2026-12-25.
+at 09:40 UTC on 2026-12-25. When this record was last written, at 11:30
+UTC, its extra deck had run for 1 hour 42 minutes (9.0 GB) and the run had
+no result.

@@ -33,3 +33,4 @@ release2.0-140,sign-off at 140 MHz with the release bars in the release clone,0.
 release2.0-115,sign-off at 115 MHz with the release bars in the release clone,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
 drc_extra9,extra DRC rules on the release layout beside the release run,,,,,,,kit DRC with extra rules (ended by the kernel for memory after 2093 s; no result)
 drc_extra10,extra DRC rules on the release layout alone in the release clone,,,,,,,kit DRC with extra rules (failed: the extra deck had not ended at the 180-minute time-out; 11111 s; no rule result)
+drc_extra11,extra DRC rules on the release layout alone in the release clone with patience 5,,,,,,,kit DRC with extra rules (started 09:40 UTC 2026-12-25; no result when recorded at 11:30 UTC)
