@@ -88,10 +88,11 @@ What each reset does alone:
    * - ``ring_rst_n``
      - The ring node returns to reset: CONTROL, IDLE_LIMIT and SCRATCH take
        their reset values, a frame in progress is dropped and nothing is
-       sent on ``ring_out_*`` while the reset is low. The core keeps
-       running and takes the reset values of CONTROL and IDLE_LIMIT within
-       16 ``ring_clk`` cycles plus 8 ``clk`` cycles after the node leaves
-       reset. A TAP access to
+       sent on ``ring_out_*`` while the reset is low. If ``ring_in_frame``
+       is high when the node leaves reset, the bytes from then on are taken
+       as a new frame. The core keeps running and takes the reset values of
+       CONTROL and IDLE_LIMIT within 16 ``ring_clk`` cycles plus 8 ``clk``
+       cycles after the node leaves reset. A TAP access to
        the node that is pending completes after the node leaves reset, as
        given below.
    * - ``trst_n``
@@ -279,22 +280,25 @@ A header is good when its CRC matches and its reserved bits are 0. A bad
 header is counted in HEADER_ERRORS and the lane ignores bytes until its
 next ``lane_start``. A ``lane_start`` that arrives before a pair is
 complete abandons that pair: its row does not land, and a later copy of
-that row in the same half is accepted as a first copy when its header
-ends in the cycle of that ``lane_start`` or later. Bytes with no pair in
-progress are ignored. A row lands when all 480 of its bytes have arrived
-under a good, accepted header before its half closes.
+that row in the same half is accepted as a first copy when its header ends
+in the cycle of that ``lane_start`` or later. A header that has not been
+served when a ``lane_start`` abandons its pair is withdrawn. It opens no
+half and is not counted. Bytes with no pair in progress are ignored. A row
+lands when all 480 of its bytes have arrived under a good, accepted header
+before its half closes.
 
 One header arbiter serves all sixteen lanes. A lane presents a header in
-the cycle in which its last header byte arrives, and the header then
-waits at the arbiter until it is served. Waiting headers are served one a
-cycle in round-robin lane order: the next header served is the one from
-the waiting lane with the lowest number above the lane served last, or,
-if no waiting lane is above it, from the lowest waiting lane. After
-``rst_n`` the lane served last counts as lane 15. The release of a pair
-that a ``lane_start`` abandons takes a turn in the same order, ahead of
-the headers that wait with it. For example, if lane 2 was served last and
-lanes 4 and 9 present headers in one cycle, lane 4 is served first. The
-header rules below are applied to each header as it is served.
+the cycle in which its last header byte arrives, and the header then waits
+at the arbiter until it is served. Waiting headers are served one a cycle
+in round-robin lane order: the next header served is the one from the
+waiting lane with the lowest number above the lane served last, or, if no
+waiting lane is above it, from the lowest waiting lane. After ``rst_n`` the
+lane served last counts as lane 15. The release of a pair that a
+``lane_start`` abandons takes a turn in the same order, ahead of the
+headers that wait with it, and its lane then counts as the lane served
+last. For example, if lane 2 was served last and lanes 4 and 9 present
+headers in one cycle, lane 4 is served first. The header rules below are
+applied to each header as it is served.
 
 Sub-datasets and halves
 -----------------------
@@ -385,7 +389,8 @@ at one beat a cycle.
 A half is drained, from the last lane byte of its sub-dataset to its
 ``axis_tlast`` beat, in at most 15,360 cycles at the worst correctable
 load with ``axis_tready`` high, so that the next sub-dataset but one finds
-it free. If the host holds ``axis_tready`` low long enough that a new
+it free. A half is free within 64 ``clk`` cycles after its ``axis_tlast``
+beat. If the host holds ``axis_tready`` low long enough that a new
 sub-dataset finds no free half, that sub-dataset is dropped (see the
 header rules) and the stream itself is never corrupted. ``axis_tid`` shows
 the host which sub-dataset is missing.
@@ -394,6 +399,8 @@ If memory BIST is requested while a packet is open (at least one beat sent
 and the ``axis_tlast`` beat not yet sent), the beat that is presented
 finishes, then one closing beat follows with ``axis_tdata`` = 0,
 ``axis_tuser`` = 0xFF, ``axis_tlast`` = 1 and the packet's ``axis_tid``.
+If the presented beat is the ``axis_tlast`` beat, it ends the packet and no
+closing beat follows.
 
 Register ring
 -------------
@@ -425,8 +432,10 @@ read, it replaces bytes 2 and 3 with the register's value; for a write, it
 writes bytes 2 and 3 to the register and passes them on. It sets the
 served bit, and sets the error bit for an unknown address or a write to a
 read-only register (such a write changes nothing, and a read of an unknown
-address returns 0). A frame that is shorter than five bytes is passed on
-and not served; bytes after the fifth are passed on unchanged.
+address returns 0). An error bit that arrives set stays set. A frame that
+is shorter than five bytes writes nothing and gets no status. In a read,
+those of bytes 2 and 3 that it has carry the register's value. Bytes after
+the fifth are passed on unchanged.
 
 .. list-table:: Registers (16 bits)
    :header-rows: 1
@@ -509,14 +518,17 @@ and not served; bytes after the fifth are passed on unchanged.
      - 0
      - packets sent with ``axis_tlast``, closing beats included
 
-The counters are 16 bits wide, count in the ``clk`` domain, stop at
-0xFFFF and are cleared by ``rst_n`` alone. STATUS and the counters are
-read from copies that the node refreshes at least once in every 16
+The counters are 16 bits wide, count in the ``clk`` domain, stop at 0xFFFF
+and are cleared by ``rst_n`` alone. A counter counts its event within 16
+``clk`` cycles (a header from its service, MISSING_ROWS from the close,
+SUBDATASETS_OUT from the ``axis_tlast`` beat), and the C1 and C2 counts of
+a sub-dataset are complete before its first beat. STATUS and the counters
+are read from copies that the node refreshes at least once in every 16
 ``ring_clk`` cycles plus 8 ``clk`` cycles, so a read returns a value at
 most that old. A write to CONTROL or IDLE_LIMIT reaches the core within 16
-``ring_clk`` cycles plus 8 ``clk`` cycles. A ring frame and a TAP access that reach the node in
-the same ``ring_clk`` cycle are applied frame first, so a TAP write to the
-same register stands.
+``ring_clk`` cycles plus 8 ``clk`` cycles. A ring frame and a TAP access
+that reach the node in the same ``ring_clk`` cycle are applied frame first,
+so a TAP write to the same register stands.
 
 TAP
 ---
@@ -567,10 +579,10 @@ enters Test-Logic-Reset.
      - none
 
 MBIST data register: Capture-DR loads bit 0 BIST-active, bit 1 done and
-bits 17 to 2 the pass bits of macros 0 to 15. Update-DR sets the BIST
-request when bit 0 of the shifted value is 1 and clears it when bit 0 is
-0. The request also clears when another instruction is loaded and in
-Test-Logic-Reset.
+bits 17 to 2 the pass bits of macros 0 to 15. The pass bits read 0 while
+done is 0. Update-DR sets the BIST request when bit 0 of the shifted value
+is 1 and clears it when bit 0 is 0. The request also clears when another
+instruction is loaded and in Test-Logic-Reset.
 
 RING data register: Update-DR starts an access with bit 23 = 1 for a
 write, bits 21 to 16 the address and bits 15 to 0 the write data (bit 22
@@ -622,9 +634,16 @@ from the expected word. Section Faults found by March C- of
 Done rises when the run ends, within 5,200 cycles of BIST-active rising.
 When the request clears, the core leaves BIST in
 the reverse order, and the data path restarts empty: both halves free,
-lanes waiting for a ``lane_start``. Done and the pass bits keep their
-values until the next run starts or ``rst_n``. No macro is accessed in the
-cycle before or after BIST-active changes.
+lanes waiting for a ``lane_start``. The last dropped number and the number
+of the half that closed last (header rule 3) are kept through BIST, and
+only ``rst_n`` clears them. Done and the pass bits keep their values until
+the next run starts or ``rst_n``. No macro is accessed in the cycle before
+or after BIST-active changes.
+
+The core takes the request within 8 ``clk`` cycles of the falling ``tck``
+edge that sets it, and restarts within 72 ``clk`` cycles of the one that
+clears it. A header served in between may find the core either running or
+stopped. While the core is stopped for BIST, STATUS shows both halves free.
 
 Scan and test mode
 ------------------
@@ -636,7 +655,7 @@ held low, and every macro's functional enable is low while ``scan_en`` is
 high. While ``scan_en`` is high, each rising edge of the shift clock moves
 every chain one place from ``scan_in[n]`` toward ``scan_out[n]``. The
 chains hold every register of the block except those of the TAP, the
-release synchronizers and BIST-active; their lengths, within one flop of
+synchronizers and BIST-active; their lengths, within one flop of
 each other, and their order are given in the chain definition of the
 hand-off. Leaving test mode resets the core and the ring node as ``rst_n``
 and ``ring_rst_n`` would, because their synchronizers release only after
