@@ -33,6 +33,7 @@ include tools/sram_patterns.mk
 include tools/sram_lockstep.mk
 include tools/timed_replay.mk
 include tools/tap_sim.mk
+include tools/close_sim.mk
 
 .PHONY: tap-fault-seeds compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff own-checks check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
