@@ -703,6 +703,10 @@ Where requests meet
    * - A header and the close of its half in one cycle
      - the half closes first, so the header is dropped as belonging to the
        half that closed last
+   * - The last byte of a row and the close of its half in one cycle
+     - the row lands before the half closes. The row that completes the 64
+       closes its half in the cycle of its last byte, so a header served in
+       that cycle is dropped
 
 Releases
 --------

@@ -31,6 +31,15 @@ closed half while the other half already fills. C2 starts on a half only
 when C1 holds no row of it, and the stream starts only when C2 has
 written every patch. The two halves swap roles at each sub-dataset.
 
+The sequencer sees each row land three cycles after its last byte, in the
+cycle in which it would look up a header whose last byte arrived with it,
+so the close rules meet rows and headers in the order in which they
+arrive at the lanes. The 16 lanes report their landings in one cycle as a
+count for each half. The row's last word can still wait at the write port
+behind other lanes' words, and is written even when the half has closed
+in the meantime. C1 takes the row once that word is written, and C2
+starts on a half only when every landed row of it has been written.
+
 Read pipeline
 -------------
 

@@ -27,9 +27,11 @@ module dsb_ingest (
   output logic [5:0]   wr_word,
   output logic [63:0]  wr_data,
 
-  output logic         land_valid,
-  output logic         land_half,
-  output logic [5:0]   land_row,
+  output logic [1:0][4:0] land_count,
+
+  output logic         written_valid,
+  output logic         written_half,
+  output logic [5:0]   written_row,
 
   output logic         ev_header_error
 );
@@ -44,6 +46,8 @@ module dsb_ingest (
   logic [15:0]       lane_hdr_release;
   logic [15:0]       lane_hdr_release_half;
   logic [15:0]       lane_pair_cut;
+  logic [15:0]       lane_land_valid;
+  logic [15:0]       lane_land_half;
   logic [15:0]       lane_word_valid;
   logic [15:0]       lane_word_grant;
   logic [15:0]       lane_word_half;
@@ -74,9 +78,11 @@ module dsb_ingest (
   logic [63:0] port_data_q;
   logic        port_taken;
 
-  logic       land_valid_q;
-  logic       land_half_q;
-  logic [5:0] land_row_q;
+  logic [1:0][4:0] land_count_next;
+  logic [1:0][4:0] land_count_q;
+  logic       written_valid_q;
+  logic       written_half_q;
+  logic [5:0] written_row_q;
 
   // Lane receivers
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
@@ -100,6 +106,8 @@ module dsb_ingest (
       .pair_cut         (lane_pair_cut[lane]),
       .hdr_accept  (hdr_accept),
       .hdr_half    (hdr_half),
+      .land_valid  (lane_land_valid[lane]),
+      .land_half   (lane_land_half[lane]),
       .word_valid  (lane_word_valid[lane]),
       .word_grant  (lane_word_grant[lane]),
       .word_half   (lane_word_half[lane]),
@@ -219,21 +227,43 @@ module dsb_ingest (
   assign wr_data = port_data_q;
   assign port_taken = port_valid_q && wr_ready;
 
-  // Land the row once its last word is written
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      land_valid_q <= 1'b0;
-      land_half_q <= 1'b0;
-      land_row_q <= 6'd0;
-    end else begin
-      land_valid_q <= port_taken && (port_word_q == 6'd59) && !clear;
-      land_half_q <= port_half_q;
-      land_row_q <= port_row_q;
+  // Count the rows that land in each half
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      land_count_next[half] = 5'd0;
+      for (int lane = 0; lane < 16; lane++) begin
+        land_count_next[half] = land_count_next[half] + 5'(lane_land_valid[lane] && (lane_land_half[lane] == 1'(half)));
+      end
     end
   end
 
-  assign land_valid = land_valid_q;
-  assign land_half = land_half_q;
-  assign land_row = land_row_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_count_q <= '0;
+    end else if (clear) begin
+      land_count_q <= '0;
+    end else begin
+      land_count_q <= land_count_next;
+    end
+  end
+
+  assign land_count = land_count_q;
+
+  // Report each row once its last word is written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_valid_q <= 1'b0;
+      written_half_q <= 1'b0;
+      written_row_q <= 6'd0;
+    end else begin
+      written_valid_q <= port_taken && (port_word_q == 6'd59) && !clear;
+      written_half_q <= port_half_q;
+      written_row_q <= port_row_q;
+    end
+  end
+
+  assign written_valid = written_valid_q;
+  assign written_half = written_half_q;
+  assign written_row = written_row_q;
 
 endmodule

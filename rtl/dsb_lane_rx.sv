@@ -23,6 +23,9 @@ module dsb_lane_rx (
   input  logic        hdr_accept,
   input  logic        hdr_half,
 
+  output logic        land_valid,
+  output logic        land_half,
+
   output logic        word_valid,
   input  logic        word_grant,
   output logic        word_half,
@@ -55,6 +58,10 @@ module dsb_lane_rx (
   logic [5:0]      row_number_q;
   logic [6:0][7:0] assemble_q;
   logic            hold_valid_q;
+  logic            hold_last_q;
+  logic            hold_landed_q;
+  logic            land_q;
+  logic            land_check_q;
   logic            release_q;
   logic [5:0]      hold_word_q;
   logic [63:0]     hold_data_q;
@@ -67,6 +74,8 @@ module dsb_lane_rx (
   logic row_end;
   logic row_closed;
   logic word_complete;
+  logic row_land;
+  logic last_word_ok;
   logic hold_drop;
   logic abandon;
   logic [7:0] crc_next;
@@ -218,20 +227,54 @@ module dsb_lane_rx (
     end
   end
 
-  // Hold the full word until the write port takes it
-  assign hold_drop = clear || row_closed || (start_byte && (state_q == LANE_ROW));
+  // Land the row with its last byte. The sequencer counts the landing two
+  // cycles later, in the cycle that a header ending with that byte would be
+  // looked up, and takes it if the half is still filling then. The lane
+  // judges the same condition in the same cycle, so both agree on the row.
+  assign row_land = word_complete && (word_count_q == 6'd59);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_q <= 1'b0;
+      land_check_q <= 1'b0;
+    end else begin
+      land_q <= row_land;
+      land_check_q <= land_q && !clear;
+    end
+  end
+
+  assign land_valid = land_q;
+  assign land_half = row_half_q;
+
+  // Hold the full word until the write port takes it. The last word of a
+  // landed row is kept through the close of its half, because the row has
+  // landed and C1 and C2 take it.
+  assign last_word_ok = hold_landed_q || (land_check_q && !row_closed);
+  assign hold_drop = clear || (row_closed && !hold_landed_q) || (start_byte && (state_q == LANE_ROW));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid_q <= 1'b0;
+      hold_last_q <= 1'b0;
       hold_word_q <= 6'd0;
       hold_data_q <= 64'h0;
     end else if (word_complete) begin
       hold_valid_q <= 1'b1;
+      hold_last_q <= (word_count_q == 6'd59);
       hold_word_q <= word_count_q;
       hold_data_q <= {byte_q, assemble_q};
     end else if (word_grant || hold_drop) begin
       hold_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_landed_q <= 1'b0;
+    end else if (word_complete || clear) begin
+      hold_landed_q <= 1'b0;
+    end else if (land_check_q && !row_closed) begin
+      hold_landed_q <= 1'b1;
     end
   end
 
@@ -264,8 +307,8 @@ module dsb_lane_rx (
   assign hdr_sds = sds_q;
   assign hdr_row = release_q ? row_number_q : row_field_q;
 
-  // Write request
-  assign word_valid = hold_valid_q && !row_closed;
+  // Write request, the last word only once its row has landed
+  assign word_valid = hold_valid_q && (hold_last_q ? last_word_ok : !row_closed);
   assign word_half = row_half_q;
   assign word_row = row_number_q;
   assign word_index = hold_word_q;

@@ -19,9 +19,11 @@ module dsb_sequencer (
   input  logic        rel_half,
   input  logic [5:0]  rel_row,
 
-  input  logic        land_valid,
-  input  logic        land_half,
-  input  logic [5:0]  land_row,
+  input  logic [1:0][4:0] land_count,
+
+  input  logic        written_valid,
+  input  logic        written_half,
+  input  logic [5:0]  written_row,
 
   output logic        c1q_valid,
   output logic        c1q_half,
@@ -60,7 +62,8 @@ module dsb_sequencer (
   logic [1:0][7:0]  sds_q;
   logic [1:0][63:0] claimed_q;
   logic [1:0][63:0] erasure_q;
-  logic [1:0][6:0]  landed_count_q;
+  logic [1:0][6:0]  missing_q;
+  logic [1:0][4:0]  pending_q;
   logic [1:0][1:0]  settle_q;
   logic             next_half_q;
   logic             drain_half_q;
@@ -109,7 +112,9 @@ module dsb_sequencer (
   logic       drop;
   logic       drop_new;
 
-  logic land_ok;
+  logic [1:0] land_ok;
+  logic [1:0] written;
+  logic       push_ok;
   logic c2_go;
   logic stream_go;
   logic stream_end;
@@ -131,7 +136,7 @@ module dsb_sequencer (
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      close_request[half] = filling[half] && !dp_stop && ((landed_count_q[half] == 7'd64) || idle_expired || (timer_expired && (timer_half_q == 1'(half))));
+      close_request[half] = filling[half] && !dp_stop && ((missing_q[half] == 7'(land_count[half])) || idle_expired || (timer_expired && (timer_half_q == 1'(half))));
     end
   end
 
@@ -192,10 +197,22 @@ module dsb_sequencer (
   assign hdr_half = accept_half;
   assign half_open = filling;
 
+  // Rows landing in the cycle of the close count as landed, so the 64th
+  // row closes its half in the cycle in which it lands
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      land_ok[half] = filling[half] && !dp_stop && (land_count[half] != 5'd0);
+      written[half] = written_valid && (written_half == 1'(half));
+    end
+  end
+
+  assign push_ok = written_valid && !dp_stop && ((state_q[written_half] == HALF_FILLING) || (state_q[written_half] == HALF_FINISHING));
+
   // Drain steps. A half in C2 or streaming is always the older one, so
   // starting only the older half keeps C2 and the streamer on one half.
-  assign land_ok = land_valid && filling[land_half] && !close_now[land_half] && !dp_stop;
-  assign c2_go = !dp_stop && (state_q[older_half] == HALF_FINISHING) && (settle_q[older_half] == 2'd3) && !c1_busy[older_half];
+  // C2 also waits for the last words of landed rows still queued at the
+  // write port.
+  assign c2_go = !dp_stop && (state_q[older_half] == HALF_FINISHING) && (settle_q[older_half] == 2'd3) && (pending_q[older_half] == 5'd0) && !c1_busy[older_half];
   assign stream_go = !dp_stop && c2_done && (state_q[drain_half_q] == HALF_C2);
   assign stream_end = !dp_stop && st_done && (state_q[drain_half_q] == HALF_STREAMING);
 
@@ -296,27 +313,42 @@ module dsb_sequencer (
     end
   end
 
-  // Landed rows
+  // Rows not landed yet
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      landed_count_q <= '0;
+      missing_q <= '0;
     end else begin
-      if (land_ok) begin
-        landed_count_q[land_half] <= landed_count_q[land_half] + 7'd1;
-      end
-      if (open_half) begin
-        landed_count_q[accept_half] <= 7'd0;
+      for (int half = 0; half < 2; half++) begin
+        if (open_half && (accept_half == 1'(half))) begin
+          missing_q[half] <= 7'd64;
+        end else if (land_ok[half]) begin
+          missing_q[half] <= missing_q[half] - 7'(land_count[half]);
+        end
       end
     end
   end
 
-  // Wait after the close until a queue push in flight shows in c1_busy
+  // Landed rows whose last word is not written yet
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_q <= '0;
+    end else if (dp_stop) begin
+      pending_q <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        pending_q[half] <= pending_q[half] + (land_ok[half] ? land_count[half] : 5'd0) - 5'(written[half]);
+      end
+    end
+  end
+
+  // Wait after the close, and after each late write, until a queue push in
+  // flight shows in c1_busy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_q <= '0;
     end else begin
       for (int half = 0; half < 2; half++) begin
-        if (close_now[half]) begin
+        if (close_now[half] || written[half] || (c1q_valid_q && (c1q_half_q == 1'(half)))) begin
           settle_q[half] <= 2'd0;
         end else if ((state_q[half] == HALF_FINISHING) && (settle_q[half] != 2'd3)) begin
           settle_q[half] <= settle_q[half] + 2'd1;
@@ -387,15 +419,15 @@ module dsb_sequencer (
       ev_missing_valid_q <= 1'b0;
       ev_missing_count_q <= 7'd0;
     end else begin
-      c1q_valid_q <= land_ok;
-      c1q_half_q <= land_half;
-      c1q_row_q <= land_row;
+      c1q_valid_q <= push_ok;
+      c1q_half_q <= written_half;
+      c1q_row_q <= written_row;
       c2_start_q <= c2_go;
       st_start_q <= stream_go;
       ev_duplicate_q <= duplicate;
       ev_dropped_q <= drop;
       ev_missing_valid_q <= any_close;
-      ev_missing_count_q <= 7'd64 - landed_count_q[closing_half];
+      ev_missing_count_q <= missing_q[closing_half] - 7'(land_count[closing_half]);
     end
   end
 
@@ -418,7 +450,13 @@ module dsb_sequencer (
   assert property (@(posedge clk) disable iff (!rst_n) !(((state_q[0] == HALF_C2) || (state_q[0] == HALF_STREAMING)) && ((state_q[1] == HALF_C2) || (state_q[1] == HALF_STREAMING))))
     else $error("both halves draining");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !land_ok || (landed_count_q[land_half] != 7'd64))
+  assert property (@(posedge clk) disable iff (!rst_n) !land_ok[0] || (7'(land_count[0]) <= missing_q[0]))
     else $error("landing on a full half");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !land_ok[1] || (7'(land_count[1]) <= missing_q[1]))
+    else $error("landing on a full half");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !written_valid || dp_stop || (pending_q[written_half] != 5'd0))
+    else $error("row written that did not land");
 
 endmodule

@@ -80,9 +80,10 @@ module yardarm_dsb #(
   logic       lane_active;
 
   // Row landing
-  logic       land_valid;
-  logic       land_half;
-  logic [5:0] land_row;
+  logic [1:0][4:0] land_count;
+  logic       written_valid;
+  logic       written_half;
+  logic [5:0] written_row;
 
   // C1 queue and results
   logic       c1q_valid;
@@ -270,9 +271,10 @@ module yardarm_dsb #(
     .wr_row          (ing_wr_row),
     .wr_word         (ing_wr_word),
     .wr_data         (ing_wr_data),
-    .land_valid      (land_valid),
-    .land_half       (land_half),
-    .land_row        (land_row),
+    .land_count      (land_count),
+    .written_valid   (written_valid),
+    .written_half    (written_half),
+    .written_row     (written_row),
     .ev_header_error (ev_header_error)
   );
 
@@ -293,9 +295,10 @@ module yardarm_dsb #(
     .rel_half         (rel_half),
     .rel_row          (rel_row),
     .half_open        (half_open),
-    .land_valid       (land_valid),
-    .land_half        (land_half),
-    .land_row         (land_row),
+    .land_count       (land_count),
+    .written_valid    (written_valid),
+    .written_half     (written_half),
+    .written_row      (written_row),
     .c1q_valid        (c1q_valid),
     .c1q_half         (c1q_half),
     .c1q_row          (c1q_row),
