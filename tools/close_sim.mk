@@ -2,7 +2,7 @@
 
 CLOSE_SIM_DIR = build/close_sim
 CLOSE_LANES = 4 8
-CLOSE_PARTS = idle_close full_close full_close_twelve
+CLOSE_PARTS = idle_close full_close full_close_twelve timer_close
 CLOSE_PERIOD_NS ?= 7.142
 CLOSE_TIMEOUT ?= 300
 
