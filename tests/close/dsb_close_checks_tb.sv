@@ -147,6 +147,7 @@ module dsb_close_checks_tb #(
   longint lane_last [LANES];
   int     lane_bytes [LANES];
   longint header_ends [LANES][$];
+  longint row_ends [LANES][$];
   longint last_lane_byte = -1;
 
   initial begin
@@ -168,6 +169,7 @@ module dsb_close_checks_tb #(
         if (lanes_in.lane_start[lane] === 1'b1) lane_bytes[lane] = 0;
         lane_bytes[lane]++;
         if (lane_bytes[lane] == HEADER_BYTES) header_ends[lane].push_back(lanes_in.cycle);
+        if (lane_bytes[lane] == PAIR_BYTES) row_ends[lane].push_back(lanes_in.cycle);
       end
     end
   end
@@ -547,6 +549,168 @@ module dsb_close_checks_tb #(
   endtask
 
   //--------------------------------------------------------------------------
+  // Close 128 cycles after the other half opens. Sub-dataset 0x8D sends
+  // rows 0 to 47 on all lanes in step from cycle T. In the fourth round,
+  // lanes 0 to 12 carry rows 48 to 60 with their last bytes between X - 60
+  // and X + 2, and lanes 13 to 15 carry rows 61 to 63 cut short after 64
+  // row bytes. A header-only pair of sub-dataset 0x9E on lane 13 is served
+  // alone in H and opens half 1, so half 0 closes in X = H + 128. Lanes 14
+  // and 15 send a bad header each shortly before H, so that the fifth pair
+  // of every lane that has one starts within 64 cycles of the others, and
+  // then header-only copies of rows 0 and 1 that end in X - 1 and X. Half 1
+  // stays filling, because IDLE_LIMIT is 0 and no third sub-dataset comes.
+
+  // Count header ends on all lanes from cycle from to cycle to
+  function automatic int headers_between(longint from, longint to);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (header_ends[lane][index]) begin
+        if (header_ends[lane][index] >= from && header_ends[lane][index] <= to) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit seen_in(longint ends [$], longint target);
+    foreach (ends[index]) begin
+      if (ends[index] == target) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic run_timer_close();
+    localparam int TID = 8'h8D;
+    localparam int OTHER_TID = 8'h9E;
+    localparam int TIMER = 128;
+    localparam int ROW_LAST = BYTE_GAP * (PAIR_BYTES - 1);
+    localparam int CUT_LENGTH = HEADER_BYTES + 64;
+    int row_offsets [13] = '{-60, -50, -40, -32, -24, -16, -8, -4, -2, -1, 0, 1, 2};
+    int cut_starts [3] = '{30, 40, 50};
+    int bad_ends [2] = '{-40, -32};
+    counter_set_t base;
+    counter_set_t found;
+    counter_set_t delta;
+    logic [15:0] status;
+    bit error;
+    int missing;
+    longint first;
+    longint fourth;
+    longint opened;
+    longint close;
+    pair_t pair;
+    string text;
+
+    step = "configuration";
+    write_register(REG_IDLE_LIMIT, 16'd0, "IDLE_LIMIT");
+    read_counters(base);
+
+    // Plan rows 0 to 47 in three rounds
+    step = "sending";
+    stream_tid = TID;
+    @(posedge clk);
+    first = cycle + 20;
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        pair = make_pair(CASE_CLEAN, round * LANES + lane, TID);
+        pair.start = first + round * PAIR_CYCLES;
+        void'(queue_pair(lane, pair));
+      end
+    end
+
+    // Place X so that the earliest fourth-round row starts in T + 3 pairs
+    fourth = first + 3 * PAIR_CYCLES;
+    close = fourth - row_offsets[0] + ROW_LAST;
+    opened = close - TIMER;
+    progress($sformatf("timer close: T = cycle %0d, H = cycle %0d, X = H + %0d = cycle %0d",
+                       first, opened, TIMER, close));
+
+    // Plan rows 48 to 60 around X
+    missing = 0;
+    foreach (row_offsets[lane]) begin
+      pair = make_pair(CASE_CLEAN, 48 + lane, TID);
+      pair.start = close + row_offsets[lane] - ROW_LAST;
+      void'(queue_pair(lane, pair));
+      if (row_offsets[lane] > 0) missing++;
+      if (row_offsets[lane] == 0) text = "X";
+      else if (row_offsets[lane] < 0) text = $sformatf("X - %0d", -row_offsets[lane]);
+      else text = $sformatf("X + %0d", row_offsets[lane]);
+      progress($sformatf("timer close: row %0d on lane %0d starts in cycle %0d and ends in %s", 48 + lane, lane, pair.start, text));
+    end
+
+    // Cut rows 61 to 63 short on lanes 13 to 15
+    foreach (cut_starts[index]) begin
+      pair = make_pair(CASE_CLEAN, 61 + index, TID);
+      pair.start = fourth + cut_starts[index];
+      pair.length = CUT_LENGTH;
+      void'(queue_pair(13 + index, pair));
+      missing++;
+    end
+    progress($sformatf("timer close: rows 61 to 63 cut after %0d row bytes, fourth-round starts span cycles %0d to %0d",
+                       CUT_LENGTH - HEADER_BYTES, fourth, close + row_offsets[12] - ROW_LAST));
+
+    // Open half 1 in H and send the bad headers before it
+    queue_copy(13, 0, OTHER_TID, opened);
+    foreach (bad_ends[index]) begin
+      pair = make_pair(CASE_CLEAN, 0, TID);
+      pair.bad_crc = 1;
+      pair.length = HEADER_BYTES;
+      pair.start = opened + bad_ends[index] - BYTE_GAP * (HEADER_BYTES - 1);
+      void'(queue_pair(14 + index, pair));
+    end
+    progress($sformatf("timer close: header of 0x%02h on lane 13 ends in H, bad headers on lanes 14 and 15 in H - 40 and H - 32",
+                       OTHER_TID));
+
+    // Copies of rows 0 and 1 in X - 1 and X
+    queue_copy(14, 0, TID, close - 1);
+    queue_copy(15, 1, TID, close);
+    progress("timer close: header-only copies of row 0 on lane 14 end in X - 1, of row 1 on lane 15 in X");
+
+    // Confirm the planned cycles at the pins
+    wait_edge(close + row_offsets[12] + 2);
+    if (last_lane_byte != close + row_offsets[12]) begin
+      fail($sformatf("stimulus: last lane byte in cycle %0d, planned %0d", last_lane_byte, close + row_offsets[12]));
+    end
+    foreach (row_offsets[lane]) begin
+      if (!seen_in(row_ends[lane], close + row_offsets[lane])) begin
+        fail($sformatf("stimulus: row %0d on lane %0d does not end in cycle %0d", 48 + lane, lane, close + row_offsets[lane]));
+      end
+    end
+    if (!seen_in(header_ends[13], opened)) fail($sformatf("stimulus: header on lane 13 does not end in H = %0d", opened));
+    foreach (bad_ends[index]) begin
+      if (!seen_in(header_ends[14 + index], opened + bad_ends[index])) begin
+        fail($sformatf("stimulus: bad header on lane %0d does not end in cycle %0d", 14 + index, opened + bad_ends[index]));
+      end
+    end
+    if (!seen_in(header_ends[14], close - 1)) fail($sformatf("stimulus: copy on lane 14 does not end in X - 1 = %0d", close - 1));
+    if (!seen_in(header_ends[15], close)) fail($sformatf("stimulus: copy on lane 15 does not end in X = %0d", close));
+
+    // Check that no other header can still wait at the arbiter in H, X - 1 or X
+    if (headers_between(opened - LANES, opened) != 1) begin
+      fail($sformatf("stimulus: %0d headers end in cycles H - %0d to H", headers_between(opened - LANES, opened), LANES));
+    end
+    if (headers_between(close - 1 - LANES, close) != 2) begin
+      fail($sformatf("stimulus: %0d headers end in cycles X - %0d to X", headers_between(close - 1 - LANES, close), LANES + 1));
+    end
+    progress("timer close: row ends and header ends seen at the pins as planned");
+
+    // Packet with the missing rows restored, then the counters
+    wait_packet(close);
+    step = "counters";
+    wait_exchange();
+    read_counters(found);
+    delta = increments(found, base);
+    check_increments(delta, counts(2, 1, 1, missing, 0, 0, missing * ROW_BYTES, 0, 1));
+
+    // Half 0 is free again and half 1 still fills
+    u_ring.read(REG_STATUS, status, error);
+    if (error || status !== 16'h0010) fail($sformatf("ring: STATUS reads 0x%04h, expected 0x0010", status));
+    else progress("ring: STATUS 0x0010, half 0 free and half 1 filling");
+    check_stream();
+    report(delta);
+  endtask
+
+  //--------------------------------------------------------------------------
   // Select the part and keep a watchdog on it
 
   initial begin
@@ -568,6 +732,7 @@ module dsb_close_checks_tb #(
       "idle_close": run_idle_close();
       "full_close": run_full_close(8'h6B, 1, 0, '{-3, -1, 0, 1, 2, 3, 5, 8, 16});
       "full_close_twelve": run_full_close(8'h7C, 12, 1, '{2, 4, 7, 12});
+      "timer_close": run_timer_close();
       default: abandon($sformatf("no part named '%s'", part_name));
     endcase
 
