@@ -372,7 +372,7 @@ final-netlist-checks: gds
 
 # The own checks of the final layout and netlist, and the TAP checks with
 # three seeds
-own-checks: check-skew check-hold-buffers final-netlist-checks sram-lockstep sram-lockstep-fault tap-checks-seeds
+own-checks: check-skew check-hold-buffers final-netlist-checks sram-lockstep sram-lockstep-fault tap-checks-seeds close-checks
 
 # The planted TAP faults of the sign-off fault list, each in a scratch copy,
 # with TAP check seeds 1 to 3 (about 10 minutes with three at a time)
@@ -458,4 +458,4 @@ bench-signoff: $(FLOW)/3_pdn.odb
 # testbench's model of the macro, which sign-off takes in place of the
 # kit's, behaves as the kit's, and that the comparison finds a planted
 # difference.
-ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault bench-signoff flow-ci
+ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault close-checks bench-signoff flow-ci
