@@ -356,11 +356,13 @@ close it:
    (flow/capture_offsets.tcl). The node drives the capture registers'
    gate directly, so *b* is the gate and its 64-sink subtree, about
    0.55 to 0.66 ns. It drives ``A_CLK`` and ``A_BIST_CLK`` through a delay
-   chain *a* that is sized until *x* = 0.40 ns (within 0.03 ns). Then
+   chain *a* that is sized until *x* = 0.40 ns (within 0.02 ns, and a
+   chain cell may pass it by 0.03 ns). Then
    *a* is about 0.2 to 0.3 ns, and the read has +0.10 to +0.20 ns. A
-   chain ahead of the node then puts the macro at the earliest arrival
-   of the other ``clk`` sinks, so that the capture registers land 0.40 ns
-   above it and the domain's window is not widened further.
+   chain ahead of the node then puts the macro 0.02 ns before the
+   earliest arrival of the other ``clk`` sinks, so that the capture
+   registers land 0.38 ns above that arrival and the domain's window is
+   not widened further.
 
 The first try of this step on release 1.1's tree, with the ``A_DOUT``
 buffer still in place, moved the worst read from -0.347 to -0.040 ns
@@ -392,13 +394,13 @@ registers:
      - Target latency
      - Count
    * - ``A_CLK`` and ``A_BIST_CLK`` of every macro
-     - E, within 0.03 ns
+     - E - 0.02 ns, within 0.02 ns
      - 32
    * - Every other ``clk`` register and latch
      - E to E + 0.30 ns, as the tree builds it
      - about 19,000
    * - Capture registers of macro *i*
-     - A_CLK(*i*) + 0.40 ns, within 0.03 ns
+     - A_CLK(*i*) + 0.40 ns, within 0.02 ns
      - 16 x 64
 
 The domain's spread is then about 0.45 ns for the rising edges, and the
@@ -407,6 +409,14 @@ more. That leaves some 0.08 ns for routing under the 0.6 ns limit. At
 the fast corner every delay is about 0.45 times as long. The ``ring_clk``
 and ``tck`` trees are unchanged, and shift and bist use the ``clk`` tree
 of ``func``, so the same windows hold in every mode.
+
+Where a node's capture registers come later than their target, the node
+is hung on a net higher in the tree, but only on a net whose driver lies
+within 250 um of the node. A longer new wire loads a net near the root,
+delays every other sink under it, and does not show in the node's own
+arrival, least of all on routed wires, where the new connection has no
+parasitics until it is routed. A node that may not move keeps its later
+capture registers, and its macro's chain keeps the offset.
 
 The node and chain cells and their nets are ``dont_touch``, so later
 repair leaves them. The routed repair no longer evens out the trees

@@ -5,15 +5,18 @@
 # and A_BIST_CLK through a delay chain (macro_clock_delay). A chain ahead
 # of the node (capture_node_delay) sets when both arrive. The capture
 # registers are clocked a planned offset after the macro, and the macro at
-# the earliest arrival of the other sinks of clk, so that the offset stays
-# inside the domain's skew window. Times are at the slow corner in func,
-# midway between the early and late arrival, so without OCV. Sizing stops
-# within the tolerance, and a cell may pass its target by as much.
+# the earliest arrival of the other sinks of clk, less a small lead, so
+# that the offset stays inside the domain's skew window. Times are at the
+# slow corner in func, midway between the early and late arrival, so
+# without OCV. Sizing stops within the tolerance, and a cell may pass its
+# target by the allowance, which is kept a little above the tolerance so
+# that the shortest cell (0.08 ns) can still mend an error of 0.05 ns.
 set capture_offset 0.40
-set macro_lead 0.0
-set offset_tolerance 0.03
+set macro_lead 0.02
+set offset_tolerance 0.02
 set offset_allowance 0.03
 set offset_scene func_slow
+set raise_reach 250
 set offset_cells {}
 
 proc clock_arrival {pin} {
@@ -119,8 +122,12 @@ proc remove_chain_cell {inst} {
 
 # Hang the node on earlier nets of the tree while its capture registers
 # come later than the target, as long as the earlier net has room for
-# one more load under the fanout limit of 8. A tree buffer left with no
-# load is removed. The names of the nets that changed are returned.
+# one more load under the fanout limit of 8 and its driver lies within
+# raise_reach (um) of the node. A longer new wire loads a net high in the
+# tree and delays every other sink under it, which the node's own arrival
+# does not show, and on routed wires the new connection has no parasitics
+# until it is routed. A tree buffer left with no load is removed. The
+# names of the nets that changed are returned.
 proc raise_node {block node_name capture_pins target} {
   set changed {}
   set node_driver [$block findInst $node_name]
@@ -147,6 +154,22 @@ proc raise_node {block node_name capture_pins target} {
       }
     }
     if {$loads >= 8} {
+      break
+    }
+    lassign [$node_driver getLocation] node_x node_y
+    set parent_driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent_driver [$iterm getInst]
+      }
+    }
+    if {$parent_driver eq ""} {
+      break
+    }
+    lassign [$parent_driver getLocation] parent_x parent_y
+    set reach [expr {(abs($parent_x - $node_x) + abs($parent_y - $node_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$reach > $::raise_reach} {
+      puts [format "clock: node %s stays, the driver of %s is %.0f um away" $node_name [$parent getName] $reach]
       break
     }
     $net setDoNotTouch 0
