@@ -711,6 +711,29 @@ Where requests meet
 Releases
 --------
 
+Release 2.1 is release 2.0 with the landing of rows mended. Its ports,
+registers and test logic are release 2.0's. What is seen at the ports
+differs only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Release 2.0
+     - Release 2.1
+   * - A row lands
+     - when its last word has been written, three or more cycles after
+       its last byte, so an idle or 128-cycle close refused rows whose
+       bytes had all arrived
+     - with its last byte, as Track lanes defines it
+   * - Close on the 64th row
+     - two cycles after the cycle of the row's last byte, plus a cycle for
+       each word queued ahead of its last word
+     - in the cycle of the row's last byte
+   * - Last word of a landed row at the close
+     - dropped
+     - written, and the row is decoded by C1 and C2
+
 Release 2.0 is the 140 MHz grade of release 1.2, in the same outline and
 with the same pins. Its ports, registers, cycle counts and test logic are
 release 1.2's. ``clk`` may run at any rate up to 140 MHz, where release
