@@ -46,6 +46,76 @@ foreach pass {1 2} {
   report_scenes
 }
 
+# Take out series rebuffer chains on the reset release paths. Repair
+# behind the tree can string single-load buffers one after another on the
+# core reset's long route, ten in a row at 0.1 ns each, and the routed
+# repair does not take them out again, so the recovery checks were left
+# with too little margin for sign-off's extraction. A rebuffer on a
+# recovery path with less than 0.3 ns of slack that drives one buffer
+# within 30 um adds delay and drives no wire, so it is removed and its
+# nets are routed again.
+set chain_reach 30.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set chain_cells {}
+foreach mode $modes {
+  set_mode $mode
+  foreach path [find_timing_paths -path_delay max -path_group asynchronous -group_path_count 400 \
+                  -endpoint_path_count 1 -slack_max 0.3] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      if {![string match rebuffer* $name]} {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if {[llength $loads] != 1} {
+        continue
+      }
+      set load [$block findInst [get_full_name [get_property [lindex $loads 0] instance]]]
+      if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [[$block findInst $name] getLocation] x y
+      lassign [$load getLocation] load_x load_y
+      if {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu) <= $chain_reach} {
+        dict set chain_cells $name 1
+      }
+    }
+  }
+}
+set_mode [lindex $modes 0]
+set chain_cells [dict keys $chain_cells]
+puts "eco: [llength $chain_cells] rebuffer chain cells on reset release paths"
+if {[llength $chain_cells] > 0} {
+  set chain_nets {}
+  foreach name $chain_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend chain_nets [$net getName]
+      }
+    }
+  }
+  global_route -start_incremental
+  remove_buffers {*}$chain_cells
+  foreach name [lsort -unique $chain_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_chains_drc.rpt
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $build/6_3_retune.spef
+  read_spef $build/6_3_retune.spef
+  report_scenes
+}
+
 # Mend what is left in every mode at both corners: limits, setup and
 # hold. Hold keeps a margin for sign-off's own extraction.
 set eco_rounds 3
