@@ -43,7 +43,15 @@ endef
 
 # Judge one run and write its summary line to RUN.result. The SDF must
 # have matched every cell with no parse error, and every timing-check
-# violation fails the run.
+# violation fails the run, except those in the first TIMED_SETTLE_PS of
+# the run. Every program opens with a 50 ns vector that drives all inputs
+# at 0 ns and holds every clock low, so no tester edge falls in that
+# window. Its violations are the netlist settling from the unknown state,
+# such as a tie-high reset pin rising from X a few tens of picoseconds
+# before the inverted tck at the clock pin of the same register, and are
+# listed apart.
+TIMED_SETTLE_PS ?= 20000
+
 define timed_verdict
 	run=$(TIMED_RUN_DIR)/$(1); \
 	annotation=$$(grep -m1 '^\[sdf\]' $$run.log); \
@@ -56,13 +64,14 @@ define timed_verdict
 	  echo "$(1): the annotation, the replay's count or the check report is missing"; verdict=FAIL; fi; \
 	if ! echo "$$annotation" | grep -q '(0 not found, 0 CELLTYPE mismatch).*0 unresolved.*parse errors 0'; then \
 	  echo "$(1): the SDF did not annotate every cell"; verdict=FAIL; fi; \
-	counts=$$(awk -F '\t' 'NR > 1 { all++; kind[$$4]++ } \
+	counts=$$(awk -F '\t' -v settle=$(TIMED_SETTLE_PS) 'NR > 1 && $$1 !~ /^[0-9]+$$/ { bad++ } \
+	  NR > 1 && $$1 ~ /^[0-9]+$$/ && $$1 < settle { early++; next } NR > 1 { all++; kind[$$4]++ } \
 	  END { list = ""; for (name in kind) list = list (list == "" ? "" : ",") substr(name, 2) "=" kind[name]; \
-	  printf "%d %s", all, list == "" ? "none" : list }' $$run.checks 2>/dev/null); \
+	  printf "%d %s %d %d", all, list == "" ? "none" : list, early, bad }' $$run.checks 2>/dev/null); \
 	set -- $$counts; \
-	if [ "$${1:-1}" != 0 ]; then verdict=FAIL; fi; \
+	if [ "$${1:-1}" != 0 ] || [ "$${4:-1}" != 0 ]; then verdict=FAIL; fi; \
 	echo "$(1): $$verdict, $${strobes%% *} strobes, $${strobes##* } misses, $$checks timing checks," \
-	  "$${1:-?} violations ($${2:-?})" | tee $$run.result
+	  "$${1:-?} violations ($${2:-?}), $${3:-?} while settling in the first $(TIMED_SETTLE_PS) ps" | tee $$run.result
 endef
 
 timed_passed = grep -q ': PASS,' $(TIMED_RUN_DIR)/$(1).result
