@@ -25,9 +25,10 @@ module dsb_ingest_tb;
   logic [5:0]   wr_row;
   logic [5:0]   wr_word;
   logic [63:0]  wr_data;
-  logic         land_valid;
-  logic         land_half;
-  logic [5:0]   land_row;
+  logic [1:0][4:0] land_count;
+  logic         written_valid;
+  logic         written_half;
+  logic [5:0]   written_row;
   logic         ev_header_error;
 
   dsb_ingest u_dut (
@@ -54,9 +55,10 @@ module dsb_ingest_tb;
     .wr_row          (wr_row),
     .wr_word         (wr_word),
     .wr_data         (wr_data),
-    .land_valid      (land_valid),
-    .land_half       (land_half),
-    .land_row        (land_row),
+    .land_count      (land_count),
+    .written_valid   (written_valid),
+    .written_half    (written_half),
+    .written_row     (written_row),
     .ev_header_error (ev_header_error)
   );
 
@@ -269,13 +271,13 @@ module dsb_ingest_tb;
       end
       writes[wr_half][wr_row]++;
     end
-    if (rst_n && land_valid) begin
+    if (rst_n && written_valid) begin
       landings++;
-      if ((tag[land_half][land_row] < 0) || (next_word[land_half][land_row] != 60)) begin
+      if ((tag[written_half][written_row] < 0) || (next_word[written_half][written_row] != 60)) begin
         write_errors++;
-        $error("FAIL: half %0d row %0d landed after %0d words", land_half, land_row, next_word[land_half][land_row]);
+        $error("FAIL: half %0d row %0d landed after %0d words", written_half, written_row, next_word[written_half][written_row]);
       end
-      landed[land_half][land_row]++;
+      landed[written_half][written_row]++;
     end
   end
 

@@ -14,9 +14,10 @@ module dsb_sequencer_tb;
   logic        hdr_accept;
   logic        hdr_half;
   logic [1:0]  half_open;
-  logic        land_valid;
-  logic        land_half;
-  logic [5:0]  land_row;
+  logic [1:0][4:0] land_count;
+  logic        written_valid;
+  logic        written_half;
+  logic [5:0]  written_row;
   logic        c1q_valid;
   logic        c1q_half;
   logic [5:0]  c1q_row;
@@ -56,9 +57,10 @@ module dsb_sequencer_tb;
     .rel_half         (1'b0),
     .rel_row          (6'd0),
     .half_open        (half_open),
-    .land_valid       (land_valid),
-    .land_half        (land_half),
-    .land_row         (land_row),
+    .land_count       (land_count),
+    .written_valid    (written_valid),
+    .written_half     (written_half),
+    .written_row      (written_row),
     .c1q_valid        (c1q_valid),
     .c1q_half         (c1q_half),
     .c1q_row          (c1q_row),
@@ -281,12 +283,17 @@ module dsb_sequencer_tb;
     check((drops - drops_before) == int'(outcome == OUTCOME_DROPPED), $sformatf("sds %0d row %0d drop count", sds, row));
   endtask
 
+  // Land a row, then report its last word written a cycle later
   task automatic land(input int half, input int row);
-    land_valid = 1'b1;
-    land_half = 1'(half);
-    land_row = 6'(row);
+    land_count = '0;
+    land_count[half] = 5'd1;
     @(negedge clk);
-    land_valid = 1'b0;
+    land_count = '0;
+    written_valid = 1'b1;
+    written_half = 1'(half);
+    written_row = 6'(row);
+    @(negedge clk);
+    written_valid = 1'b0;
   endtask
 
   task automatic c1_result(input int half, input int row, input bit ok);
@@ -345,9 +352,10 @@ module dsb_sequencer_tb;
     hdr_good = 1'b0;
     hdr_sds = 8'h00;
     hdr_row = 6'd0;
-    land_valid = 1'b0;
-    land_half = 1'b0;
-    land_row = 6'd0;
+    land_count = '0;
+    written_valid = 1'b0;
+    written_half = 1'b0;
+    written_row = 6'd0;
     c1_busy = 2'b00;
     c1_res_valid = 1'b0;
     c1_res_half = 1'b0;
@@ -397,7 +405,9 @@ module dsb_sequencer_tb;
     check((missing_events - missing_before == 1) && (last_missing_count == 0), "no missing rows");
     offer(10, 5, OUTCOME_DROPPED);
     pushes_before = pushes;
-    land(0, 5);
+    land_count[0] = 5'd1;
+    @(negedge clk);
+    land_count = '0;
     wait_cycles(2);
     check(pushes == pushes_before, "landing on a closed half ignored");
 
