@@ -295,6 +295,9 @@ stamp.
    * - Release
      - Commit
      - Run record
+   * - 2.1
+     - ``ebfad06``
+     - ``runs/release21.rst``
    * - 2.0
      - ``03d1a93``
      - ``runs/release20.rst``
@@ -316,6 +319,95 @@ table that moved into ``build/flow/reports/compare_release.txt``. The
 figures below come from that comparison of release 1.1 with a hand-off
 of release 1.0 built from its own checkout, whose files matched the
 release 1.0 manifest apart from the GDS time stamp.
+
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with rows landing with their last byte. The
+ports, registers, modes and test logic are release 2.0's, and the block
+was laid out again from synthesis in release 2.0's outline, with its pins,
+macro places, power grid and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Where
+     - Why
+   * - A row lands with its last byte, the sequencer counts the landings
+       of a cycle for each half, and the last word of a landed row is
+       written after the close of its half
+     - ``rtl/dsb_lane_rx.sv``, ``rtl/dsb_ingest.sv``,
+       ``rtl/dsb_sequencer.sv``
+     - An idle or 128-cycle close refused rows whose bytes had all
+       arrived, and the close on the 64th row met headers two or more
+       cycles late (``make close-checks``; the interface's Releases
+       section gives what is seen at the ports)
+   * - A capture node moves up the tree only onto a net whose driver is
+       within 250 um; chains are sized to 0.02 ns, the macros 0.02 ns
+       ahead of the earliest other sink
+     - ``flow/capture_clock.tcl``
+     - Moves onto nets near the root loaded the west bank's trunk, and
+       the ``clk`` spread of the new layout read 0.998 ns
+   * - The routed ECO takes single-load rebuffer chains off recovery
+       paths with less than 0.3 ns of slack
+     - ``flow/eco.tcl``
+     - The core reset's recovery into BIST collar 8 missed by 0.068 ns at
+       sign-off
+
+Abstract
+^^^^^^^^
+
+The LEF is identical to release 2.0's: size, 304 signal pins and the two
+supply pins with their shapes, and the obstructions on Metal1 to Metal5.
+
+Timing models
+^^^^^^^^^^^^^
+
+In each of the nine models about 1,280 of some 1,660 tables moved by more
+than 2% and 10 ps, because every cell and wire of the block is new.
+``runs/release21_compare.txt`` (from ``make compare-release``) gives, for
+each model, each class of arc with how many tables moved and by how much.
+At the slow corner in ``func`` at 0.1 ns slews and 20 fF, the lane and
+stream port arcs moved by up to 0.87 ns each way, the ring and TAP port
+arcs by up to 2 ns (``trst_n``, within the 25 ns that it has), the
+``clk`` tree latency by up to 0.12 ns, and the ``ring_clk`` minimum period
+fell by 3.7 ns, far under the 40 ns period. Every port arc stays within
+the port budgets that both sign-offs judge.
+
+Scan chain definition and test program
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block has 19,003 chain flops in 16 chains of 1,187 to 1,188, against
+1,182 to 1,183 in release 2.0, because the lanes and the sequencer gained
+registers. The stitching follows the new placement, so every chain's
+order differs, and chains 0 to 3 now have a lockup latch (four latches,
+against two in chains 12 and 14 in release 2.0). The scan and SRAM STIL
+files are written again for the new chains. The MBIST and ring files are
+identical to release 2.0's.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+At 140 MHz, from the sign-off run of the 140 MHz configuration on the
+workload run at 7.142 ns: the C2 window gave 151.8 mW, with 0.62%
+(7.48 mV) on VDD and 0.59% (7.03 mV) on VSS, and at 115 MHz 124.7 mW and
+0.51%. Release 2.0 gave 152.2 mW and 0.64%. The stream window was not
+measured again.
+
+What you must redo
+^^^^^^^^^^^^^^^^^^
+
+* Replace every hand-off file but the LEF: GDS, DEF, netlist, SPEF, SDC
+  files, the nine timing models, the chain definition and the STIL files.
+* Time every port of the block again with the new models, at 140 MHz or
+  at 115 MHz as your grade needs.
+* Take the new chain lengths, order and lockup latches into the chip's
+  scan stitching and the tester's patterns.
+* Supply the block's peak power at 140 MHz (above) and run the chip's
+  IR-drop analysis again.
+* Run the chip's DRC and LVS again with the new GDS.
 
 Changes in release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -33,4 +33,21 @@ release2.0-140,sign-off at 140 MHz with the release bars in the release clone,0.
 release2.0-115,sign-off at 115 MHz with the release bars in the release clone,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
 drc_extra9,extra DRC rules on the release layout beside the release run,,,,,,,kit DRC with extra rules (ended by the kernel for memory after 2093 s; no result)
 drc_extra10,extra DRC rules on the release layout alone in the release clone,,,,,,,kit DRC with extra rules (failed: the extra deck had not ended at the 180-minute time-out; 11111 s; no rule result)
-drc_extra11,extra DRC rules on the release layout alone in the release clone with patience 5,,,,,,,kit DRC with extra rules (started 09:40 UTC 2026-12-25; no result when recorded at 11:30 UTC)
+drc_extra11,extra DRC rules on the release layout alone in the release clone with patience 5,,,,,,,kit DRC with extra rules (started 09:40 UTC 2026-12-25; ended with the machine before it reported; no result)
+close1,GDS with rows landing with their last byte and release 2.0's flow,0.030,0.000,0.010,,0,,flow on extracted wires; own skew check 0.998 ns (FAIL); sign-off hold -0.074 ns at the fast corner
+close2,GDS with capture nodes kept within 250 um,0.025,0.000,0.104,,0,,flow on extracted wires; own skew check 0.615 ns (FAIL)
+close3,GDS with chains sized to 0.02 ns and an allowance of 0.02 ns,0.033,0.000,0.077,,0,,flow on extracted wires; own skew check 0.601 ns (FAIL)
+close4,GDS with chains sized to 0.02 ns and an allowance of 0.03 ns,0.025,0.000,0.104,,0,,flow on extracted wires; the same layout as close2
+close5,GDS with the macros 0.02 ns ahead and an allowance of 0.02 ns,0.042,0.000,0.073,,0,,flow on extracted wires; own skew check 0.601 ns (FAIL)
+close6,GDS with the macros 0.02 ns ahead and an allowance of 0.03 ns,0.039,0.000,0.080,,0,,flow on extracted wires; own skew check 0.575 ns; sign-off recovery -0.068 ns (FAIL)
+close6b,close6 with a capture offset of 0.39 ns,0.031,0.000,0.078,,0,,flow on extracted wires; own skew check 0.590 ns (not taken)
+close7,close6 with the reset rebuffer chains taken out in the routed ECO,0.039,0.000,0.080,,0,1901772,flow on extracted wires; own skew check 0.574 ns; sign-off slack and electrical at 140 MHz (PASS)
+drc_extra12,extra DRC rules on the close1 layout,,,,,,,kit DRC with extra rules (stopped when the layout changed; no result)
+drc_extra13,extra DRC rules on the close6 layout,,,,,,,kit DRC with extra rules (stopped when the layout changed; no result)
+drc_extra14,extra DRC rules on the release 2.1 layout beside the release run,,,,,,,kit DRC with extra rules (extra deck ended by the kernel for memory after 2036 s; no rule result)
+release2.1-run1,sign-off at 140 MHz with the release bars at 7391a64,0.043,0.000,0.077,,0,1901800,whole sign-off (FAIL: faults, two fault patches did not run; record, excepted endpoints 39020 against 38836)
+release2.1-run2,own checks at 9cb75aa on the release 2.1 layout,,,,,,,own checks (PASS); both sign-offs refused --release with --record
+record21,record of the exceptions check at both grades,,,,,,,signoff --record --only exceptions (excepted endpoints 39020)
+release2.1-140,sign-off at 140 MHz with the release bars,0.043,0.000,0.077,,0,1901772,whole sign-off (SIGNOFF PASS)
+release2.1-115,sign-off at 115 MHz with the release bars,1.596,0.000,0.077,,0,1901772,whole sign-off (SIGNOFF PASS)
+drc_extra15,extra DRC rules on the release 2.1 layout,,,,,,,kit DRC with extra rules (stopped after 35 minutes for the release runs' memory; no result)
