@@ -449,7 +449,11 @@ Flow settings that change
   macros, power grid and chains are those of release 1.2, since the
   outline, pins and taps are fixed.
 * Clock tree: the 16 capture nodes after the tree, as above.
-* Routed repair: no evening out of the trees.
+* Routed repair: no evening out of the trees. Before it, the routed ECO
+  takes out single-load rebuffers that drive one buffer within 30 um on
+  a recovery path with less than 0.3 ns of slack, because repair behind
+  the tree can string them in series on the core reset's route and
+  sign-off's extraction then finds the recovery short.
 * Timing repair and routing are otherwise unchanged and run at
   7.142 ns. The 115 MHz sign-off reads the same layout.
 
