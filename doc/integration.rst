@@ -865,6 +865,5 @@ What you must redo
   flow. Patterns made from release 1.0's chains will not work.
 * Keep ``ring_clk`` at 16.4 MHz or faster and ``tck`` at 3/8 of
   ``ring_clk`` or faster.
-* Read the MBIST register as the interface now states it: after
-  ``rst_n`` alone the pass bits keep the last run's result while done
-  reads 0.
+* Read the MBIST register as the interface states it: after ``rst_n``
+  alone, done and the pass bits read 0 until the next run ends.

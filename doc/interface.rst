@@ -642,7 +642,7 @@ or after BIST-active changes.
 
 The core takes the request within 8 ``clk`` cycles of the falling ``tck``
 edge that sets it, and restarts within 72 ``clk`` cycles of the one that
-clears it. A header served in between may find the core either running or
+clears it, or of ``trst_n`` going low. A header served in between may find the core either running or
 stopped. While the core is stopped for BIST, STATUS shows both halves free.
 
 Scan and test mode
