@@ -34,6 +34,7 @@ include tools/sram_lockstep.mk
 include tools/timed_replay.mk
 include tools/tap_sim.mk
 include tools/close_sim.mk
+include tools/race_sim.mk
 
 .PHONY: tap-fault-seeds compare-release sdf final-netlist-checks all synth floorplan pdn place cts route routed-eco finish gds views handoff check-views check-views-faults check-abstract check-abstract-faults signoff own-checks check-skew check-hold-buffers check-shift-capture checks check-floorplan early picture flow-ci clean-flow model-check program-self-test bench-signoff ci FORCE
 all: place
@@ -372,7 +373,7 @@ final-netlist-checks: gds
 
 # The own checks of the final layout and netlist, and the TAP checks with
 # three seeds
-own-checks: check-skew check-hold-buffers final-netlist-checks sram-lockstep sram-lockstep-fault tap-checks-seeds close-checks
+own-checks: check-skew check-hold-buffers final-netlist-checks sram-lockstep sram-lockstep-fault tap-checks-seeds close-checks race-checks
 
 # The planted TAP faults of the sign-off fault list, each in a scratch copy,
 # with TAP check seeds 1 to 3 (about 10 minutes with three at a time)
@@ -458,4 +459,4 @@ bench-signoff: $(FLOW)/3_pdn.odb
 # testbench's model of the macro, which sign-off takes in place of the
 # kit's, behaves as the kit's, and that the comparison finds a planted
 # difference.
-ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault close-checks bench-signoff flow-ci
+ci: tools-check model-check program-self-test sram-lockstep sram-lockstep-fault close-checks race-checks bench-signoff flow-ci
