@@ -400,7 +400,9 @@ and the ``axis_tlast`` beat not yet sent), the beat that is presented
 finishes, then one closing beat follows with ``axis_tdata`` = 0,
 ``axis_tuser`` = 0xFF, ``axis_tlast`` = 1 and the packet's ``axis_tid``.
 If the presented beat is the ``axis_tlast`` beat, it ends the packet and no
-closing beat follows.
+closing beat follows. The core can restart from BIST before the host takes
+these beats. The next packet then follows them, and its half stays
+streaming until its own ``axis_tlast`` beat.
 
 Register ring
 -------------

@@ -63,6 +63,7 @@ module dsb_lane_rx (
   logic            land_q;
   logic            land_check_q;
   logic            release_q;
+  logic            cut_offer_q;
   logic [5:0]      hold_word_q;
   logic [63:0]     hold_data_q;
 
@@ -77,6 +78,8 @@ module dsb_lane_rx (
   logic row_land;
   logic last_word_ok;
   logic hold_drop;
+  logic offer_cut;
+  logic cut_accept;
   logic abandon;
   logic [7:0] crc_next;
 
@@ -207,12 +210,26 @@ module dsb_lane_rx (
     end
   end
 
+  // Mark a header granted in the cycle of the lane's next start. The lane
+  // has left LANE_REQUEST when the answer comes, so an acceptance must be
+  // taken here and released at once, or its row stays claimed.
+  assign offer_cut = start_byte && (state_q == LANE_REQUEST) && hdr_grant && !release_q;
+  assign cut_accept = cut_offer_q && hdr_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_offer_q <= 1'b0;
+    end else begin
+      cut_offer_q <= offer_cut;
+    end
+  end
+
   // Take the row and half at acceptance
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_half_q <= 1'b0;
       row_number_q <= 6'd0;
-    end else if ((state_q == LANE_WAIT) && hdr_accept) begin
+    end else if (((state_q == LANE_WAIT) && hdr_accept) || cut_accept) begin
       row_half_q <= hdr_half;
       row_number_q <= row_field_q;
     end
@@ -280,8 +297,10 @@ module dsb_lane_rx (
 
   // Release the claim of an abandoned pair. A start that cuts an accepted
   // pair short leaves its row unwritten, so the sequencer must forget the
-  // claim before a later copy of that row comes in.
-  assign abandon = start_byte && !clear && !row_closed && ((state_q == LANE_ROW) || ((state_q == LANE_WAIT) && hdr_accept));
+  // claim before a later copy of that row comes in. An acceptance is never
+  // given in a closed half, and it may have opened the half, so the lane's
+  // previous half is not checked for it.
+  assign abandon = !clear && ((start_byte && (((state_q == LANE_ROW) && !row_closed) || ((state_q == LANE_WAIT) && hdr_accept))) || cut_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -293,8 +312,9 @@ module dsb_lane_rx (
     end
   end
 
-  // Flag a start that may cut an accepted pair one cycle before its release
-  assign pair_cut = start_byte && ((state_q == LANE_ROW) || (state_q == LANE_WAIT));
+  // Flag a start that may cut an accepted pair one cycle before its release,
+  // and two cycles before it when the header was granted with the start
+  assign pair_cut = (start_byte && ((state_q == LANE_ROW) || (state_q == LANE_WAIT))) || offer_cut || cut_offer_q;
 
   // Offer a release first, then the header, and the header only after the
   // held word is written, because the acceptance replaces the row and

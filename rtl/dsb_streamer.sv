@@ -59,6 +59,8 @@ module dsb_streamer (
   logic [7:0]  out_user_q;
   logic        out_last_q;
   logic        done_q;
+  logic        packet_q;
+  logic        start_held_q;
 
   logic        begin_packet;
   logic        read_taken;
@@ -75,7 +77,7 @@ module dsb_streamer (
   logic [63:0] fifo_head;
   logic [63:0] beat_data;
 
-  assign begin_packet = (state_q == STATE_IDLE) & start & ~stop & (inflight_q == 3'd0);
+  assign begin_packet = (state_q == STATE_IDLE) & (start | start_held_q) & ~stop & (inflight_q == 3'd0);
   assign read_taken = rd_valid & rd_ready;
   assign handshake = out_valid_q & axis_tready;
   assign port_free = ~out_valid_q | axis_tready;
@@ -143,7 +145,22 @@ module dsb_streamer (
     endcase
   end
 
-  // Packet state
+  // Hold a start that comes while a packet cut by a stop still waits for
+  // the host. The data path can restart before the closing beat is taken,
+  // and the start pulse lasts one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held_q <= 1'b0;
+    end else if (stop || begin_packet) begin
+      start_held_q <= 1'b0;
+    end else if (start) begin
+      start_held_q <= 1'b1;
+    end
+  end
+
+  // Packet state. Only a packet that ends while streaming reports done to
+  // the sequencer, so that the last beat of a cut packet is never taken for
+  // the end of the packet started after the restart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= STATE_IDLE;
@@ -151,9 +168,11 @@ module dsb_streamer (
       sds_q <= '0;
       sent_q <= 1'b0;
       done_q <= 1'b0;
+      packet_q <= 1'b0;
     end else begin
       state_q <= state_next;
-      done_q <= handshake & out_last_q;
+      done_q <= handshake & out_last_q & (state_q == STATE_STREAM);
+      packet_q <= handshake & out_last_q;
       if (begin_packet) begin
         half_q <= half;
         sds_q <= sds;
@@ -278,7 +297,7 @@ module dsb_streamer (
   assign axis_tuser = out_user_q;
   assign axis_tid = sds_q;
   assign done = done_q;
-  assign ev_packet = done_q;
+  assign ev_packet = packet_q;
   assign idle = (state_q == STATE_IDLE) & (inflight_q == 3'd0);
 
   // AXI4-Stream rules

@@ -26,6 +26,35 @@ patch = "tests/faults/release_in_turn.patch"
 command = "make unit-dsb_ingest"
 says = "FAIL: copy of row 60 ending with the abandoning lane_start is accepted"
 
+# Header granted in the cycle of its lane's next lane_start
+[[fault]]
+name = "header_granted_with_start"
+patch = "tests/faults/header_granted_with_start.patch"
+command = "make race-checks-lanes4 RACE_PARTS=service_h7"
+says = "service_h7 FAIL"
+
+# Release of a pair cut in the cycle of its acceptance, judged on the
+# lane's previous half
+[[fault]]
+name = "release_judged_on_previous_half"
+patch = "tests/faults/release_judged_on_previous_half.patch"
+command = "make race-checks-lanes4 RACE_PARTS=service_h6_half1"
+says = "service_h6_half1 FAIL"
+
+# Stream start lost while a cut packet waits for the host
+[[fault]]
+name = "start_lost_after_restart"
+patch = "tests/faults/start_lost_after_restart.patch"
+command = "make race-checks-lanes8 RACE_PARTS=bist_ready_late"
+says = "bist_ready_late FAIL"
+
+# Closing beat of a cut packet taken for the end of the next packet
+[[fault]]
+name = "done_on_closing_beat"
+patch = "tests/faults/done_on_closing_beat.patch"
+command = "make unit-dsb_streamer"
+says = "unit: dsb_streamer FAIL"
+
 # DR-14: scan_en held at 1 in the shift constraints. The check reads the
 # final netlist as built, so the copy needs no new layout.
 [[fault]]

@@ -109,6 +109,7 @@ module dsb_streamer_tb;
   logic [7:0]  previous_id;
   logic        previous_last;
   bit          previous_end;
+  bit          previous_done;
   bit          finishing_beat;
 
   // Coverage of the stop cases
@@ -145,8 +146,10 @@ module dsb_streamer_tb;
       read_draw <= 1'b0;
       previous_stall = 0;
       previous_end = 0;
+      previous_done = 0;
     end else begin
       bit handshake;
+      bit streaming;
       bit read_taken;
       int word_index;
       cycle++;
@@ -163,12 +166,14 @@ module dsb_streamer_tb;
               && axis_tid === previous_id && axis_tlast === previous_last, "payload changed while stalled");
       end
 
-      // Check the done pulse after each tlast beat
-      check(done === previous_end, $sformatf("done %b, expected %b", done, previous_end));
-      check(ev_packet === previous_end, "ev_packet differs from done");
-      if (done) begin
+      // Check the packet event after each tlast beat, and done only after
+      // a tlast beat taken before the stop was seen
+      check(ev_packet === previous_end, $sformatf("ev_packet %b, expected %b", ev_packet, previous_end));
+      check(done === previous_done, $sformatf("done %b, expected %b", done, previous_done));
+      if (ev_packet) begin
         done_count++;
       end
+      streaming = !stopping;
 
       // Note the state when stop is first seen
       if (stop && !stopping) begin
@@ -215,6 +220,7 @@ module dsb_streamer_tb;
         end
       end
       previous_end = handshake && axis_tlast;
+      previous_done = previous_end && streaming;
       previous_stall = axis_tvalid && !axis_tready;
       previous_data = axis_tdata;
       previous_user = axis_tuser;
@@ -314,7 +320,7 @@ module dsb_streamer_tb;
       wait_idle(100000);
       wait_cycles(10);
       check(closed == expect_close, $sformatf("closing beat sent %b, expected %b", closed, expect_close));
-      check(done_count == ((beat_index == BEATS || closed) ? 1 : 0), $sformatf("%0d done pulses", done_count));
+      check(done_count == ((beat_index == BEATS || closed) ? 1 : 0), $sformatf("%0d packet events", done_count));
       check(allowed_data == 0, "presented beat not finished after stop");
       stop <= 1'b0;
       stops_closed += closed;
@@ -329,7 +335,7 @@ module dsb_streamer_tb;
       end
       wait_cycles(2);
       check(beat_index == BEATS, $sformatf("packet ended after %0d beats", beat_index));
-      check(done_count == 1, $sformatf("%0d done pulses", done_count));
+      check(done_count == 1, $sformatf("%0d packet events", done_count));
       check(outstanding_most <= 7, $sformatf("%0d words outstanding", outstanding_most));
       wait_idle(100);
     end
@@ -357,6 +363,7 @@ module dsb_streamer_tb;
     stopping = 0;
     previous_stall = 0;
     previous_end = 0;
+    previous_done = 0;
     finishing_beat = 0;
     stops_closed = 0;
     stops_empty = 0;
