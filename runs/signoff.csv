@@ -12,7 +12,7 @@ yardarm_dsb,bench_stream_window_start_ns,484867
 yardarm_dsb,cell_area_um2,1.89302e+06
 yardarm_dsb,core_area_um2,7.92301e+06
 yardarm_dsb,die_area_um2,8.08015e+06
-yardarm_dsb,excepted_endpoints,39020
+yardarm_dsb,excepted_endpoints,39048
 yardarm_dsb,exceptions,23
 yardarm_dsb,hold_slack_ns,0.075914
 yardarm_dsb,max_delays_ns,48.695
@@ -35,7 +35,7 @@ yardarm_dsb_140,bench_stream_window_start_ns,398284
 yardarm_dsb_140,cell_area_um2,1.89302e+06
 yardarm_dsb_140,core_area_um2,7.92301e+06
 yardarm_dsb_140,die_area_um2,8.08015e+06
-yardarm_dsb_140,excepted_endpoints,39020
+yardarm_dsb_140,excepted_endpoints,39048
 yardarm_dsb_140,exceptions,23
 yardarm_dsb_140,hold_slack_ns,0.075914
 yardarm_dsb_140,max_delays_ns,47.142
