@@ -295,6 +295,9 @@ stamp.
    * - Release
      - Commit
      - Run record
+   * - 2.2
+     - ``4f0f806``
+     - ``runs/release22.rst``
    * - 2.1
      - ``ebfad06``
      - ``runs/release21.rst``
@@ -319,6 +322,88 @@ table that moved into ``build/flow/reports/compare_release.txt``. The
 figures below come from that comparison of release 1.1 with a hand-off
 of release 1.0 built from its own checkout, whose files matched the
 release 1.0 manifest apart from the GDS time stamp.
+
+Changes in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with two ways of losing data mended. The
+ports, registers, modes and test logic are release 2.1's, and the block
+was laid out again from synthesis in release 2.1's outline, with its pins,
+macro places, power grid and taps. The flow is release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Change
+     - Where
+     - Why
+   * - A header granted in the cycle of its lane's next ``lane_start``,
+       or accepted in the cycle of that ``lane_start``, has its row
+       released
+     - ``rtl/dsb_lane_rx.sv``
+     - The row stayed claimed, so a later copy was counted as a duplicate
+       and the row never landed (``make race-checks``)
+   * - The streamer holds a start that comes before it is idle, and only
+       a packet that ends while streaming reports its end to the
+       sequencer
+     - ``rtl/dsb_streamer.sv``
+     - With a BIST request cleared while the host held ``axis_tready``
+       low, the next packet was lost and its half freed by the cut
+       packet's closing beat (``make race-checks``)
+
+The interface's Releases section gives what is seen at the ports.
+
+Abstract
+^^^^^^^^
+
+The LEF is identical to release 2.1's: size, 304 signal pins and the two
+supply pins with their shapes, and the obstructions on Metal1 to Metal5.
+
+Timing models
+^^^^^^^^^^^^^
+
+In each of the nine models about 1,230 to 1,410 of some 1,660 tables
+moved by more than 2% and 10 ps, because every cell and wire of the block
+is new. ``runs/release22_compare.txt`` (from ``make compare-release``)
+gives, for each model, each class of arc with how many tables moved and by
+how much. At the slow corner in ``func`` at 0.1 ns slews and 20 fF, the
+lane and stream port arcs moved by up to 0.66 ns, the ring, scan and TAP
+port arcs by up to 2.5 ns (``ring_in_data`` setup, within its port
+budget), and the ``clk`` tree latency by up to 0.05 ns. Two chains now
+start at a ``clk`` flop where release 2.1 had a ``ring_clk`` flop, so
+``scan_in`` has setup and hold tables against ``clk`` in place of two
+against ``ring_clk``. Every port arc stays within the port budgets that
+both sign-offs judge.
+
+Scan chain definition and test program
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block has 19,021 chain flops in 16 chains of 1,188 to 1,189, against
+1,187 to 1,188 in release 2.1, because the lanes and the streamer gained
+registers. Every chain's order differs, and chains 0, 1 and 3 have a
+lockup latch (three latches, against four in chains 0 to 3). The scan and
+SRAM STIL files are written again for the new chains. The MBIST and ring
+files are identical to release 2.1's.
+
+Power and IR drop
+^^^^^^^^^^^^^^^^^
+
+At 140 MHz the C2 window gave 149.4 mW, with 0.64% (7.70 mV) on VDD and
+0.61% (7.34 mV) on VSS, and at 115 MHz 122.7 mW and 0.53%, from the
+release runs on the workload run at each grade's period. Release 2.1 gave
+151.8 mW and 0.62%.
+
+What you must redo
+^^^^^^^^^^^^^^^^^^
+
+* Replace every hand-off file but the LEF: GDS, DEF, netlist, SPEF, SDC
+  files, the nine timing models, the chain definition and the STIL files.
+* Time every port of the block again with the new models, at 140 MHz or
+  at 115 MHz as your grade needs.
+* Take the new chain lengths, order and lockup latches into the chip's
+  scan stitching and the tester's patterns.
+* Run the chip's DRC and LVS again with the new GDS.
 
 Changes in release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -713,6 +713,29 @@ Where requests meet
 Releases
 --------
 
+Release 2.2 is release 2.1 with two ways of losing data mended. Its
+ports, registers and test logic are release 2.1's. What is seen at the
+ports differs only as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Release 2.1
+     - Release 2.2
+   * - A header served in the cycle before its lane's ``lane_start``
+       arrives, or whose acceptance meets that ``lane_start``
+     - may keep its row claimed with no release, so a later copy of the
+       row in the same half is counted as a duplicate and the row never
+       lands
+     - is served like any other, and the ``lane_start`` releases its row
+       as Track lanes states
+   * - A BIST request that clears while the host holds ``axis_tready``
+       low on a cut packet
+     - the packet of the next sub-dataset to finish C2 is lost, and the
+       end of the cut packet frees its half
+     - the next packet follows the closing beat, as Output stream states
+
 Release 2.1 is release 2.0 with the landing of rows mended. Its ports,
 registers and test logic are release 2.0's. What is seen at the ports
 differs only as follows.

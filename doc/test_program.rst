@@ -95,8 +95,7 @@ Scan file
 ---------
 
 ``ScanStructures`` lists the sixteen chains with their ports and lengths
-from the chain definition (chains 0 to 6 have 1,183 flops, chains 7 to 15
-have 1,182). The lockup latches in chains 0 and 2 pass their bit on in the
+from the chain definition. The lockup latches pass their bit on in the
 same cycle and add no shift.
 
 The macro ``test_setup`` starts with the power-up vector, holds
@@ -137,12 +136,12 @@ that load registers through the chains.
      - 1.05
    * - Load 0011 into every chain (each chain starts at another phase)
      - ``shift``
-     - 1,184
-     - 47.36
+     - 1,190
+     - 47.60
    * - Load again and unload the first load
      - ``shift``
-     - 1,184
-     - 47.36
+     - 1,190
+     - 47.60
    * - End of shift
      - ``shift``
      - 1
@@ -153,22 +152,23 @@ that load registers through the chains.
      - 1.05
    * - Load the opposite of every reset value
      - ``shift``
-     - 1,184
-     - 47.36
+     - 1,190
+     - 47.60
    * - Capture with ``rst_n`` and ``ring_rst_n`` low
      - ``capture``
      - 1
      - 0.04
    * - Unload the reset values
      - ``shift``
-     - 1,184
-     - 47.36
+     - 1,190
+     - 47.60
    * - End of shift
      - ``shift``
      - 1
      - 0.04
 
-The file takes 191.7 us on the tester. Outside a reset the result of a
+In release 2.2 (longest chain 1,189 flops) the file takes 192.6 us on
+the tester. Outside a reset the result of a
 capture needs simulation to predict, so the file's only capture is taken
 under reset, which also shows that both resets act directly in test mode.
 

@@ -26,7 +26,7 @@ speed1,GDS at 140 MHz with the capture nodes sized after the tree,0.107,0.000,0.
 speed2,GDS at 140 MHz with the chains sized again on the routed tree,0.055,0.000,0.077,,0,1893018,flow on extracted wires; own skew check 0.581 ns (PASS)
 speed3,GDS at 140 MHz with a 0.38 ns offset,-0.004,,0.189,,,,flow on extracted wires (setup missed; dropped)
 stream140,power and IR of the stream window at 140 MHz on the speed2 layout,,,,,,,sign-off power and ir (PASS)
-record140,sign-off at 140 MHz with --record on the speed2 layout,0.061,0.000,0.076,,0,1893018,whole sign-off (FAIL: crossings, 3 TAP entries missing; crossings alone passed after they were listed)
+record140,sign-off at 140 MHz with --record on the speed2 layout,0.061,0.000,0.076,,0,1893018,"whole sign-off (FAIL: crossings, 3 TAP entries missing; crossings alone passed after they were listed)"
 record115,sign-off at 115 MHz with --record on the speed2 layout,,,,,,,whole sign-off (ended by the kernel for memory after crossings)
 record115b,sign-off at 115 MHz with --record on the speed2 layout,1.614,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
 release2.0-140,sign-off at 140 MHz with the release bars in the release clone,0.061,0.000,0.076,,0,1893018,whole sign-off (SIGNOFF PASS)
@@ -45,9 +45,16 @@ close7,close6 with the reset rebuffer chains taken out in the routed ECO,0.039,0
 drc_extra12,extra DRC rules on the close1 layout,,,,,,,kit DRC with extra rules (stopped when the layout changed; no result)
 drc_extra13,extra DRC rules on the close6 layout,,,,,,,kit DRC with extra rules (stopped when the layout changed; no result)
 drc_extra14,extra DRC rules on the release 2.1 layout beside the release run,,,,,,,kit DRC with extra rules (extra deck ended by the kernel for memory after 2036 s; no rule result)
-release2.1-run1,sign-off at 140 MHz with the release bars at 7391a64,0.043,0.000,0.077,,0,1901800,whole sign-off (FAIL: faults, two fault patches did not run; record, excepted endpoints 39020 against 38836)
+release2.1-run1,sign-off at 140 MHz with the release bars at 7391a64,0.043,0.000,0.077,,0,1901800,"whole sign-off (FAIL: faults, two fault patches did not run; record, excepted endpoints 39020 against 38836)"
 release2.1-run2,own checks at 9cb75aa on the release 2.1 layout,,,,,,,own checks (PASS); both sign-offs refused --release with --record
 record21,record of the exceptions check at both grades,,,,,,,signoff --record --only exceptions (excepted endpoints 39020)
 release2.1-140,sign-off at 140 MHz with the release bars,0.043,0.000,0.077,,0,1901772,whole sign-off (SIGNOFF PASS)
 release2.1-115,sign-off at 115 MHz with the release bars,1.596,0.000,0.077,,0,1901772,whole sign-off (SIGNOFF PASS)
 drc_extra15,extra DRC rules on the release 2.1 layout,,,,,,,kit DRC with extra rules (stopped after 35 minutes for the release runs' memory; no result)
+r22a,GDS of the mended RTL at 36c8ed0 with release 2.1's flow,0.072,0.000,0.029,,0,1898621,flow on extracted wires; own skew check 0.560 ns
+r22a-slack,sign-off slack clocks and electrical at 140 MHz on r22a,0.086,0.000,0.091,,0,,sign-off slack clocks electrical (PASS)
+record22,record of the exceptions check at both grades on r22a,,,,,,,signoff --record --only exceptions (excepted endpoints 39048)
+drc_extra16,extra DRC rules on the r22a layout beside the release runs,,,,,,,kit DRC with extra rules (extra deck ended by the kernel for memory after 2695 s; no rule result)
+release2.2-own,own checks at 4f0f806 on the release 2.2 layout,,,,,,,own checks (PASS)
+release2.2-140,sign-off at 140 MHz with the release bars,0.086,0.000,0.091,,0,1898621,whole sign-off (SIGNOFF PASS)
+release2.2-115,sign-off at 115 MHz with the release bars,1.481,0.000,0.091,,0,1898621,whole sign-off (SIGNOFF PASS)
