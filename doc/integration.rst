@@ -392,7 +392,7 @@ Power and IR drop
 At 140 MHz the C2 window gave 149.4 mW, with 0.64% (7.70 mV) on VDD and
 0.61% (7.34 mV) on VSS, and at 115 MHz 122.7 mW and 0.53%, from the
 release runs on the workload run at each grade's period. Release 2.1 gave
-151.8 mW and 0.62%.
+151.8 mW and 0.62%. The stream window at 140 MHz gave 84.8 mW and 0.46%.
 
 What you must redo
 ^^^^^^^^^^^^^^^^^^

@@ -175,6 +175,12 @@ passed every unit testbench but ``dsb_ring_node`` at 7.142 ns and at
 8.695 ns, which fails on the RTL assertion ``tap_command_held`` as in
 release 2.1.
 
+``signoff run signoff/yardarm_dsb_140_stream_window.toml --only power,ir
+-j 2`` on the release layout (run ``stream22``, 1,154 s) gave 84.8 mW over
+the stream window, with 0.46% (5.51 mV) on VDD and 0.42% on VSS. A dry
+run of ``.ci/run`` in a clean clone of ``1961ce8`` with no home folder
+passed in 21 minutes.
+
 Not run
 -------
 
@@ -182,6 +188,4 @@ Not run
   working build's identical layout (``drc_extra16``) was ended by the
   kernel for memory beside the release runs after 2,695 s.
 
-* The power and IR drop of the stream window were not measured on this
-  layout.
 * The timed replays ran with seed 1 only.
