@@ -370,11 +370,11 @@ gives, for each model, each class of arc with how many tables moved and by
 how much. At the slow corner in ``func`` at 0.1 ns slews and 20 fF, the
 lane and stream port arcs moved by up to 0.66 ns, the ring, scan and TAP
 port arcs by up to 2.5 ns (``ring_in_data`` setup, within its port
-budget), and the ``clk`` tree latency by up to 0.05 ns. Two chains now
-start at a ``clk`` flop where release 2.1 had a ``ring_clk`` flop, so
-``scan_in`` has setup and hold tables against ``clk`` in place of two
-against ``ring_clk``. Every port arc stays within the port budgets that
-both sign-offs judge.
+budget), and the ``clk`` tree latency by up to 0.05 ns. Chain 2 now
+starts at a ``clk`` flop where release 2.1 had a ``ring_clk`` flop, so
+``scan_in[2]`` is timed against ``clk``, and chains 0, 1 and 3 still
+start at ``ring_clk`` flops. Every port arc stays within the port budgets
+that both sign-offs judge.
 
 Scan chain definition and test program
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
