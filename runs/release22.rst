@@ -186,6 +186,9 @@ Not run
 
 * The kit's extra DRC rules have no result on this layout. The run on the
   working build's identical layout (``drc_extra16``) was ended by the
-  kernel for memory beside the release runs after 2,695 s.
+  kernel for memory beside the release runs after 2,695 s. A second run
+  in the release clone (``drc_extra17``), with nothing heavy beside it
+  after the first hour, was stopped unfinished after 3 h 20 min of the
+  extra deck (about 9.8 GB), so that the release could land.
 
 * The timed replays ran with seed 1 only.

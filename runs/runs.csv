@@ -60,3 +60,4 @@ release2.2-140,sign-off at 140 MHz with the release bars,0.086,0.000,0.091,,0,18
 release2.2-115,sign-off at 115 MHz with the release bars,1.481,0.000,0.091,,0,1898621,whole sign-off (SIGNOFF PASS)
 stream22,power and IR of the stream window at 140 MHz on the release 2.2 layout,,,,,,,sign-off power and ir (PASS; 84.8 mW; 0.46% on VDD)
 ci22,dry run of .ci/run in a clean clone of 1961ce8 with no home folder,,,,,,,make ci (PASS in 21 minutes)
+drc_extra17,extra DRC rules on the release 2.2 layout,,,,,,,kit DRC with extra rules (stopped unfinished after 3 h 20 min of the extra deck; no result)
