@@ -636,9 +636,9 @@ from the expected word. Section Faults found by March C- of
 Done rises when the run ends, within 5,200 cycles of BIST-active rising.
 When the request clears, the core leaves BIST in
 the reverse order, and the data path restarts empty: both halves free,
-lanes waiting for a ``lane_start``. The last dropped number and the number
-of the half that closed last (header rule 3) are kept through BIST, and
-only ``rst_n`` clears them. Done and the pass bits keep their values until
+lanes waiting for a ``lane_start``. The last dropped number, the number
+of the half that closed last (header rule 3) and the turn of the halves are
+kept through BIST, and only ``rst_n`` clears them. Done and the pass bits keep their values until
 the next run starts or ``rst_n``. No macro is accessed in the cycle before
 or after BIST-active changes.
 
