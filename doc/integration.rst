@@ -66,7 +66,8 @@ Hand-off
      - Made by
    * - ``yardarm_dsb.gds``
      - the routed layout with the kit's cell and SRAM layouts merged in,
-       top cell ``yardarm_dsb``
+       top cell ``yardarm_dsb``, with no metal fill: the kit's density
+       rules apply after the chip's fill
      - ``make gds``
    * - ``yardarm_dsb.lef``
      - the abstract

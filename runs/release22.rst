@@ -181,14 +181,42 @@ the stream window, with 0.46% (5.51 mV) on VDD and 0.42% on VSS. A dry
 run of ``.ci/run`` in a clean clone of ``1961ce8`` with no home folder
 passed in 21 minutes.
 
+The kit's extra DRC rules, after the release
+--------------------------------------------
+
+The first two runs of the kit's extra DRC rules on this layout gave no
+result. The run on the working build's identical layout
+(``drc_extra16``) was ended by the kernel for memory beside the release
+runs after 2,695 s. A second run in the release clone (``drc_extra17``),
+with nothing heavy beside it after the first hour, was stopped unfinished
+after 3 h 20 min of the extra deck, which the command then ran as one flat
+deck on one core (about 9.8 GB), so that the release could land.
+
+A third run (``drc_extra18``) ran in a clean clone at ``4f0f806`` whose
+build folder holds the release layout (DEF MD5 ``f739f4ff84276574``),
+with nothing else heavy on the machine but one dry CI run in its first
+21 minutes::
+
+  signoff run signoff/yardarm_dsb_140_extra_rules.toml --only drc -j 4 \
+      --out build/signoff/drc_extra18
+
+The command now splits the extra deck into six parts and ran them four at
+a time. The parts' logs give 743 s to 6,415 s each and 1.9 GB to 6.0 GB
+of memory; the longest two were the last to end, after 1 h 35 min and
+1 h 47 min. Its report::
+
+  PASS  drc          3 of 3 items passed, 6793 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+and its ``deck`` item reads "ran 862 KLayout rules" (590 in the release
+runs, which leave the extra rules out). Each of its nine marker files
+(front, back, wells and the six extra parts) holds no item.
+
+The layout is the same for the 140 MHz and 115 MHz grades, so this result
+holds for both. Density was not checked: the GDS has no metal fill.
+
 Not run
 -------
-
-* The kit's extra DRC rules have no result on this layout. The run on the
-  working build's identical layout (``drc_extra16``) was ended by the
-  kernel for memory beside the release runs after 2,695 s. A second run
-  in the release clone (``drc_extra17``), with nothing heavy beside it
-  after the first hour, was stopped unfinished after 3 h 20 min of the
-  extra deck (about 9.8 GB), so that the release could land.
 
 * The timed replays ran with seed 1 only.

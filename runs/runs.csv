@@ -61,3 +61,5 @@ release2.2-115,sign-off at 115 MHz with the release bars,1.481,0.000,0.091,,0,18
 stream22,power and IR of the stream window at 140 MHz on the release 2.2 layout,,,,,,,sign-off power and ir (PASS; 84.8 mW; 0.46% on VDD)
 ci22,dry run of .ci/run in a clean clone of 1961ce8 with no home folder,,,,,,,make ci (PASS in 21 minutes)
 drc_extra17,extra DRC rules on the release 2.2 layout,,,,,,,kit DRC with extra rules (stopped unfinished after 3 h 20 min of the extra deck; no result)
+ci23,dry run of .ci/run in a clean clone of 555aea3 with no home folder,,,,,,,make ci (PASS in 21 minutes)
+drc_extra18,extra DRC rules on the release 2.2 layout alone with -j 4,,,,,0,,kit DRC with extra rules (PASS; 862 rules; 6793 s)

@@ -3,10 +3,11 @@ include = ["signoff/yardarm_dsb_140.limits.toml", "signoff/yardarm_dsb.crossings
 
 design = "design_140.json"
 
-# The kit's extra rules run as one flat, single-threaded deck. On the
-# release layout they had not ended when the sign-off's 180-minute time-out
-# ran out (run drc_extra10, 11,111 s), so this configuration gives every
-# tool five times its default time-out.
+# The kit's extra rules take close to two hours on this die (run
+# drc_extra18, 6,793 s with -j 4, the longest of the deck's six parts
+# 6,415 s). When the sign-off ran them as one flat deck they had not ended
+# at its 180-minute time-out (run drc_extra10, 11,111 s), so this
+# configuration gives every tool five times its default time-out.
 patience = 5
 
 [[mode]]
