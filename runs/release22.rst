@@ -216,7 +216,16 @@ runs, which leave the extra rules out). Each of its nine marker files
 The layout is the same for the 140 MHz and 115 MHz grades, so this result
 holds for both. Density was not checked: the GDS has no metal fill.
 
-Not run
--------
+Timed replays with seeds 2 and 3, after the release
+---------------------------------------------------
 
-* The timed replays ran with seed 1 only.
+In the same clone, after ``drc_extra18``, ``make timed-replays`` ran with
+``NETLIST_SIM_SEED=2`` and then ``3`` (run ``replays23``, about 15 and 11
+minutes). Each gave the eight summary lines of the release's own checks
+(seed 1) character for character, for example::
+
+  scan-slow: PASS, 42651 strobes, 0 misses, 344705 timing checks, 0 violations (none), 0 while settling in the first 20000 ps
+  sram-fast: PASS, 30911 strobes, 0 misses, 344703 timing checks, 0 violations (none), 0 while settling in the first 20000 ps
+
+The test program that the target wrote again on the way has the SHA-256
+sums of the hand-off's ``MANIFEST`` for all four STIL files.
