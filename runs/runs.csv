@@ -64,3 +64,4 @@ drc_extra17,extra DRC rules on the release 2.2 layout,,,,,,,kit DRC with extra r
 ci23,dry run of .ci/run in a clean clone of 555aea3 with no home folder,,,,,,,make ci (PASS in 21 minutes)
 drc_extra18,extra DRC rules on the release 2.2 layout alone with -j 4,,,,,0,,kit DRC with extra rules (PASS; 862 rules; 6793 s)
 replays23,timed replays of release 2.2's netlist with seeds 2 and 3,,,,,,,make timed-replays (PASS; eight lines equal to seed 1's)
+ci24,dry run of .ci/run in a clean clone of db3af26 with no home folder,,,,,,,make ci (PASS in 18 minutes)
